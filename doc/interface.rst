@@ -242,8 +242,10 @@ A version write waits at the front of the partition's insert queue for a
 cycle in which its bank issues no hop. Hops always take precedence, so an
 insert never delays a hop. The version write counts the cycles in which it
 is at the front of the queue, is held by no fence, and loses its bank to a
-hop. When that count reaches 16 the partition starts no new walk until the
-write has been applied. Because the count advances only while the write
+hop. When that count reaches 16 the partition reads no new head-table
+entry and allocates no new context until the write has been applied. Walks
+under way keep hopping, so the bank falls idle within their 1,024-hop
+bound. Because the count advances only while the write
 could otherwise proceed, a fence and this rule cannot wait on each other.
 
 7.3 Walks and Fences
@@ -384,6 +386,9 @@ In clk_fab it has one more stage to the pass-through registers. In test
 mode (test_mode 1) the synchronizer is bypassed and the pin drives the
 resampling registers directly.
 
+Every clock gate is enabled while its reset is asserted, so that gated
+registers are cleared at the edges that section 9.2 gives.
+
 9.5 Pass-Through
 ----------------
 
@@ -396,13 +401,13 @@ No other logic touches it.
 Every register except the flops of mvm_reset_sync is on a scan chain. The
 chains are assigned to the scan ports as the following table gives.
 
-=================  =========================  =========
-Ports              Chains                     Clock
-=================  =========================  =========
+=================  ==========================  =========
+Ports              Chains                      Clock
+=================  ==========================  =========
 scan_in[8k+7:8k]   partition k, chains 0 to 7  clk_core
 scan_in[67:64]     top, 4 chains               clk_core
 scan_in[69:68]     top, 2 chains               clk_fab
-=================  =========================  =========
+=================  ==========================  =========
 
 scan_out uses the same numbering. Scan chains are stitched after
 placement. Until then scan_out is driven to 0.
@@ -418,7 +423,10 @@ Transfers toward the partition use credits, so no ready crosses the spine.
 Port           Dir  Width  Function
 =============  ===  =====  ===================================================
 clk            in   1      clk_core
-rst_n          in   1      synchronous reset from the top's tree, active low
+rst_n          in   1      synchronous reset from the top's first tree
+                           stage, active low; registered at the pin as the
+                           second stage, which drives the port registers,
+                           and again as the third for all other registers
 req_valid      in   1      request or nothing, one cycle
 req_data       in   146    row_id [31:0], base [95:32], tag [103:96],
                            snapshot [143:104], status [145:144]
