@@ -1,0 +1,649 @@
+.. ==========================================================================
+.. spec.rst  Kumasi-MVM specification, floorplan and clocking
+.. ==========================================================================
+
+==============================
+Kumasi-MVM Specification
+==============================
+
+1 Design
+========
+
+Kumasi-MVM is the multi-version tuple materializer of the HTAP database
+accelerator. For each row that the column scanner sends, it returns the
+version of the row that the reader's snapshot can see. The chip carries four
+of these blocks, one per DDR5-7200 channel. At clk_core (900 MHz, a quarter
+of the 3.6 GHz channel clock) a block accepts one row on each of its eight
+request lanes in every cycle, so eight 64-bit base values per cycle match
+one channel. The goal is at least 7,920 rows returned on all lanes together
+per 1,000 clk_core cycles, on two-version chains without inserts.
+
+The transaction engine writes versions and chain heads through one insert
+stream. A 544-bit bus from the memory controller to the filter engines
+crosses the block on clk_fab through exactly two register stages and is
+otherwise untouched.
+
+Ports, beat formats, ordering rules and reset behaviour are specified in
+the Kumasi-MVM Interface Specification, which this document does not repeat.
+Cell counts, areas and delays below are estimates until synthesis and
+placement runs replace them, and they are marked as such. Every figure on a
+path through an SRAM rests on the kit's typical-only memory views and is an
+estimate for that reason as well.
+
+2 Function and Data Flow
+========================
+
+Lane k feeds partition k. The west strip of the top holds the lane staging.
+For each lane it has a pin-side register stage with a registered ready, the
+decode of configuration beats, and a credit counter toward the partition.
+Each request travels to its partition together with the snapshot and status
+in force for it (146 bits), so a configuration beat takes effect exactly
+between the requests around it.
+
+In the partition the request intake queues the request, gives it one of 64
+sequence numbers, reads the row's entry from the direct-mapped head table
+and compares the stored row ID. The base value goes into the base stash and
+the tag into a 64 x 8 register array, both addressed by sequence number. On
+a hit the walk engine takes a walk context and follows the chain from newest
+to oldest through the four delta banks. The walk ends at the first version
+whose commit timestamp is at most the snapshot. The completion unit reads
+the base value back, merges the version's bytes onto it under the byte mask
+and writes the result into the reorder stash. The result return reads the
+reorder stash in sequence order and sends each result to the top, which
+holds it in an 8-entry result FIFO at the west pins.
+
+Inserts enter at the east strip through a skid buffer with a registered
+ins_ready. The partition select and one credit counter per partition send
+each insert westward along the spine to its partition, where the insert
+apply unit writes the head table or a bank and keeps the ordering against
+walks. The pass-through's two clk_fab stages stand in the spine.
+
+3 Levels
+========
+
+The partition is hardened once and placed eight times. The top holds only
+the lane staging, the insert path and the pass-through. The following table
+gives both levels.
+
+=============  ======  =====================  ==========================  =======================================
+Module         Copies  Own cells (estimate)   Macros                      Routing layers
+=============  ======  =====================  ==========================  =======================================
+mvm_partition  8       23,000                 7                           M1 to M5
+mvm_top        1       16,000                 none of its own, 56 inside  M1 to M7, only M6 and M7 over partitions
+                                              the partitions
+=============  ======  =====================  ==========================  =======================================
+
+The block therefore holds about 200,000 placed cells (8 x 23,000 + 16,000).
+The sign-off configurations are signoff/mvm_partition.toml and
+signoff/mvm_top.toml. The narrowed outline (section 14) is the variant
+``narrow`` of both, selected by the variable ``outline`` (default ``base``),
+and is built from the same frozen RTL.
+
+4 Memories
+==========
+
+Each partition holds seven of the kit's memory macros behind the project's
+wrappers, all clocked by clk_core. The wrappers write whole words. The delta
+banks and the head table have one port, which reads or writes in a cycle.
+The stashes have one read port and one write port. The kit's Verilog model
+of the register file has the ports of a single-port memory, unlike its LEF
+and Liberty views, so the project supplies its own model.
+
+=============  =================  =================  ==========  =============  =====  ==========
+Instance       Wrapper            Kit macro          Words       Size (um)      Count  Area (um2)
+=============  =================  =================  ==========  =============  =====  ==========
+head table     mvm_sram_256x64    fakeram_256x64     256 x 64    16.72 x 42.00  1        702.24
+delta bank     mvm_sram_256x128   fakeram_256x128    256 x 128   16.72 x 84.00  4      5,617.92
+base stash     mvm_regfile_64x64  fakeregfile_64x64  64 x 64     8.36 x 28.00   1        234.08
+reorder stash  mvm_regfile_64x64  fakeregfile_64x64  64 x 64     8.36 x 28.00   1        234.08
+total                                                                           7      6,788.32
+=============  =================  =================  ==========  =============  =====  ==========
+
+A slot number s selects bank s[1:0] and word s[9:2], so consecutive slots
+fall in different banks. A delta bank word holds one version as the
+following table gives.
+
+===========  =========  ==============================================
+Field        Bits       Content
+===========  =========  ==============================================
+value        [63:0]     version value
+byte_mask    [71:64]    bytes of value that replace the base
+commit_ts    [111:72]   commit timestamp
+next         [121:112]  slot of the next older version
+next_valid   [122]      0 at the chain end
+unused       [127:123]  written as 0
+===========  =========  ==============================================
+
+A head-table entry holds one chain head as the following table gives. The
+entry of a row is at the index that the Interface Specification, section 5,
+defines.
+
+=============  =========  ==============================================
+Field          Bits       Content
+=============  =========  ==============================================
+row_id         [31:0]     row identifier
+head_pointer   [41:32]    slot of the newest version
+valid          [42]       0 for an empty or deleted entry
+unused         [63:43]    written as 0
+=============  =========  ==============================================
+
+The base stash holds the base value and the reorder stash the result value,
+each at the request's sequence number. An entry is reused only after its
+result has left the partition.
+
+The kit's memory views give typical timing only (0.7 V, 25 C). In those
+views every one of the three macros has a read access of 0.218 ns and an
+input setup of 0.050 ns. Sign-off
+derates the memory instances by 10%, so every SRAM path figure in this
+document is an estimate.
+
+5 Partition
+===========
+
+5.1 Units
+---------
+
+The partition has the following units, in the order of the data flow.
+
+==================  ==================================================================
+Unit                Function
+==================  ==================================================================
+mvm_request_intake  request queue with credit return, sequence numbers (64), head-table
+                    read and row-ID compare, base value into the base stash
+mvm_walk_engine     CONTEXTS walk contexts, one issue arbiter for each bank, bank read
+                    data, commit-timestamp compare
+mvm_completion      base stash read, byte merge, write into the reorder stash
+mvm_result_return   in-order read of the reorder stash, result queue toward the top
+mvm_insert_apply    insert queue with credit return, head and version writes, fences
+==================  ==================================================================
+
+Every port of the partition is registered next to its pin.
+
+5.2 Hop Loop
+------------
+
+The hop loop is the critical structure of the partition. It closes through
+five registers and spans the banks and the context array. The following
+table gives its edges for one hop.
+
+====  ==============================================  ======================
+Edge  Register                                        Placed
+====  ==============================================  ======================
+1     arbiter grant, registered as the bank address   beside the bank
+2     address and control taken by the SRAM           in the macro
+3     read data                                       beside the bank
+4     hop result (bank select and timestamp compare)  at the context array
+5     context state (new pointer, or end of walk)     at the context array
+====  ==============================================  ======================
+
+At edge 5 the context also raises its request to the bank arbiter, whose
+grant at edge 6 is the next issue, so an uncontended context issues every
+five cycles. Each bank has its own arbiter, which serves contexts round-robin,
+so up to four hops issue per cycle. A version write takes a bank only in a
+cycle in which its arbiter grants no hop.
+
+The paths of the loop are short except two. The path from edge 2 to edge 3
+is the SRAM access (0.240 ns with the derate, estimate) with the read data
+register placed within a few microns of the pins. The path from edge 3 to
+edge 4 carries 128 bits from each bank across the partition to the context
+array together with a 40-bit compare.
+
+6 Walk Contexts and Throughput
+==============================
+
+6.1 Throughput Derivation
+-------------------------
+
+The goal of 7,920 rows per 1,000 cycles on eight lanes is 0.99 rows per cycle
+in each partition. The workload takes two hops per row, and the slots of a
+chain fall in any of the four banks, so the partition issues 1.98 hops per
+cycle and each bank is busy in about half of its cycles.
+
+A context is held for each hop for the five cycles of the loop. At a bank
+load of one half, a hop also waits about half a cycle on average for its
+bank (a single queue with one-cycle service). With one cycle to release and
+reallocate the context, a two-hop row holds a context for about
+
+    2 x (5 + 0.5) + 1 = 12 cycles (estimate)
+
+At one row per cycle about twelve contexts are therefore busy on average.
+The count must exceed this mean, because hops bunch on one bank at random and
+a busy context cannot be lent to the next row. The count that meets the goal
+is found from the workload run.
+
+6.2 Number of Contexts
+----------------------
+
+The number of contexts is the parameter CONTEXTS of mvm_partition. It is
+planned at 16 and may lie anywhere from 12 to 24. After the first synthesis
+it is set to the count whose partition comes nearest 23,000 cells, but never
+below the smallest count whose workload run reaches 7,920 rows per 1,000
+cycles. The chosen count and the runs behind it are recorded with the runs.
+
+A walk ends at the first version that the snapshot covers, at a chain end,
+or after 1,024 hops. A long walk holds its lane's result order, so after 64
+requests the lane waits until the walk has ended.
+
+7 Clocks and Modes
+==================
+
+7.1 Clocks
+----------
+
+clk_core and clk_fab are asynchronous and no signal passes between them. The
+following table gives the clock targets.
+
+========  =====  ===========  =======================  ======================
+Clock     Mode   Period (ns)  Setup uncertainty (ps)   Hold uncertainty (ps)
+========  =====  ===========  =======================  ======================
+clk_core  func    1.111       35                       8
+clk_fab   func    1.000       30                       8
+clk_core  shift  10.000       35                       8
+clk_fab   shift  10.000       30                       8
+========  =====  ===========  =======================  ======================
+
+7.2 Corners
+-----------
+
+Setup is met at the slow corner and hold at both corners, with 5% on-chip
+variation on every cell and wire. The memory instances take a further 10%
+derate, because their views are typical-only. The corners are given in the
+following table.
+
+======  ========  ===========  =====  ===========
+Corner  Voltage   Temperature  RC     Checks
+======  ========  ===========  =====  ===========
+SS      0.63 V    100 C        max    setup, hold
+FF      0.77 V    0 C          min    hold
+======  ========  ===========  =====  ===========
+
+7.3 Modes
+---------
+
+There are two modes, given in the following table. Capture runs at the
+functional clocks and is therefore covered by ``func``.
+
+=====  =======  =========  ===========================================
+Mode   scan_en  test_mode  Use
+=====  =======  =========  ===========================================
+func   0        0          functional operation and scan capture
+shift  1        1          scan shift, both clocks at the shift period
+=====  =======  =========  ===========================================
+
+7.4 Clock Gates
+---------------
+
+Clock gating uses the wrapper mvm_clock_gate around the kit's ICG cell, with
+its test enable on scan_en so that every register shifts in shift mode. A
+gate is placed on each walk context, on each lane stage of the top and on the
+insert path. The gate enable is forced on while the local reset is asserted,
+because the reset is synchronous and a gated register sees it only on a
+clock edge.
+
+8 Resets
+========
+
+Each clock domain has its own reset pin. The pin is asserted asynchronously
+and released through the synchronizer mvm_reset_sync. Resampling registers
+and a registered distribution tree follow, and the tree delivers the reset to
+the registers synchronously, because the kit's scan flops have no
+asynchronous reset. The stage counts, the latencies after assertion and after
+release, and the minimum length of each reset are given in the Interface
+Specification, sections 9.2 to 9.4, and are not repeated here.
+
+The resampling registers stand between the synchronizer and the first branch
+of the tree, so that an assertion edge that falls inside a setup window
+settles before any branch sees it. The port registers req_tready, ins_ready
+and res_tvalid take their reset one tree stage ahead of the logic behind
+them, so that no port completes a transfer on or after the edge that resets
+the stage behind it. In test mode the synchronizer is bypassed and scan
+controls the reset.
+
+The clk_core tree is split between the levels. The top drives each
+partition's rst_n from its first tree stage. The partition registers rst_n at
+its pin as the second stage and drives all of its registers from a third.
+
+After a core reset each partition clears its head table, one entry per
+cycle, and holds its ready port low until the clear has ended. The delta
+banks are not cleared. A reset of one domain alone does not disturb the
+other.
+
+9 Floorplan
+===========
+
+9.1 Partition Size
+------------------
+
+The partition starts at 51% utilization, counting macros and standard cells
+together. The macro area is the sum of the memories of section 4.
+
+    4 x 16.72 x 84.00 + 16.72 x 42.00 + 2 x 8.36 x 28.00
+    = 5,617.92 + 702.24 + 468.16 = 6,788.32 um2
+
+The standard cells are taken as 6,000 scan flops of 0.36 um2 and 17,000 other
+cells of 0.075 um2, until the first synthesis replaces this estimate.
+
+    6,000 x 0.36 + 17,000 x 0.075 = 2,160 + 1,275 = 3,435 um2 (estimate)
+
+The core then needs (6,788 + 3,435) / 0.51 = 20,045 um2. The top's 3.5:1
+outline holds four partitions across and two high, so each partition has
+an aspect ratio of 3.5 / 2 = 1.75:1. The partition outline is therefore
+188 x 107 um (20,116 um2), which puts the estimate at 50.8%.
+
+9.2 Macro Placement
+-------------------
+
+The partition is drawn with its pin edge to the south, which faces the spine
+in both rows. Macros are placed by the following rules.
+
+* The four delta banks stand along the north edge, the edge away from the
+  spine, with their long side vertical.
+* Every bank's pin edge faces the context array in the middle. Banks 0 and 1
+  stand at the west end in MY and banks 2 and 3 at the east end in R0.
+* A channel of 10 um in front of each bank's pin edge holds that bank's
+  address and read-data registers (edges 1 and 3 of the hop loop).
+* The head table and both stashes stand at the south edge in the middle,
+  beside the request intake and the result return, which sit at the west end
+  of the pin edge with the lane pins.
+* Macro orientations are R0 and MY only.
+
+The sizes fit as follows. The banks and their channels take
+4 x 16.72 + 4 x 10 = 107 um of the 188 um width, leaving 81 um for the
+context array in the middle. The banks take 84 um of the 107 um height,
+leaving a band of 23 um at the pin edge for the intake, the result return and
+the insert apply. The head table (42 um high) and the stashes (28 um high)
+are taller than that band and are therefore placed in the middle span, where
+their widths of 16.72 + 2 x 8.36 = 33.4 um leave room beside them. The bank
+pins are on M4, and the M5 straps and vertical M5 signals cross the banks
+above their obstructions.
+
+9.3 Top Outline
+---------------
+
+The top places two rows of four partitions. The north row (P0 to P3, west to
+east) stands in R0 with its pin edge facing south. The south row (P4 to P7,
+west to east) is mirrored (MX) so that its pin edge faces north. Lane k
+feeds partition Pk. The spine between the rows is 10 um high, the channels
+between columns are 5 um wide, the west strip is 20 um and the east strip
+10 um wide, and the core has a margin of 1 um to the die on every side. The
+outline is the sum of these sizes.
+
+============  =========================================  ========
+Direction     Sum                                        Size
+============  =========================================  ========
+width         1 + 20 + 4 x 188 + 3 x 5 + 10 + 1          799 um
+height        1 + 107 + 10 + 107 + 1                     226 um
+area          799 x 226                                  180,574 um2
+============  =========================================  ========
+
+The outline is therefore about 181,000 um2 at 3.5:1 (799 / 226 = 3.54). Of
+the core (797 x 224 um), the partitions take 160,928 um2 and the top's own
+regions the remaining 17,600 um2, as the following table gives.
+
+============  ==================  =========
+Region        Size (um)           Area (um2)
+============  ==================  =========
+west strip    20 x 224              4,480
+east strip    10 x 224              2,240
+spine         767 x 10              7,670
+channels      3 x 5 x 214           3,210
+total                              17,600
+============  ==================  =========
+
+The west strip holds the request stages, the configuration registers, the
+requests toward the partitions and the result FIFOs. With 8-entry result
+FIFOs (4,608 flops) this is about 7,100 flops, or about 2,600 um2 of flops
+in the strip's 4,480 um2 (estimate). The strip is the densest region of the top, and its
+fill is to be checked at the first synthesis of the top. The spine holds the
+1,088 pass-through flops (about 390 um2, estimate) and the repeaters of the
+insert bus, which uses about 170 of the spine's 208 M4 tracks.
+
+9.4 Pin Edges
+-------------
+
+The pins of the top are placed on the edges that the following table gives.
+
+===================================  ========================  =====================================================
+Pins                                 Edge                      Placement
+===================================  ========================  =====================================================
+req_*, res_*, clk_core, rst_core_n   west                      lane 0 northmost, each lane's request and result pins
+                                                               together
+scan ports of clk_core chains,       west                      below lane 7
+scan_en, test_mode
+ins_*                                east                      centred on the spine
+fab_in_data, clk_fab, rst_fab_n,     north                     x within the middle half of the narrowed outline
+scan ports of clk_fab chains
+fab_out_data                         south                     same x as fab_in_data
+partition pins                       south (spine side)        lane pins at the west end, insert pins at the east
+                                                               end, clock in the middle
+===================================  ========================  =====================================================
+
+The west edge carries 1,588 pins over 224 um, about one pin per three M4
+tracks. The middle half of the narrowed outline spans x = 188 to 563 um,
+which holds the 544 pass-through bits at about 0.7 um pitch on each of the
+north and south edges. The lanes run over the partition rows on M6 and come
+down in the spine at their partition. The pass-through runs on M7 over the
+middle partitions to its two stages in the spine.
+
+10 Layers and Power
+===================
+
+10.1 Routing Layers
+-------------------
+
+The following table gives the routing layers of each level.
+
+=============  ===========  ==================================================
+Level          Layers       Rule
+=============  ===========  ==================================================
+mvm_partition  M1 to M5     M5 carries the supply straps and signals over the
+                            macros
+mvm_top        M1 to M7     only M6 and M7 over the partitions, M1 to M7 in
+                            the strips, the spine and the channels
+=============  ===========  ==================================================
+
+10.2 Power Grid
+---------------
+
+The partition's grid has M1 and M2 rails and M5 straps, and the M5 straps are
+its supply pins. The macros join the grid through their M4 supply stripes,
+which the M5 straps cross. The top's grid has M6 and M7 straps over the whole
+outline, which join the partitions' M5 straps, and its M7 straps are the
+block's supply pins. The strips, the spine and the channels also get M1 and M2
+rails and M5 straps for the top's own cells, joined to M6.
+
+10.3 IR Drop
+------------
+
+Static IR drop is at most 3% per rail, and the drops of the two levels add.
+The limit is shared out as 1% inside the partition (M5 pins to the cells and
+macros) and 2% in the top (M7 pins to the partitions' M5 straps and to the
+top's own cells). Sign-off takes the macro powers in the following table,
+and the cells' power from the workload run.
+
+=================  ========  =====================  =============  ==========
+Macro              Each      Count per partition    Per partition  Per block
+=================  ========  =====================  =============  ==========
+fakeram_256x128    4.0 mW    4                      16.0 mW        128 mW
+fakeram_256x64     2.0 mW    1                       2.0 mW         16 mW
+fakeregfile_64x64  1.5 mW    2                       3.0 mW         24 mW
+total                        7                      21.0 mW        168 mW
+=================  ========  =====================  =============  ==========
+
+11 Timing Budgets
+=================
+
+11.1 Top Ports
+--------------
+
+The top's ports have the external delays in the following table, in
+functional mode. Each figure is the part of the period used outside the block.
+
+================================  =====  ==========  ========
+Ports                             Dir    Clock       Delay
+================================  =====  ==========  ========
+req_tvalid, req_tdata, req_tuser  in     clk_core    450 ps
+req_tready                        out    clk_core    450 ps
+res_tready                        in     clk_core    500 ps
+res_tvalid, res_tdata             out    clk_core    500 ps
+ins_valid, ins_data               in     clk_core    550 ps
+ins_ready                         out    clk_core    400 ps
+fab_in_data                       in     clk_fab     500 ps
+fab_out_data                      out    clk_fab     450 ps
+every port                        both   shift       4.0 ns
+================================  =====  ==========  ========
+
+Every top port is registered next to its pin, so the part left inside the
+block (561 ps at the tightest input, ins_data) covers one buffered pin route.
+
+11.2 Partition Ports
+--------------------
+
+Every partition port is registered next to its pin, and each crossing runs
+from a register in one level to a register in the other. The top is given
+60% of the clk_core period for its side of each crossing:
+
+    0.60 x 1.111 ns = 0.667 ns for the top, 0.444 ns for the partition
+
+The partition's constraints therefore set 0.667 ns of input and output delay
+on every port, and the partition keeps 0.444 ns on each side for its pin
+route and the register. The top's side must cover its launch register and
+the longest spine route, which is about 600 um (from the west strip to P3,
+or from the east strip to P0 and P4), repeated on M6. With the platform's M6
+figures (11.9 ohm and 0.176 fF per um) and a BUFx4 every 200 um, the kit's
+slow-corner tables give about 110 ps per segment, so about 330 ps for
+600 um. With about 90 ps for the launch register and 35 ps of uncertainty,
+about 455 ps of the 0.667 ns are used (estimate), which leaves about 210 ps
+for detours and clock skew between the levels. The flat timing of both levels
+is checked by the project's own script.
+
+12 Cells and Threshold Voltages
+===============================
+
+LVT is the default flavour and gives the flops and the clock buffers. SLVT
+is used only by timing repair, on at most 25% of the cells of each level,
+counted by the project's own script.
+
+13 Scan
+=======
+
+Every register is on a scan chain except the flops of mvm_reset_sync, which
+keep the asynchronous assertion and are bypassed in test mode. No chain mixes
+clocks. Scan is inserted by the project's own script, as a flop swap after
+synthesis and stitching by location after placement. The chains are given in
+the following table.
+
+=============  ======  ========  ================================
+Level          Chains  Clock     Scan ports of the top
+=============  ======  ========  ================================
+mvm_partition  8       clk_core  scan_in[8k+7:8k] for partition k
+mvm_top        4       clk_core  scan_in[67:64]
+mvm_top        2       clk_fab   scan_in[69:68]
+total          70
+=============  ======  ========  ================================
+
+A partition's chains hold about 750 flops each, the top's clk_core chains
+about 1,900 and its clk_fab chains 544 (estimates). The shift timing
+of every chain is checked in mode ``shift``.
+
+14 Narrowed Outline
+===================
+
+Once the base outline closes, the transaction engine east of the block may
+take a strip of 6% of the width off the east edge, which is
+0.06 x 799 = 48 um. Both outlines are built from the same frozen RTL, and
+every target of this specification holds in both. The partitions keep their
+height of 107 um and narrow to 178 um, which puts them at
+10,223 / (178 x 107) = 54% (estimate). The following table gives the new
+widths.
+
+============  ============  ==============  ===========
+Region        Base (um)     Narrowed (um)   Given up
+============  ============  ==============  ===========
+partitions    4 x 188       4 x 178         40
+channels      3 x 5         3 x 4           3
+east strip    10            5               5
+west strip    20            20              0
+margins       2 x 1         2 x 1           0
+die width     799           751             48
+============  ============  ==============  ===========
+
+The die is 751 x 226 um (169,726 um2, 3.3:1). The east strip still holds the
+skid buffer, the partition select and the credit counters (about 600 flops,
+estimate) in 5 x 224 um. In the narrowed
+partition the context array keeps 71 um between the bank channels.
+
+North, south and west pins keep their coordinates, which is why the
+pass-through pins lie within the middle half of the narrowed outline from
+the start. East pins keep their order and move 48 um west with the edge. A
+pin comparison between the two outlines checks both rules.
+
+15 Verification and Sign-Off
+============================
+
+15.1 Testbench
+--------------
+
+The self-checking testbench drives the top as the Interface Specification
+defines it and checks every result against a reference model of its
+sections 6 and 7. It is written from the specifications, not from the RTL.
+The runs are given in the following table.
+
+=============  ======================================================================
+Run            Content
+=============  ======================================================================
+workload       256 rows per partition with two-version chains written through the
+               insert stream, slots at random over all 1,024, snapshots between the
+               two commit timestamps, a request on every lane in every cycle and
+               res_tready high. Counts results over the 10,000 cycles after the
+               first and prints FIGURE rows_per_kcycle (goal 7,920). Its activity
+               gives the power.
+workload_seq   the same with slots allocated in sequence, same figure and goal
+concurrent     unlink, fence and slot reuse sent back to back while requests wait for
+               contexts
+ordering       fences, barriers, head writes against head-table reads, each
+               counterexample of the protocol models, rows of one lane over all 256
+               entries
+stalls         res_tready dropped for 1, 3 and 10,000 cycles at random points,
+               ins_valid and req_tvalid gaps, every tag returned once and in order
+config         configuration beats between requests, every status code
+chains         misses, invalid heads, chain ends, byte masks, a looped chain that
+               ends after 1,024 hops
+spacing        one context under a stream of version writes, issue exactly every five
+               cycles
+reset_alone    each reset alone in mid-traffic at every cycle offset of a full-rate
+               stream, an access in the first cycle after each reset ends, the other
+               domain undisturbed
+reset_min      both resets at their minimum length, alone and together, from a random
+               start state and at every cycle offset
+passthrough    fab_out_data against fab_in_data two clk_fab cycles earlier, with
+               fabric resets
+=============  ======================================================================
+
+15.2 Protocol Models
+--------------------
+
+The ordering of inserts against walks is model-checked in Murphi (rumur) by
+``make model``, outside CI. The message model covers head writes, version
+writes with truncation and slot reuse, fences, barriers and walks, and treats
+any message that a state does not expect as an error. The pipeline model
+follows the hop loop cycle by cycle with the head table, the banks, the
+insert queue and the 16-cycle write limit, with only the stalls and bypasses
+that this specification states. Both check data, order and deadlock at the
+smallest size at which requests collide, and each counterexample becomes a
+directed case of the run ``ordering``. What each model leaves out is stated
+with the model.
+
+15.3 Sign-Off
+-------------
+
+Sign-off is the installed command ``signoff``, run on
+signoff/mvm_partition.toml and signoff/mvm_top.toml for each outline. The
+partition is run whole before the top. The design is signed off when one
+rebuild from a clean checkout gives SIGNOFF PASS at both levels and in both
+outlines, and the project's own scripts pass. Those scripts cover the scan
+shift simulation through every chain, a four-state simulation (Icarus) in
+which no control output is unknown after reset, the flat timing of both
+levels, the SLVT share, the floorplan and scan targets of the placed design,
+and the pin comparison of section 14. A target that is not met yet stands in
+signoff/pending with its figure.
