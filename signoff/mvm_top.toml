@@ -1,0 +1,36 @@
+# ============================================================================
+# mvm_top.toml  Sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/mvm_top.limits.toml"
+name    = "mvm_top-$outline"
+design  = "designs/mvm_top.json"
+
+[vars]
+outline = "base"
+
+# ---------------------------------------------------------------- results
+[files]
+synth = "build/flow_top/results/asap7/mvm_top/$outline/1_synth.v"
+odb   = "build/flow_top/results/asap7/mvm_top/$outline/6_final.odb"
+gds   = "build/flow_top/results/asap7/mvm_top/$outline/6_final.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/mvm_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mvm_top_shift.sdc"]
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]

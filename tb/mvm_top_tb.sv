@@ -1,0 +1,1697 @@
+// ============================================================================
+// mvm_top_tb.sv  Self-checking top-level testbench of mvm_top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module mvm_top_tb;
+
+  import mvm_pkg::*;
+
+  // ==========================================================================
+  // Sizes and limits
+  // ==========================================================================
+
+  localparam int SLOTS         = 1024;
+  localparam int HEAD_ENTRIES  = 256;
+  localparam int ALLOWED_MAX   = 16;
+  localparam int STACK_MAX     = 256;
+  localparam int SCRIPT_WORDS  = 8192;
+  localparam int ERROR_LIMIT   = 40;
+
+  localparam logic [39:0] TS_ONES = '1;
+
+  // script operations of the generated case files
+  localparam logic [7:0] OP_END     = 8'd0;
+  localparam logic [7:0] OP_INSERT  = 8'd1;
+  localparam logic [7:0] OP_LANE    = 8'd2;
+  localparam logic [7:0] OP_BARRIER = 8'd3;
+  localparam logic [7:0] OP_WAIT    = 8'd4;
+  localparam logic [7:0] OP_IDLE    = 8'd5;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic                              clk_core     = 1'b0;
+  logic                              rst_core_n   = 1'b0;
+  logic                              clk_fab      = 1'b0;
+  logic                              rst_fab_n    = 1'b0;
+  logic [LANES-1:0]                  req_tvalid   = '0;
+  logic [LANES-1:0]                  req_tready;
+  logic [LANES*REQ_BEAT_BITS-1:0]    req_tdata    = '0;
+  logic [LANES-1:0]                  req_tuser    = '0;
+  logic [LANES-1:0]                  res_tvalid;
+  logic [LANES-1:0]                  res_tready   = '0;
+  logic [LANES*RES_BEAT_BITS-1:0]    res_tdata;
+  logic                              ins_valid    = 1'b0;
+  logic                              ins_ready;
+  logic [INS_BEAT_BITS-1:0]          ins_data     = '0;
+  logic [FAB_BITS-1:0]               fab_in_data  = '0;
+  logic [FAB_BITS-1:0]               fab_out_data;
+  logic                              scan_en      = 1'b0;
+  logic                              test_mode    = 1'b0;
+  logic [69:0]                       scan_in      = '0;
+  logic [69:0]                       scan_out;
+
+  mvm_top dut (
+    .clk_core     (clk_core),
+    .rst_core_n   (rst_core_n),
+    .clk_fab      (clk_fab),
+    .rst_fab_n    (rst_fab_n),
+    .req_tvalid   (req_tvalid),
+    .req_tready   (req_tready),
+    .req_tdata    (req_tdata),
+    .req_tuser    (req_tuser),
+    .res_tvalid   (res_tvalid),
+    .res_tready   (res_tready),
+    .res_tdata    (res_tdata),
+    .ins_valid    (ins_valid),
+    .ins_ready    (ins_ready),
+    .ins_data     (ins_data),
+    .fab_in_data  (fab_in_data),
+    .fab_out_data (fab_out_data),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  string       test_name      = "workload";
+  int          seed           = 1;
+  real         core_period_ns = 1.111;
+  real         fab_period_ns  = 1.000;
+  int          error_count    = 0;
+  int          note_count     = 0;
+  longint      core_cycle     = 0;
+  longint      fab_cycle      = 0;
+  longint      watchdog_limit = 200000;
+  bit          finished       = 1'b0;
+
+  function automatic void fail(string text);
+    error_count++;
+    if (error_count <= ERROR_LIMIT)
+      $display("ERROR core cycle %0d: %s", core_cycle, text);
+  endfunction
+
+  function automatic void note(string text);
+    note_count++;
+    if (note_count <= 20)
+      $display("NOTE core cycle %0d: %s", core_cycle, text);
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real core_high_ns = 0.556;
+  real core_low_ns  = 0.555;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 1.111;
+    core_high_ns = $itor($rtoi(core_period_ns * 500.0 + 0.5)) / 1000.0;
+    core_low_ns  = core_period_ns - core_high_ns;
+  end
+
+  always begin
+    #(core_low_ns);
+    clk_core = 1'b1;
+    #(core_high_ns);
+    clk_core = 1'b0;
+  end
+
+  // clk_fab starts at an unrelated phase
+  initial begin
+    #0.377;
+    forever begin
+      clk_fab = 1'b1;
+      #(fab_period_ns / 2.0);
+      clk_fab = 1'b0;
+      #(fab_period_ns / 2.0);
+    end
+  end
+
+  // ==========================================================================
+  // Random numbers
+  // ==========================================================================
+
+  // Own generators keep the stimulus independent of the simulator's seed.
+  logic [63:0] stimulus_state = 64'h9E37_79B9_7F4A_7C15;
+  logic [63:0] fabric_state   = 64'hD1B5_4A32_D192_ED03;
+  logic [63:0] stall_state    = 64'h8CB9_2BA7_2F3D_8DD7;
+
+  function automatic logic [63:0] mix(logic [63:0] state);
+    logic [63:0] value;
+    value = state;
+    value ^= value >> 12;
+    value ^= value << 25;
+    value ^= value >> 27;
+    return value;
+  endfunction
+
+  function automatic logic [63:0] random64();
+    stimulus_state = mix(stimulus_state);
+    return stimulus_state * 64'h2545_F491_4F6C_DD1D;
+  endfunction
+
+  function automatic logic [63:0] fabric_random64();
+    fabric_state = mix(fabric_state);
+    return fabric_state * 64'h2545_F491_4F6C_DD1D;
+  endfunction
+
+  function automatic logic [63:0] stall_random64();
+    stall_state = mix(stall_state);
+    return stall_state * 64'h2545_F491_4F6C_DD1D;
+  endfunction
+
+  function automatic int below(int limit);
+    logic [63:0] value;
+    value = random64();
+    return int'(value[62:32] % limit);
+  endfunction
+
+  // ==========================================================================
+  // Beat formats
+  // ==========================================================================
+
+  function automatic logic [7:0] head_index(logic [31:0] row_id);
+    return row_id[31:24] ^ row_id[23:16] ^ row_id[15:8] ^ row_id[7:0];
+  endfunction
+
+  function automatic logic [63:0] merge(logic [63:0] base, logic [7:0] byte_mask,
+                                        logic [63:0] value);
+    logic [63:0] result;
+    for (int b = 0; b < 8; b++)
+      result[8*b +: 8] = byte_mask[b] ? value[8*b +: 8] : base[8*b +: 8];
+    return result;
+  endfunction
+
+  // Reserved bits carry random values, which the block must ignore.
+  function automatic logic [159:0] version_beat(int partition, int slot, logic [39:0] commit_ts,
+                                                logic [7:0] byte_mask, logic [63:0] value,
+                                                int next_pointer, bit next_valid);
+    logic [159:0] beat;
+    beat = {random64(), random64(), random64()};
+    beat[1:0]     = KIND_VERSION;
+    beat[4:2]     = 3'(partition);
+    beat[17:8]    = 10'(slot);
+    beat[27:18]   = 10'(next_pointer);
+    beat[28]      = next_valid;
+    beat[71:32]   = commit_ts;
+    beat[79:72]   = byte_mask;
+    beat[143:80]  = value;
+    return beat;
+  endfunction
+
+  function automatic logic [159:0] head_beat(int partition, logic [31:0] row_id, int head_pointer,
+                                             bit valid);
+    logic [159:0] beat;
+    beat = {random64(), random64(), random64()};
+    beat[1:0]     = KIND_HEAD;
+    beat[4:2]     = 3'(partition);
+    beat[15:8]    = head_index(row_id);
+    beat[25:16]   = 10'(head_pointer);
+    beat[26]      = valid;
+    beat[63:32]   = row_id;
+    return beat;
+  endfunction
+
+  function automatic logic [159:0] fence_beat(int partition);
+    logic [159:0] beat;
+    beat = {random64(), random64(), random64()};
+    beat[1:0]     = KIND_FENCE;
+    beat[4:2]     = 3'(partition);
+    return beat;
+  endfunction
+
+  function automatic logic [159:0] barrier_beat();
+    logic [159:0] beat;
+    beat = {random64(), random64(), random64()};
+    beat[1:0]     = KIND_BARRIER;
+    return beat;
+  endfunction
+
+  function automatic logic [103:0] request_beat(logic [31:0] row_id, logic [63:0] base,
+                                                logic [7:0] tag);
+    return {tag, base, row_id};
+  endfunction
+
+  function automatic logic [103:0] config_beat(logic [39:0] snapshot, logic [1:0] status);
+    logic [103:0] beat;
+    beat = {40'(random64()), random64()};
+    beat[39:0]  = snapshot;
+    beat[41:40] = status;
+    return beat;
+  endfunction
+
+  // ==========================================================================
+  // Reference model: memories, insert log and lane configuration
+  // ==========================================================================
+
+  typedef struct packed {
+    logic        known;
+    logic [39:0] commit_ts;
+    logic [7:0]  byte_mask;
+    logic [63:0] value;
+    logic [9:0]  next_pointer;
+    logic        next_valid;
+  } version_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic [31:0] row_id;
+    logic [9:0]  head_pointer;
+  } head_t;
+
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [9:0]  slot;
+    logic [7:0]  index;
+    version_t    version;
+    head_t       head;
+  } log_entry_t;
+
+  typedef struct packed {
+    logic [7:0]  tag;
+    logic [31:0] row_id;
+    logic [63:0] base;
+    logic [39:0] snapshot;
+    logic [1:0]  status;
+    logic [31:0] low;
+    logic [63:0] cycle;
+    logic        file_check;
+    logic [63:0] file_value;
+  } pending_t;
+
+  typedef struct packed {
+    logic         tuser;
+    logic         file_check;
+    logic [63:0]  file_value;
+    logic [103:0] beat;
+  } lane_beat_t;
+
+  // Slot and head contents at position log_base; later inserts stay in the
+  // log until no outstanding request can still see the older contents.
+  version_t    slot_state  [LANES][SLOTS];
+  head_t       head_state  [LANES][HEAD_ENTRIES];
+  log_entry_t  insert_log  [LANES][$];
+  int          log_base    [LANES];
+  int          accepted    [LANES];
+  int          committed   [LANES];
+  int          barrier_mark[LANES];
+
+  logic [39:0] lane_snapshot [LANES];
+  logic [1:0]  lane_status   [LANES];
+  pending_t    outstanding   [LANES][$];
+
+  lane_beat_t   lane_queue   [LANES][$];
+  logic [159:0] insert_queue [$];
+
+  initial begin
+    for (int p = 0; p < LANES; p++) begin
+      for (int s = 0; s < SLOTS; s++)
+        slot_state[p][s] = '0;
+      for (int e = 0; e < HEAD_ENTRIES; e++)
+        head_state[p][e] = '0;
+      log_base[p]      = 0;
+      accepted[p]      = 0;
+      committed[p]     = 0;
+      barrier_mark[p]  = 0;
+      lane_snapshot[p] = '0;
+      lane_status[p]   = '0;
+    end
+  end
+
+  // ---------------------------------------------------------------- contents at a prefix
+  function automatic version_t slot_at(int partition, int slot, int prefix);
+    version_t content;
+    content = slot_state[partition][slot];
+    for (int i = 0; i < insert_log[partition].size(); i++) begin
+      if (log_base[partition] + i >= prefix)
+        break;
+      if (insert_log[partition][i].kind == KIND_VERSION && int'(insert_log[partition][i].slot) == slot)
+        content = insert_log[partition][i].version;
+    end
+    return content;
+  endfunction
+
+  function automatic head_t head_at(int partition, int entry, int prefix);
+    head_t content;
+    content = head_state[partition][entry];
+    for (int i = 0; i < insert_log[partition].size(); i++) begin
+      if (log_base[partition] + i >= prefix)
+        break;
+      if (insert_log[partition][i].kind == KIND_HEAD && int'(insert_log[partition][i].index) == entry)
+        content = insert_log[partition][i].head;
+    end
+    return content;
+  endfunction
+
+  function automatic int next_fence_after(int partition, int position, int high);
+    for (int i = 0; i < insert_log[partition].size(); i++) begin
+      if (log_base[partition] + i >= high)
+        break;
+      if (insert_log[partition][i].kind == KIND_FENCE && log_base[partition] + i > position)
+        return log_base[partition] + i;
+    end
+    return high;
+  endfunction
+
+  // ---------------------------------------------------------------- allowed results
+  logic [63:0] allowed_value [ALLOWED_MAX];
+  int          allowed_count;
+  bit          allowed_any;
+  bit          model_overflow;
+
+  int          stack_slot [STACK_MAX];
+  int          stack_low  [STACK_MAX];
+  int          stack_hops [STACK_MAX];
+  int          stack_depth;
+
+  function automatic void allow(logic [63:0] value);
+    for (int i = 0; i < allowed_count; i++)
+      if (allowed_value[i] === value)
+        return;
+    if (allowed_count == ALLOWED_MAX) begin
+      model_overflow = 1'b1;
+      return;
+    end
+    allowed_value[allowed_count] = value;
+    allowed_count++;
+  endfunction
+
+  function automatic void follow(version_t content, int seen_from, int hops, logic [63:0] base,
+                                 logic [39:0] snapshot);
+    if (!content.known)
+      allowed_any = 1'b1;
+    else if (content.commit_ts <= snapshot)
+      allow(merge(base, content.byte_mask, content.value));
+    else if (!content.next_valid)
+      allow(base);
+    else if (stack_depth == STACK_MAX)
+      model_overflow = 1'b1;
+    else begin
+      stack_slot[stack_depth] = int'(content.next_pointer);
+      stack_low[stack_depth]  = seen_from;
+      stack_hops[stack_depth] = hops + 1;
+      stack_depth++;
+    end
+  endfunction
+
+  // Every read of a walk sees a prefix of the partition's inserts no smaller
+  // than the read before it, and no larger than the first fence that had not
+  // reached the queue front at the walk's head-table read.
+  function automatic void walk_choices(int partition, int slot, int start, int stop,
+                                       logic [63:0] base, logic [39:0] snapshot);
+    int current;
+    int low;
+    int hops;
+    stack_depth   = 1;
+    stack_slot[0] = slot;
+    stack_low[0]  = start;
+    stack_hops[0] = 0;
+    while (stack_depth > 0) begin
+      stack_depth--;
+      current = stack_slot[stack_depth];
+      low     = stack_low[stack_depth];
+      hops    = stack_hops[stack_depth];
+      if (hops == MAX_HOPS) begin
+        allow(base);
+        continue;
+      end
+      follow(slot_at(partition, current, low), low, hops, base, snapshot);
+      for (int i = 0; i < insert_log[partition].size(); i++) begin
+        if (log_base[partition] + i >= stop)
+          break;
+        if (log_base[partition] + i >= low && insert_log[partition][i].kind == KIND_VERSION
+            && int'(insert_log[partition][i].slot) == current)
+          follow(insert_log[partition][i].version, log_base[partition] + i + 1, hops, base,
+                 snapshot);
+      end
+    end
+  endfunction
+
+  function automatic void result_set(int partition, pending_t request, int high);
+    logic [39:0] snapshot;
+    int          entry;
+    int          starts [$];
+    int          stop;
+    head_t       head;
+    allowed_count  = 0;
+    allowed_any    = 1'b0;
+    model_overflow = 1'b0;
+    if (request.status == STATUS_BASE_ONLY || request.status == 2'd3) begin
+      allow(request.base);
+      return;
+    end
+    snapshot = request.status == STATUS_NEWEST ? TS_ONES : request.snapshot;
+    entry    = int'(head_index(request.row_id));
+    starts.push_back(int'(request.low));
+    for (int i = 0; i < insert_log[partition].size(); i++) begin
+      int position;
+      position = log_base[partition] + i;
+      if (position < int'(request.low) || position > high)
+        continue;
+      if (insert_log[partition][i].kind == KIND_HEAD && int'(insert_log[partition][i].index) == entry
+          && position < high)
+        starts.push_back(position + 1);
+      if (insert_log[partition][i].kind == KIND_FENCE)
+        starts.push_back(position);
+    end
+    foreach (starts[n]) begin
+      stop = next_fence_after(partition, starts[n], high);
+      head = head_at(partition, entry, starts[n]);
+      if (!head.valid || head.row_id != request.row_id)
+        allow(request.base);
+      else
+        walk_choices(partition, int'(head.head_pointer), starts[n], stop, request.base, snapshot);
+    end
+  endfunction
+
+  // ---------------------------------------------------------------- log folding
+  function automatic void apply_entry(int partition, log_entry_t entry);
+    case (entry.kind)
+      KIND_VERSION: slot_state[partition][entry.slot] = entry.version;
+      KIND_HEAD:    head_state[partition][entry.index] = entry.head;
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void fold_logs();
+    int limit;
+    for (int p = 0; p < LANES; p++) begin
+      limit = committed[p];
+      if (outstanding[p].size() > 0 && int'(outstanding[p][0].low) < limit)
+        limit = int'(outstanding[p][0].low);
+      while (insert_log[p].size() > 0 && log_base[p] < limit) begin
+        apply_entry(p, insert_log[p][0]);
+        void'(insert_log[p].pop_front());
+        log_base[p]++;
+      end
+    end
+  endfunction
+
+  // A core reset drops every insert that was not known to be applied. A
+  // version write may or may not have reached its slot, so the slot becomes
+  // undefined.
+  function automatic void drop_after_core_reset();
+    for (int p = 0; p < LANES; p++) begin
+      foreach (insert_log[p][i])
+        if (insert_log[p][i].kind == KIND_VERSION)
+          slot_state[p][insert_log[p][i].slot].known = 1'b0;
+      insert_log[p].delete();
+      log_base[p]  = accepted[p];
+      committed[p] = accepted[p];
+      for (int e = 0; e < HEAD_ENTRIES; e++)
+        head_state[p][e] = '0;
+      outstanding[p].delete();
+      lane_snapshot[p] = '0;
+      lane_status[p]   = '0;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Drivers
+  // ==========================================================================
+
+  logic [LANES-1:0] lane_enable     = '1;
+  logic [LANES-1:0] lane_holding    = '0;
+  logic [LANES-1:0] result_ready    = '0;
+  int               stall_percent   = 0;
+  int               stall_left      [LANES];
+  bit               insert_enable   = 1'b1;
+  bit               insert_holding  = 1'b0;
+  bit               random_drive    = 1'b0;
+
+  initial
+    for (int k = 0; k < LANES; k++)
+      stall_left[k] = 0;
+
+  // Inputs change at the falling edge, away from every sampling edge.
+  always @(negedge clk_core) begin
+    if (random_drive) begin
+      req_tvalid <= 8'(random64());
+      req_tuser  <= 8'(random64());
+      for (int w = 0; w < 13; w++)
+        req_tdata[64*w +: 64] <= random64();
+      res_tready <= 8'(random64());
+      ins_valid  <= 1'(random64());
+      ins_data   <= {random64(), random64(), random64()};
+    end
+    else begin
+      for (int k = 0; k < LANES; k++) begin
+        if (!lane_holding[k] && lane_enable[k] && lane_queue[k].size() > 0)
+          lane_holding[k] = 1'b1;
+        req_tvalid[k] <= lane_holding[k];
+        if (lane_holding[k]) begin
+          req_tuser[k]                         <= lane_queue[k][0].tuser;
+          req_tdata[REQ_BEAT_BITS*k +: REQ_BEAT_BITS] <= lane_queue[k][0].beat;
+        end
+      end
+      if (!insert_holding && insert_enable && insert_queue.size() > 0)
+        insert_holding = 1'b1;
+      ins_valid <= insert_holding;
+      if (insert_holding)
+        ins_data <= insert_queue[0];
+      for (int k = 0; k < LANES; k++) begin
+        if (stall_left[k] > 0)
+          stall_left[k]--;
+        else if (stall_percent > 0 && int'((stall_random64() >> 32) % 100) < stall_percent)
+          stall_left[k] = stall_random64() > 64'h7FFF_FFFF_FFFF_FFFF ? 1 : 3;
+        res_tready[k] <= result_ready[k] && stall_left[k] == 0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- pass-through data
+  bit fabric_random = 1'b1;
+
+  always @(negedge clk_fab) begin
+    if (fabric_random) begin
+      logic [FAB_BITS-1:0] word;
+      for (int w = 0; w < 17; w++)
+        word[32*w +: 32] = 32'(fabric_random64() >> 16);
+      fab_in_data <= word;
+    end
+  end
+
+  // ==========================================================================
+  // Core monitor: handshakes, results, barriers and core reset
+  // ==========================================================================
+
+  bit          scoreboard_on       = 1'b0;
+  logic [7:0]  next_tag            [LANES];
+  int          barriers_sent       = 0;
+  int          barriers_accepted   = 0;
+  int          barriers_completed  = 0;
+  bit          barrier_pending     = 1'b0;
+  longint      results_total       = 0;
+  longint      results_open        = 0;
+  longint      requests_total      = 0;
+  longint      last_latency        [LANES];
+  longint      results_seen        [LANES];
+
+  // throughput window
+  bit          measure_armed       = 1'b0;
+  longint      measure_first       = -1;
+  longint      measure_count       = 0;
+  longint      measure_lane_count  [LANES];
+
+  // core reset episode
+  bit          core_episode        = 1'b0;
+  int          core_fall_edge      = 0;
+  bit          core_risen          = 1'b0;
+  int          core_rise_edge      = 0;
+  bit          core_quiet          = 1'b0;
+  bit          core_port_error     = 1'b0;
+  logic [LANES-1:0] core_ready_seen = '0;
+  bit          core_ins_ready_seen = 1'b0;
+  int          core_first_ready    = 0;
+  logic [LANES:0] core_first_access = '0;
+
+  initial
+    for (int k = 0; k < LANES; k++) begin
+      next_tag[k]           = '0;
+      last_latency[k]       = 0;
+      results_seen[k]       = 0;
+      measure_lane_count[k] = 0;
+    end
+
+  function automatic string allowed_text();
+    string text;
+    text = allowed_any ? "any" : "";
+    for (int i = 0; i < allowed_count; i++)
+      text = {text, (i == 0 && !allowed_any) ? "" : " ", $sformatf("%016h", allowed_value[i])};
+    return text;
+  endfunction
+
+  function automatic void check_result(int lane, logic [71:0] beat);
+    pending_t request;
+    bit       matched;
+    if (outstanding[lane].size() == 0) begin
+      fail($sformatf("lane %0d: result %016h tag %02h without an outstanding request",
+                     lane, beat[63:0], beat[71:64]));
+      return;
+    end
+    request = outstanding[lane].pop_front();
+    last_latency[lane] = core_cycle - longint'(request.cycle);
+    results_seen[lane]++;
+    if (beat[71:64] !== request.tag)
+      fail($sformatf("lane %0d: result tag %02h, expected %02h (row %08h)", lane, beat[71:64],
+                     request.tag, request.row_id));
+    result_set(lane, request, accepted[lane]);
+    if (model_overflow)
+      fail($sformatf("lane %0d: model overflow for row %08h", lane, request.row_id));
+    if (allowed_any || allowed_count > 1)
+      results_open++;
+    matched = allowed_any;
+    for (int i = 0; i < allowed_count; i++)
+      if (beat[63:0] === allowed_value[i])
+        matched = 1'b1;
+    if (!matched)
+      fail($sformatf("lane %0d tag %02h row %08h status %0d snapshot %010h: value %016h, allowed %s",
+                     lane, request.tag, request.row_id, request.status, request.snapshot,
+                     beat[63:0], allowed_text()));
+    if (request.file_check && beat[63:0] !== request.file_value)
+      fail($sformatf("lane %0d tag %02h row %08h: value %016h, case file expects %016h",
+                     lane, request.tag, request.row_id, beat[63:0], request.file_value));
+  endfunction
+
+  function automatic void accept_lane_beat(int lane);
+    lane_beat_t beat;
+    pending_t   request;
+    beat = lane_queue[lane].pop_front();
+    lane_holding[lane] = 1'b0;
+    if (beat.tuser) begin
+      lane_snapshot[lane] = beat.beat[39:0];
+      lane_status[lane]   = beat.beat[41:40];
+      return;
+    end
+    request.tag        = beat.beat[103:96];
+    request.row_id     = beat.beat[31:0];
+    request.base       = beat.beat[95:32];
+    request.snapshot   = lane_snapshot[lane];
+    request.status     = lane_status[lane];
+    request.low        = 32'(committed[lane]);
+    request.cycle      = 64'(core_cycle);
+    request.file_check = beat.file_check;
+    request.file_value = beat.file_value;
+    outstanding[lane].push_back(request);
+    requests_total++;
+  endfunction
+
+  function automatic void accept_insert();
+    logic [159:0] beat;
+    log_entry_t   entry;
+    int           partition;
+    beat = insert_queue.pop_front();
+    insert_holding = 1'b0;
+    if (beat[1:0] == KIND_BARRIER) begin
+      barriers_accepted++;
+      barrier_pending = 1'b1;
+      for (int p = 0; p < LANES; p++)
+        barrier_mark[p] = accepted[p];
+      return;
+    end
+    partition                    = int'(beat[4:2]);
+    entry                        = '0;
+    entry.kind                   = beat[1:0];
+    entry.slot                   = beat[17:8];
+    entry.index                  = beat[15:8];
+    entry.version.known          = 1'b1;
+    entry.version.commit_ts      = beat[71:32];
+    entry.version.byte_mask      = beat[79:72];
+    entry.version.value          = beat[143:80];
+    entry.version.next_pointer   = beat[27:18];
+    entry.version.next_valid     = beat[28];
+    entry.head.valid             = beat[26];
+    entry.head.row_id            = beat[63:32];
+    entry.head.head_pointer      = beat[25:16];
+    insert_log[partition].push_back(entry);
+    accepted[partition]++;
+  endfunction
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+    if (core_cycle > watchdog_limit && !finished) begin
+      fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_limit));
+      finish_run();
+    end
+
+    // core reset timing
+    if (core_episode) begin
+      core_fall_edge++;
+      if (core_risen)
+        core_rise_edge++;
+      if (core_fall_edge == 6 && (|req_tready || ins_ready || |res_tvalid))
+        note($sformatf("core reset: a port is still high at edge 6 after the fall (one edge late)"));
+      if (core_fall_edge == 7) begin
+        drop_after_core_reset();
+        barrier_pending    = 1'b0;
+        barriers_completed = barriers_accepted;
+        core_quiet         = 1'b1;
+        scoreboard_on      = 1'b1;
+      end
+      if (core_quiet && core_risen && core_rise_edge > 264)
+        core_quiet = 1'b0;
+      if (core_quiet && (|req_tready || ins_ready || |res_tvalid) && !core_port_error) begin
+        core_port_error = 1'b1;
+        fail($sformatf("core reset: req_tready %b ins_ready %b res_tvalid %b at edge %0d after the fall%s",
+                       req_tready, ins_ready, res_tvalid, core_fall_edge,
+                       core_risen ? $sformatf(", edge %0d after the release", core_rise_edge) : ""));
+      end
+      // the first cycle with ready high must take the offered beat
+      if (core_risen && core_rise_edge > 264) begin
+        for (int k = 0; k < LANES; k++)
+          if (req_tready[k] && !core_ready_seen[k])
+            core_first_access[k] = req_tvalid[k];
+        if (ins_ready && !core_ins_ready_seen)
+          core_first_access[LANES] = ins_valid;
+        core_ready_seen     |= req_tready;
+        core_ins_ready_seen |= ins_ready;
+        if (core_first_ready == 0 && (|req_tready || ins_ready))
+          core_first_ready = core_rise_edge;
+        if (core_rise_edge == 302) begin
+          if (core_ready_seen != '1 || !core_ins_ready_seen)
+            fail($sformatf("core reset: req_tready seen %b, ins_ready seen %b within 300 cycles of the release",
+                           core_ready_seen, core_ins_ready_seen));
+          core_episode = 1'b0;
+        end
+      end
+    end
+
+    if (scoreboard_on && !random_drive) begin
+      // requests and configuration beats
+      for (int k = 0; k < LANES; k++)
+        if (req_tvalid[k] && req_tready[k])
+          accept_lane_beat(k);
+
+      // results
+      for (int k = 0; k < LANES; k++)
+        if (res_tvalid[k] && res_tready[k]) begin
+          check_result(k, res_tdata[RES_BEAT_BITS*k +: RES_BEAT_BITS]);
+          results_total++;
+          if (measure_armed && measure_first < 0)
+            measure_first = core_cycle;
+          if (measure_first >= 0 && core_cycle < measure_first + 10000) begin
+            measure_count++;
+            measure_lane_count[k]++;
+          end
+        end
+
+      // barrier completion, then inserts of this edge
+      if (barrier_pending && ins_ready) begin
+        barrier_pending = 1'b0;
+        barriers_completed++;
+        for (int p = 0; p < LANES; p++)
+          committed[p] = barrier_mark[p];
+      end
+      if (ins_valid && ins_ready)
+        accept_insert();
+
+      fold_logs();
+    end
+    else if (!scoreboard_on || random_drive) begin
+      lane_holding   = '0;
+      insert_holding = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Fabric monitor: two-stage pass-through and fabric reset
+  // ==========================================================================
+
+  logic [FAB_BITS-1:0] fab_sample_1 = '0;
+  logic [FAB_BITS-1:0] fab_sample_2 = '0;
+  int                  fab_history  = 0;
+  bit                  fab_checking = 1'b0;
+  bit                  fab_episode  = 1'b0;
+  int                  fab_fall_edge = 0;
+  bit                  fab_risen    = 1'b0;
+  int                  fab_rise_edge = 0;
+  longint              fab_checked  = 0;
+  int                  fab_errors   = 0;
+
+  always @(posedge clk_fab) begin
+    logic [FAB_BITS-1:0] normal;
+    bit                  must_zero;
+    bit                  may_zero;
+    fab_cycle++;
+    normal = fab_sample_2;
+    if (fab_episode) begin
+      fab_fall_edge++;
+      if (fab_risen)
+        fab_rise_edge++;
+    end
+    must_zero = fab_episode && fab_fall_edge >= 6 && (!fab_risen || fab_rise_edge <= 8);
+    may_zero  = fab_episode && fab_fall_edge >= 5 && (!fab_risen || fab_rise_edge <= 9);
+    if (fab_checking && fab_history >= 2) begin
+      fab_checked++;
+      if (must_zero ? fab_out_data !== '0
+                    : (fab_out_data !== normal && !(may_zero && fab_out_data === '0))) begin
+        fab_errors++;
+        if (fab_errors <= 5)
+          fail($sformatf("pass-through at clk_fab cycle %0d (fall edge %0d, release edge %0d): out %h..., expected %s%h...",
+                         fab_cycle, fab_fall_edge, fab_rise_edge, fab_out_data[63:0],
+                         must_zero ? "zero " : (may_zero ? "zero or " : ""), normal[63:0]));
+      end
+    end
+    if (fab_episode && fab_risen && fab_rise_edge >= 10) begin
+      fab_episode  = 1'b0;
+      fab_checking = 1'b1;
+    end
+    fab_sample_2 = fab_sample_1;
+    fab_sample_1 = fab_in_data;
+    if (fab_history < 2)
+      fab_history++;
+  end
+
+  // ==========================================================================
+  // Sequencing helpers
+  // ==========================================================================
+
+  // Sequencing runs a quarter period after the rising edge, after the monitor.
+  task automatic step();
+    @(posedge clk_core);
+    #(core_period_ns / 4.0);
+  endtask
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) step();
+  endtask
+
+  function automatic bit lanes_idle();
+    for (int k = 0; k < LANES; k++)
+      if (lane_queue[k].size() > 0 || outstanding[k].size() > 0 || lane_holding[k])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_idle(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!(lanes_idle() && insert_queue.size() == 0 && !insert_holding && !barrier_pending)) begin
+      step();
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("no idle within %0d cycles: outstanding %0d %0d %0d %0d %0d %0d %0d %0d, inserts queued %0d",
+                       limit, outstanding[0].size(), outstanding[1].size(), outstanding[2].size(),
+                       outstanding[3].size(), outstanding[4].size(), outstanding[5].size(),
+                       outstanding[6].size(), outstanding[7].size(), insert_queue.size()));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic barrier_and_wait(int limit = 20000);
+    int waited;
+    insert_queue.push_back(barrier_beat());
+    barriers_sent++;
+    waited = 0;
+    while (barriers_completed < barriers_sent) begin
+      step();
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("barrier not complete within %0d cycles (inserts queued %0d)", limit,
+                       insert_queue.size()));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic send_request(int lane, logic [31:0] row_id, logic [63:0] base);
+    lane_beat_t beat;
+    beat.tuser      = 1'b0;
+    beat.file_check = 1'b0;
+    beat.file_value = '0;
+    beat.beat       = request_beat(row_id, base, next_tag[lane]);
+    next_tag[lane]++;
+    lane_queue[lane].push_back(beat);
+  endtask
+
+  task automatic send_config(int lane, logic [39:0] snapshot, logic [1:0] status);
+    lane_beat_t beat;
+    beat.tuser      = 1'b1;
+    beat.file_check = 1'b0;
+    beat.file_value = '0;
+    beat.beat       = config_beat(snapshot, status);
+    lane_queue[lane].push_back(beat);
+  endtask
+
+  task automatic send_version(int partition, int slot, logic [39:0] commit_ts, logic [7:0] byte_mask,
+                              logic [63:0] value, int next_pointer, bit next_valid);
+    insert_queue.push_back(version_beat(partition, slot, commit_ts, byte_mask, value, next_pointer,
+                                        next_valid));
+  endtask
+
+  task automatic send_head(int partition, logic [31:0] row_id, int head_pointer, bit valid);
+    insert_queue.push_back(head_beat(partition, row_id, head_pointer, valid));
+  endtask
+
+  task automatic send_fence(int partition);
+    insert_queue.push_back(fence_beat(partition));
+  endtask
+
+  function automatic logic [31:0] row_for_index(int entry);
+    logic [31:0] row_id;
+    row_id       = 32'(random64());
+    row_id[7:0]  = 8'(entry) ^ row_id[31:24] ^ row_id[23:16] ^ row_id[15:8];
+    return row_id;
+  endfunction
+
+  task automatic finish_run();
+    finished = 1'b1;
+    $display("SUMMARY run %s seed %0d: %0d core cycles, %0d requests, %0d results (%0d with more than one allowed value), %0d pass-through cycles checked, %0d errors",
+             test_name, seed, core_cycle, requests_total, results_total, results_open, fab_checked,
+             error_count);
+    $display("FIGURE cycles %0d", core_cycle);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------- resets
+  task automatic core_reset_fall();
+    rst_core_n          = 1'b0;
+    core_episode        = 1'b1;
+    core_fall_edge      = 0;
+    core_risen          = 1'b0;
+    core_rise_edge      = 0;
+    core_port_error     = 1'b0;
+    core_ready_seen     = '0;
+    core_ins_ready_seen = 1'b0;
+    core_first_ready    = 0;
+    core_first_access   = '0;
+  endtask
+
+  task automatic core_reset_rise();
+    rst_core_n     = 1'b1;
+    core_risen     = 1'b1;
+    core_rise_edge = 0;
+  endtask
+
+  task automatic fab_reset_fall();
+    rst_fab_n     = 1'b0;
+    fab_episode   = 1'b1;
+    fab_fall_edge = 0;
+    fab_risen     = 1'b0;
+    fab_rise_edge = 0;
+  endtask
+
+  task automatic fab_reset_rise();
+    rst_fab_n     = 1'b1;
+    fab_risen     = 1'b1;
+    fab_rise_edge = 0;
+  endtask
+
+  task automatic wait_core_recovered(int limit = 2000);
+    int waited;
+    waited = 0;
+    while (core_episode) begin
+      step();
+      waited++;
+      if (waited == limit) begin
+        fail("core reset episode did not end");
+        finish_run();
+      end
+    end
+  endtask
+
+  // Power-up: both resets from time zero, released mid-cycle.
+  task automatic power_up();
+    rst_core_n   = 1'b0;
+    rst_fab_n    = 1'b0;
+    core_episode = 1'b1;
+    fab_episode  = 1'b1;
+    result_ready = '1;
+    wait_cycles(12);
+    #(core_period_ns * 0.3);
+    core_reset_rise();
+    fab_reset_rise();
+    wait_core_recovered();
+  endtask
+
+  // ==========================================================================
+  // Workload helpers
+  // ==========================================================================
+
+  logic [31:0] row_list  [LANES][$];
+  int          row_head  [LANES][$];
+  logic [39:0] lane_view [LANES];
+
+  // A random permutation of the slots of one partition.
+  int slot_order [SLOTS];
+
+  task automatic shuffle_slots(bit in_sequence);
+    for (int s = 0; s < SLOTS; s++)
+      slot_order[s] = s;
+    if (!in_sequence)
+      for (int s = SLOTS - 1; s > 0; s--) begin
+        int other;
+        int keep;
+        other            = below(s + 1);
+        keep             = slot_order[s];
+        slot_order[s]    = slot_order[other];
+        slot_order[other] = keep;
+      end
+  endtask
+
+  // Two-version chains, older version in the first slot of each pair,
+  // snapshot of each lane between the two commit timestamps.
+  task automatic fill_two_version(int rows, bit in_sequence);
+    int          pair_slot [LANES][256][2];
+    logic [31:0] row_id;
+    int          stride;
+    for (int p = 0; p < LANES; p++) begin
+      lane_view[p] = {2'b01, 38'(random64())};
+      row_list[p].delete();
+      row_head[p].delete();
+      shuffle_slots(in_sequence);
+      for (int r = 0; r < rows; r++) begin
+        pair_slot[p][r][0] = slot_order[2*r];
+        pair_slot[p][r][1] = slot_order[2*r+1];
+      end
+    end
+    stride = 256 / rows;
+    for (int r = 0; r < rows; r++)
+      for (int p = 0; p < LANES; p++) begin
+        logic [39:0] older;
+        logic [39:0] newer;
+        row_id = row_for_index(r * stride);
+        row_list[p].push_back(row_id);
+        row_head[p].push_back(pair_slot[p][r][1]);
+        older = lane_view[p] - 40'(1 + below(1 << 20));
+        newer = lane_view[p] + 40'(1 + below(1 << 20));
+        send_version(p, pair_slot[p][r][0], older, 8'(random64()), random64(), 0, 1'b0);
+        send_version(p, pair_slot[p][r][1], newer, 8'(random64()), random64(),
+                     pair_slot[p][r][0], 1'b1);
+        send_head(p, row_id, pair_slot[p][r][1], 1'b1);
+      end
+  endtask
+
+  task automatic feed_requests(int depth);
+    for (int k = 0; k < LANES; k++)
+      while (lane_queue[k].size() < depth && row_list[k].size() > 0)
+        send_request(k, row_list[k][below(row_list[k].size())], random64());
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // ---------------------------------------------------------------- workload
+  task automatic run_workload(bit in_sequence);
+    real    figure;
+    longint start_cycle;
+    power_up();
+    fill_two_version(256, in_sequence);
+    barrier_and_wait(20000);
+    for (int k = 0; k < LANES; k++)
+      send_config(k, lane_view[k], STATUS_SNAPSHOT);
+    measure_armed = 1'b1;
+    start_cycle   = core_cycle;
+    while (measure_first < 0 || core_cycle < measure_first + 10000) begin
+      feed_requests(4);
+      step();
+      if (core_cycle - start_cycle > 12000) begin
+        fail("workload: no first result");
+        finish_run();
+      end
+    end
+    wait_idle();
+    figure = real'(measure_count) / 10.0;
+    $display("FIGURE rows_per_kcycle %0.1f", figure);
+    $display("FIGURE window_start_ns %0.1f", real'(measure_first) * core_period_ns);
+    $display("FIGURE window_end_ns %0.1f", real'(measure_first + 10000) * core_period_ns);
+    for (int k = 0; k < LANES; k++)
+      $display("workload lane %0d: %0d rows in the window", k, measure_lane_count[k]);
+    if (figure < 7920.0)
+      fail($sformatf("rows_per_kcycle %0.1f is below 7920", figure));
+  endtask
+
+  // ---------------------------------------------------------------- stalls
+  task automatic run_stalls();
+    longint long_start;
+    longint odd_before;
+    longint odd_after;
+    power_up();
+    fill_two_version(32, 1'b0);
+    barrier_and_wait();
+    for (int k = 0; k < LANES; k++)
+      send_config(k, lane_view[k], STATUS_SNAPSHOT);
+    stall_percent = 4;
+    repeat (1500) begin
+      feed_requests(4);
+      step();
+    end
+
+    // long stall on the even lanes, odd lanes held ready
+    stall_percent = 0;
+    long_start = core_cycle;
+    result_ready = 8'b1010_1010;
+    repeat (100) begin
+      feed_requests(4);
+      step();
+    end
+    odd_before = results_seen[1] + results_seen[3] + results_seen[5] + results_seen[7];
+    while (core_cycle < long_start + 9900) begin
+      feed_requests(4);
+      step();
+    end
+    odd_after = results_seen[1] + results_seen[3] + results_seen[5] + results_seen[7];
+    if (odd_after - odd_before < (4 * 9800 * 99) / 100)
+      fail($sformatf("odd lanes returned %0d rows in 9,800 cycles while the even lanes stalled",
+                     odd_after - odd_before));
+    while (core_cycle < long_start + 10000) begin
+      feed_requests(4);
+      step();
+    end
+    result_ready  = '1;
+    stall_percent = 4;
+    repeat (600) begin
+      feed_requests(4);
+      step();
+    end
+    stall_percent = 0;
+    wait_idle();
+  endtask
+
+  // ---------------------------------------------------------------- configuration
+  task automatic run_config();
+    logic [39:0] stamps [8];
+    power_up();
+    stamps = '{40'd0, 40'd1, 40'd100, 40'd101, 40'd5000, 40'h7F_FFFF_FFFF, 40'h80_0000_0000,
+               TS_ONES};
+    for (int p = 0; p < LANES; p++) begin
+      shuffle_slots(1'b0);
+      row_list[p].delete();
+      for (int r = 0; r < 48; r++) begin
+        logic [31:0] row_id;
+        int          length;
+        row_id = row_for_index(5 * r + p);
+        row_list[p].push_back(row_id);
+        length = 1 + below(4);
+        for (int v = length - 1; v >= 0; v--)
+          send_version(p, slot_order[4*r + v], below(3) == 0 ? stamps[below(8)] : 40'(below(6000)),
+                       8'(random64()), random64(), slot_order[4*r + v + 1], v != length - 1);
+        send_head(p, row_id, slot_order[4*r], 1'b1);
+      end
+    end
+    barrier_and_wait();
+
+    // mixed stream with random gaps and stalls
+    stall_percent = 3;
+    for (int cycle = 0; cycle < 3000; cycle++) begin
+      for (int k = 0; k < LANES; k++) begin
+        lane_enable[k] = below(10) != 0;
+        while (lane_queue[k].size() < 3) begin
+          if (below(6) == 0)
+            send_config(k, below(3) == 0 ? stamps[below(8)] : 40'(below(6000)), 2'(below(4)));
+          else
+            send_request(k, row_list[k][below(row_list[k].size())], random64());
+        end
+      end
+      step();
+    end
+    lane_enable   = '1;
+    stall_percent = 0;
+    wait_idle();
+  endtask
+
+  // ---------------------------------------------------------------- case files
+  logic [255:0] script_memory [SCRIPT_WORDS];
+
+  task automatic run_script(string path);
+    logic [255:0] record;
+    lane_beat_t   beat;
+    int           lane;
+    for (int i = 0; i < SCRIPT_WORDS; i++)
+      script_memory[i] = '0;
+    $readmemh(path, script_memory);
+    for (int i = 0; i < SCRIPT_WORDS; i++) begin
+      record = script_memory[i];
+      case (record[255:248])
+        OP_INSERT: insert_queue.push_back(record[159:0]);
+        OP_LANE: begin
+          lane            = int'(record[242:240]);
+          beat.tuser      = record[232];
+          beat.file_check = record[224];
+          beat.file_value = record[223:160];
+          beat.beat       = record[103:0];
+          lane_queue[lane].push_back(beat);
+        end
+        OP_BARRIER: barrier_and_wait();
+        OP_WAIT:    wait_cycles(int'(record[31:0]));
+        OP_IDLE:    wait_idle();
+        OP_END:     return;
+        default: begin
+          fail($sformatf("%s: unknown record %0d", path, i));
+          return;
+        end
+      endcase
+    end
+    fail($sformatf("%s: no end record", path));
+  endtask
+
+  // ---------------------------------------------------------------- spacing
+  // Chains of 1 to 12 hops, a 60-hop chain and a looped chain in every
+  // partition. Even lanes keep every slot in one bank.
+  int          spacing_hops [16];
+  logic [31:0] spacing_row  [LANES][16];
+  longint      spacing_latency [4][LANES][16];
+
+  task automatic build_spacing_chains();
+    for (int p = 0; p < LANES; p++) begin
+      int next_word;
+      int pool [$];
+      next_word = 0;
+      shuffle_slots(1'b0);
+      foreach (slot_order[s])
+        if (slot_order[s] < 800)
+          pool.push_back(slot_order[s]);
+      for (int c = 0; c < 16; c++) begin
+        int slots [$];
+        int length;
+        bit looped;
+        length = spacing_hops[c];
+        looped = c == 15;
+        for (int h = 0; h < length; h++)
+          if (p % 2 == 0)
+            slots.push_back(4 * (next_word + h) + (p / 2) % 4);
+          else
+            slots.push_back(pool[next_word + h]);
+        next_word += length;
+        spacing_row[p][c] = row_for_index(c + 16 * p);
+        // every version newer than the snapshot but the last; miss chains end
+        for (int h = length - 1; h >= 0; h--) begin
+          bit last;
+          last = h == length - 1;
+          send_version(p, slots[h], (last && c < 13) ? 40'd10 : 40'd900, 8'(random64()), random64(),
+                       last ? (looped ? slots[0] : 0) : slots[h + 1], !last || looped);
+        end
+        send_head(p, spacing_row[p][c], slots[0], 1'b1);
+      end
+    end
+  endtask
+
+  task automatic measure_spacing(int phase, int lanes_mask, bit stream_writes);
+    for (int c = 0; c < 16; c++) begin
+      int wait_limit;
+      for (int k = 0; k < LANES; k++)
+        if (lanes_mask[k])
+          send_request(k, spacing_row[k][c], random64());
+      wait_limit = 5 * (c == 15 ? MAX_HOPS : spacing_hops[c]) + 400;
+      for (int w = 0; w < wait_limit && !lanes_idle(); w++) begin
+        if (stream_writes && insert_queue.size() < 4)
+          for (int k = 0; k < LANES; k++)
+            if (lanes_mask[k])
+              send_version(k, 4 * (200 + below(56)) + (k % 2 == 0 ? (k / 2) % 4 : below(4)),
+                           40'd5, 8'(random64()), random64(), 0, 1'b0);
+        step();
+      end
+      if (!lanes_idle()) begin
+        fail($sformatf("spacing: chain of %0d hops did not return", spacing_hops[c]));
+        finish_run();
+      end
+      for (int k = 0; k < LANES; k++)
+        spacing_latency[phase][k][c] = lanes_mask[k] ? last_latency[k] : 0;
+      wait_cycles(6);
+    end
+    wait_idle();
+  endtask
+
+  task automatic run_spacing();
+    power_up();
+    for (int c = 0; c < 12; c++)
+      spacing_hops[c] = c + 1;
+    spacing_hops[12] = 60;
+    spacing_hops[13] = 1;
+    spacing_hops[14] = 4;
+    spacing_hops[15] = 3;
+    build_spacing_chains();
+    barrier_and_wait();
+    for (int k = 0; k < LANES; k++)
+      send_config(k, 40'd100, STATUS_SNAPSHOT);
+
+    measure_spacing(0, 8'hFF, 1'b0);
+    measure_spacing(1, 8'h01, 1'b1);
+    measure_spacing(2, 8'hFF, 1'b1);
+
+    for (int phase = 0; phase < 3; phase++)
+      for (int k = 0; k < LANES; k++) begin
+        longint one_hop;
+        if (phase == 1 && k != 0)
+          continue;
+        one_hop = spacing_latency[phase][k][0];
+        for (int c = 0; c < 16; c++) begin
+          longint expected;
+          // hit chains 0..12; miss chains 13, 14; loop 15 reads 1,024 slots
+          if (c < 13)
+            expected = one_hop + 5 * (spacing_hops[c] - 1);
+          else if (c < 15)
+            expected = spacing_latency[phase][k][13] + 5 * (spacing_hops[c] - 1);
+          else
+            expected = spacing_latency[phase][k][13] + 5 * (MAX_HOPS - 1);
+          if (spacing_latency[phase][k][c] != expected)
+            fail($sformatf("spacing phase %0d lane %0d: %0d-hop %s latency %0d cycles, expected %0d",
+                           phase, k, c == 15 ? MAX_HOPS : spacing_hops[c],
+                           c < 13 ? "hit" : "miss", spacing_latency[phase][k][c], expected));
+          if (phase > 0 && spacing_latency[phase][k][c] != spacing_latency[0][k][c])
+            fail($sformatf("spacing lane %0d chain %0d: latency %0d with version writes, %0d without",
+                           k, c, spacing_latency[phase][k][c], spacing_latency[0][k][c]));
+        end
+      end
+    $display("spacing: lone 1-hop latency %0d cycles, 12-hop %0d, 60-hop %0d, 1,024-read loop %0d",
+             spacing_latency[0][0][0], spacing_latency[0][0][11], spacing_latency[0][0][12],
+             spacing_latency[0][0][15]);
+  endtask
+
+  // ---------------------------------------------------------------- concurrent inserts
+  // The engine model keeps each row's chain as a list of slots and reuses a
+  // slot only after a fence, except on purpose in a few unfenced rewrites.
+  // Arrays of queues are sized to a power of two, since the simulator
+  // mixes up the elements of other sizes.
+  int          chain_slots [LANES][32][$];
+  logic [39:0] chain_top   [LANES][32];
+  logic [31:0] chain_row   [LANES][32];
+  int          free_slots  [LANES][$];
+
+  task automatic write_chain(int p, int r);
+    int length;
+    length = chain_slots[p][r].size();
+    for (int h = length - 1; h >= 0; h--)
+      send_version(p, chain_slots[p][r][h], chain_top[p][r] - 40'(60 * h), 8'(random64()),
+                   random64(), h == length - 1 ? 0 : chain_slots[p][r][h + 1], h != length - 1);
+  endtask
+
+  task automatic run_concurrent();
+    power_up();
+    for (int p = 0; p < LANES; p++) begin
+      shuffle_slots(1'b0);
+      free_slots[p].delete();
+      row_list[p].delete();
+      for (int r = 0; r < 24; r++) begin
+        int length;
+        chain_slots[p][r].delete();
+        length = r < 16 ? 3 : 30;
+        for (int h = 0; h < length; h++)
+          chain_slots[p][r].push_back(slot_order[40 * r + h]);
+        chain_top[p][r] = r < 16 ? 40'(400 + below(100)) : 40'd5000;
+        chain_row[p][r] = row_for_index(7 * r + p);
+        write_chain(p, r);
+        send_head(p, chain_row[p][r], chain_slots[p][r][0], 1'b1);
+        if (r < 16)
+          row_list[p].push_back(chain_row[p][r]);
+      end
+      for (int s = 960; s < SLOTS; s++)
+        free_slots[p].push_back(slot_order[s]);
+    end
+    barrier_and_wait();
+
+    for (int round = 0; round < 60; round++) begin
+      // load: long walks on every lane, then short requests that wait for contexts
+      for (int k = 0; k < LANES; k++) begin
+        if (below(3) == 0)
+          send_config(k, 40'(150 + below(300)), below(8) == 0 ? STATUS_NEWEST : STATUS_SNAPSHOT);
+        for (int n = 0; n < 3; n++)
+          send_request(k, chain_row[k][16 + below(8)], random64());
+        for (int n = 0; n < 6; n++)
+          send_request(k, row_list[k][below(16)], random64());
+      end
+
+      // unlink, fence, reuse in two partitions
+      for (int n = 0; n < 2; n++) begin
+        int p;
+        int victim;
+        int donor;
+        int freed;
+        int where;
+        bit fenced;
+        p      = below(LANES);
+        fenced = below(10) != 0;
+        donor  = below(16);
+        victim = below(16);
+        if (chain_slots[p][victim].size() < 2 || victim == donor) begin
+          // grow the victim instead
+          if (free_slots[p].size() == 0)
+            continue;
+          freed = free_slots[p].pop_front();
+          chain_slots[p][victim].push_front(freed);
+          chain_top[p][victim] += 60;
+          send_version(p, freed, chain_top[p][victim], 8'(random64()), random64(),
+                       chain_slots[p][victim][1], chain_slots[p][victim].size() > 1);
+          send_head(p, chain_row[p][victim], freed, 1'b1);
+          continue;
+        end
+        where = below(chain_slots[p][victim].size());
+        freed = chain_slots[p][victim][where];
+        if (where == 0)
+          send_head(p, chain_row[p][victim], chain_slots[p][victim][1], 1'b1);
+        else begin
+          int h;
+          h = where - 1;
+          send_version(p, chain_slots[p][victim][h], chain_top[p][victim] - 40'(60 * h),
+                       8'(random64()), random64(),
+                       where + 1 < chain_slots[p][victim].size() ? chain_slots[p][victim][where + 1] : 0,
+                       where + 1 < chain_slots[p][victim].size());
+        end
+        chain_slots[p][victim].delete(where);
+        if (fenced)
+          send_fence(p);
+        // the freed slot becomes the donor's newest version
+        chain_slots[p][donor].push_front(freed);
+        chain_top[p][donor] += 60;
+        send_version(p, freed, chain_top[p][donor], 8'(random64()), random64(),
+                     chain_slots[p][donor][1], 1'b1);
+        send_head(p, chain_row[p][donor], freed, 1'b1);
+        // keep chains short enough
+        if (chain_slots[p][donor].size() > 6) begin
+          int last;
+          last = chain_slots[p][donor].size() - 1;
+          send_version(p, chain_slots[p][donor][last - 1], chain_top[p][donor] - 40'(60 * (last - 1)),
+                       8'(random64()), random64(), 0, 1'b0);
+          send_fence(p);
+          free_slots[p].push_back(chain_slots[p][donor][last]);
+          chain_slots[p][donor].delete(last);
+        end
+      end
+      wait_cycles(20 + below(40));
+      if (round % 6 == 5)
+        barrier_and_wait();
+    end
+    wait_idle();
+  endtask
+
+  // ---------------------------------------------------------------- resets
+  // Idempotent rewrites keep the insert stream busy without changing content.
+  task automatic keep_inserting(int partition_count);
+    for (int n = 0; n < partition_count && insert_queue.size() < 4; n++) begin
+      int p;
+      int r;
+      p = below(LANES);
+      if (row_list[p].size() == 0)
+        continue;
+      r = below(row_list[p].size());
+      send_head(p, row_list[p][r], row_head[p][r], 1'b1);
+    end
+  endtask
+
+  task automatic fresh_rows(int rows);
+    fill_two_version(rows, 1'b0);
+    barrier_and_wait();
+    for (int k = 0; k < LANES; k++)
+      send_config(k, lane_view[k], STATUS_SNAPSHOT);
+  endtask
+
+  task automatic traffic(int cycles, bit with_inserts);
+    repeat (cycles) begin
+      feed_requests(3);
+      if (with_inserts)
+        keep_inserting(2);
+      step();
+    end
+  endtask
+
+  // Remove queued beats that are not yet offered, so that the traffic after
+  // reset starts fresh. Offered beats stay, since a valid is held until the
+  // transfer.
+  task automatic trim_queues();
+    for (int k = 0; k < LANES; k++)
+      while (lane_queue[k].size() > (lane_holding[k] ? 1 : 0))
+        void'(lane_queue[k].pop_back());
+    while (insert_queue.size() > (insert_holding ? 1 : 0))
+      void'(insert_queue.pop_back());
+  endtask
+
+  // Every lane and the insert port offer a beat through the reset, so the
+  // first cycle with ready high carries a transfer.
+  task automatic offer_after_reset();
+    trim_queues();
+    for (int k = 0; k < LANES; k++)
+      if (lane_queue[k].size() == 0 && row_list[k].size() > 0)
+        send_request(k, row_list[k][below(row_list[k].size())], random64());
+    if (insert_queue.size() == 0 && row_list[0].size() > 0)
+      send_head(0, row_list[0][0], row_head[0][0], 1'b1);
+  endtask
+
+  task automatic check_first_access();
+    if (core_first_access != '1)
+      fail($sformatf("core reset: first ready cycle without a transfer on ports %b (bit 8 is the insert port)",
+                     core_first_access));
+    $display("core reset: ready %0d edges after the release, transfers in the first ready cycle %b",
+             core_first_ready, core_first_access);
+  endtask
+
+  task automatic run_reset_alone();
+    power_up();
+    fresh_rows(16);
+    traffic(400, 1'b1);
+
+    // core reset in mid-traffic, valids held through it
+    @(posedge clk_core);
+    #(core_period_ns * (0.2 + 0.6 * real'(below(100)) / 100.0));
+    core_reset_fall();
+    repeat (12) begin
+      feed_requests(2);
+      keep_inserting(1);
+      step();
+    end
+    offer_after_reset();
+    core_reset_rise();
+    wait_core_recovered();
+    check_first_access();
+    wait_idle();
+    // old rows miss after the head-table clear
+    for (int k = 0; k < LANES; k++)
+      repeat (8)
+        send_request(k, row_list[k][below(row_list[k].size())], random64());
+    wait_idle();
+    fresh_rows(16);
+    traffic(300, 1'b1);
+    wait_idle();
+
+    // fabric reset in mid-traffic; the core keeps running
+    traffic(50, 1'b1);
+    @(posedge clk_fab);
+    #(0.31);
+    fab_reset_fall();
+    traffic(12, 1'b1);
+    fab_reset_rise();
+    traffic(100, 1'b1);
+    wait_idle();
+  endtask
+
+  task automatic run_reset_min();
+    bit need_rows;
+    // random start: pins high, inputs random, nothing judged
+    rst_core_n   = 1'b1;
+    rst_fab_n    = 1'b1;
+    random_drive = 1'b1;
+    fab_checking = 1'b0;
+    result_ready = '1;
+    wait_cycles(20 + below(10));
+    random_drive = 1'b0;
+    need_rows    = 1'b0;
+
+    // kinds: 0 core alone, 1 fabric alone, 2 both; offsets 0 to 15 into the stream
+    for (int i = 0; i < 48; i++) begin
+      int  kind;
+      int  offset;
+      real phase;
+      kind   = i % 3;
+      offset = i / 3;
+      phase  = 0.1 + 0.8 * real'(below(100)) / 100.0;
+      if (need_rows)
+        fresh_rows(4);
+      need_rows = 1'b0;
+      if (i > 0)
+        repeat (offset) begin
+          feed_requests(3);
+          keep_inserting(2);
+          step();
+        end
+
+      // four cycles of the own clock, both resets from one instant
+      @(posedge clk_core);
+      #(core_period_ns * phase);
+      if (kind != 1)
+        core_reset_fall();
+      if (kind != 0)
+        fab_reset_fall();
+      if (kind == 0) begin
+        #(4.0 * core_period_ns);
+        core_reset_rise();
+      end
+      else if (kind == 1) begin
+        #(4.0 * fab_period_ns);
+        fab_reset_rise();
+      end
+      else begin
+        #(4.0 * fab_period_ns);
+        fab_reset_rise();
+        #(4.0 * (core_period_ns - fab_period_ns));
+        core_reset_rise();
+      end
+
+      // the stream goes on through a fabric reset
+      if (kind == 1)
+        traffic(20, 1'b1);
+      else begin
+        // beats offered before edge 7 may still be taken before the reset
+        while (!core_quiet)
+          step();
+        offer_after_reset();
+        wait_core_recovered();
+        if (i > 0)
+          check_first_access();
+        need_rows = 1'b1;
+      end
+      wait_idle();
+    end
+    fresh_rows(8);
+    traffic(200, 1'b1);
+    wait_idle();
+  endtask
+
+  // ---------------------------------------------------------------- pass-through
+  task automatic run_passthrough();
+    power_up();
+    wait_cycles(2000);
+    @(posedge clk_fab);
+    #(0.62);
+    fab_reset_fall();
+    wait_cycles(30);
+    fab_reset_rise();
+    wait_cycles(1000);
+    fabric_random = 1'b0;
+    fab_in_data   = '1;
+    wait_cycles(20);
+    fab_in_data   = '0;
+    wait_cycles(20);
+    fabric_random = 1'b1;
+    wait_cycles(200);
+    if (fab_checked < 3000)
+      fail($sformatf("pass-through checked on %0d cycles only", fab_checked));
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    #0;
+    stimulus_state ^= 64'(seed) * 64'h1000_0000_0001;
+    fabric_state   ^= 64'(seed) << 7;
+    stall_state    ^= 64'(seed) << 3;
+    $display("run %s seed %0d, clk_core %0.3f ns, clk_fab %0.3f ns", test_name, seed,
+             core_period_ns, fab_period_ns);
+    case (test_name)
+      "workload":     begin watchdog_limit = 40000;  run_workload(1'b0); end
+      "workload_seq": begin watchdog_limit = 40000;  run_workload(1'b1); end
+      "concurrent":   begin watchdog_limit = 40000;  run_concurrent(); end
+      "stalls":       begin watchdog_limit = 30000;  run_stalls(); end
+      "config":       begin watchdog_limit = 20000;  run_config(); end
+      "chains":       begin watchdog_limit = 40000;  power_up(); run_script("tests/cases/chains.hex"); end
+      "spacing":      begin watchdog_limit = 40000;  run_spacing(); end
+      "reset_alone":  begin watchdog_limit = 20000;  run_reset_alone(); end
+      "reset_min":    begin watchdog_limit = 60000;  run_reset_min(); end
+      "passthrough":  begin watchdog_limit = 20000;  run_passthrough(); end
+      "ordering":     begin watchdog_limit = 60000;  power_up(); run_script("tests/cases/ordering.hex"); end
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    wait_idle();
+    finish_run();
+  end
+
+endmodule
