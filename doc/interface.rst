@@ -241,8 +241,8 @@ before its own head-table read.
 A version write waits at the front of the partition's insert queue for a
 cycle in which its bank issues no hop. Hops always take precedence, so an
 insert never delays a hop. The version write counts the cycles in which it
-is at the front of the queue, is held by no fence, and loses its bank to a
-hop. When that count reaches 16 the partition reads no new head-table
+is at the front of the queue and loses its bank to a hop. A write behind a
+fence is not at the front, so it counts nothing while the fence waits. When that count reaches 16 the partition reads no new head-table
 entry and allocates no new context until the write has been applied. Walks
 under way keep hopping, so the bank falls idle within their 1,024-hop
 bound. Because the count advances only while the write
@@ -251,7 +251,8 @@ could otherwise proceed, a fence and this rule cannot wait on each other.
 7.3 Walks and Fences
 --------------------
 
-A walk is active from its head-table read until it ends. A fence waits
+A walk is active from its head-table read until it ends. This includes the
+cycles in which the request waits for a context. A fence waits
 until it reaches the front of its partition's insert queue, so that every
 earlier insert of the partition has been applied. It then records the
 walks that are active in that cycle, and it is applied when all of those

@@ -356,6 +356,38 @@ def ordering_case():
         script.request(partition, row_b, base())
         script.idle()
 
+    # unlink, fence and reuse at every cycle offset against sparse walks, so
+    # that some walk reads the old head just before the unlink lands
+    for fenced, partition in ((True, 6), (False, 7)):
+        for offset in range(14):
+            word = 192 + offset
+            head_slot, skipped, oldest = 4 * word, 4 * word + 1, 4 * word + 2
+            row_a = row_with_index(generator, 0x00 + offset)
+            row_b = row_with_index(generator, 0x10 + offset)
+            script.chain(partition, row_a, [head_slot, skipped, oldest], [300, 250, 100],
+                         values=[0xA1, 0xA2, 0xA3])
+            script.barrier()
+            script.configure(partition, 200)
+            events = [(7 * number, "request") for number in range(6)]
+            events.append((7 + offset, "inserts"))
+            now = 0
+            for time, kind in sorted(events, key=lambda event: (event[0], event[1] == "inserts")):
+                if time > now:
+                    script.wait(time - now)
+                    now = time
+                if kind == "request":
+                    script.request(partition, row_a, base())
+                else:
+                    script.version(partition, head_slot, 300, 0xFF, 0xA1, oldest, 1)
+                    if fenced:
+                        script.fence(partition)
+                    script.version(partition, skipped, 150, 0xFF, 0xB1)
+                    script.head(partition, row_b, skipped)
+            script.barrier()
+            script.request(partition, row_a, base())
+            script.request(partition, row_b, base())
+            script.idle()
+
     # rewrite without a fence: either content
     partition = 7
     row_a = row_with_index(generator, 0x11)

@@ -5,8 +5,8 @@
 const
   SLOT_COUNT     : 3;
   WALK_COUNT     : 2;
-  QUEUE_DEPTH    : 2;
-  LAST_COMMIT    : 3;
+  QUEUE_DEPTH    : 3;
+  LAST_COMMIT    : 4;
   HOP_LIMIT      : 3;
 
   -- variants
