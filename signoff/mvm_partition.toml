@@ -11,7 +11,7 @@ outline = "base"
 
 # ---------------------------------------------------------------- results
 [files]
-synth = "build/flow/results/asap7/mvm_partition/$outline/1_synth.v"
+synth = "build/flow/results/asap7/mvm_partition/$outline/1_2_yosys.v"
 odb   = "build/flow/results/asap7/mvm_partition/$outline/6_final.odb"
 gds   = "build/flow/results/asap7/mvm_partition/$outline/6_final.gds"
 

@@ -11,7 +11,7 @@ outline = "base"
 
 # ---------------------------------------------------------------- results
 [files]
-synth = "build/flow_top/results/asap7/mvm_top/$outline/1_synth.v"
+synth = "build/flow_top/results/asap7/mvm_top/$outline/1_2_yosys.v"
 odb   = "build/flow_top/results/asap7/mvm_top/$outline/6_final.odb"
 gds   = "build/flow_top/results/asap7/mvm_top/$outline/6_final.gds"
 

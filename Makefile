@@ -1,0 +1,89 @@
+# ============================================================================
+# Makefile  Model, bench, flow stages and sign-off of Kumasi-MVM
+# ============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+OUTLINE   ?= base
+export TMPDIR := /tmp
+
+ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OUTLINE=$(OUTLINE)
+PARTITION = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mvm_partition/config.mk WORK_HOME=$(CURDIR)/build/flow
+TOP       = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mvm_top/config.mk WORK_HOME=$(CURDIR)/build/flow_top
+
+TOP_RESULTS       = build/flow_top/results/asap7/mvm_top/$(OUTLINE)
+
+.PHONY: all model cases bench mutants ci signoff signoff-partition signoff-top \
+        partition-synth partition-floorplan partition-gpl partition-place partition-cts \
+        partition-route partition-finish partition-views \
+        top-synth top-floorplan top-place top-cts top-route top-finish \
+        check-floorplan check-floorplan-bad early-partition early-top
+
+all: partition-finish top-finish
+
+# ---------------------------------------------------------------- models and bench
+model:
+	$(MAKE) -C model
+
+cases:
+	python3 model/gen_cases.py
+
+bench:
+	signoff run signoff/mvm_top.toml --only lock,design,bench --out build/signoff/bench_top
+
+mutants:
+	signoff run signoff/mvm_top.toml --only mutants --out build/signoff/mutants_top
+
+# ---------------------------------------------------------------- partition flow
+include flow/partition.mk
+
+partition-cts:
+	$(PARTITION) cts
+
+partition-route:
+	$(PARTITION) route
+
+partition-finish:
+	$(PARTITION) finish
+
+# ---------------------------------------------------------------- top flow
+top-synth:
+	$(TOP) synth
+
+top-floorplan:
+	$(TOP) floorplan
+
+top-place:
+	$(TOP) place
+
+top-cts:
+	$(TOP) cts
+
+top-route:
+	$(TOP) route
+
+top-finish:
+	$(TOP) finish
+
+# ---------------------------------------------------------------- own checks
+check-floorplan: partition-place
+
+check-floorplan-bad: partition-place
+	scripts/check_floorplan_bad.sh
+
+early-partition: partition-place
+	signoff run signoff/mvm_partition.toml --early $(PARTITION_RESULTS)/3_place.odb --out build/signoff/early_partition
+
+early-top: top-synth
+	signoff run signoff/mvm_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_top
+
+ci:
+	scripts/ci.sh
+
+# ---------------------------------------------------------------- sign-off
+signoff-partition: partition-finish
+	signoff run signoff/mvm_partition.toml -D outline=$(OUTLINE)
+
+signoff-top: top-finish
+	signoff run signoff/mvm_top.toml -D outline=$(OUTLINE)
+
+signoff: signoff-partition signoff-top

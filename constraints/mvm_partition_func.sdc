@@ -1,0 +1,8 @@
+# ==========================================================================
+# mvm_partition_func.sdc  Partition constraints, functional mode
+# ==========================================================================
+
+set clock_period 1111
+set test_value   0
+
+source [file join [file dirname [info script]] mvm_partition_common.sdc]

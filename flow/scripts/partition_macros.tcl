@@ -1,0 +1,78 @@
+# ==========================================================================
+# partition_macros.tcl  Delta banks, head table and stashes of a partition
+# ==========================================================================
+# The pin edge (south) faces the spine. The delta banks stand along the
+# north edge with their pin edges towards the context array in the middle,
+# and the head table and stashes stand on the south edge beside the
+# request intake and the result return. Macros are found by master.
+
+set block  [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set core   [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($micron)}]
+set core_y0 [expr {[$core yMin] / double($micron)}]
+set core_x1 [expr {[$core xMax] / double($micron)}]
+set core_y1 [expr {[$core yMax] / double($micron)}]
+
+proc macros_of {block master_name} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
+}
+
+proc place_at {inst x y orient} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+  $inst setPlacementStatus FIRM
+  utl::info FLW 910 "[$inst getName] ([[$inst getMaster] getName]) at ($x, $y) $orient"
+}
+
+# --------------------------------------------------------------- sizes
+set banks      [macros_of $block fakeram_256x128]
+set heads      [macros_of $block fakeram_256x64]
+set stashes    [macros_of $block fakeregfile_64x64]
+if {[llength $banks] != 4 || [llength $heads] != 1 || [llength $stashes] != 2} {
+  error "partition_macros: expected 4 banks, 1 head table and 2 stashes, found\
+         [llength $banks], [llength $heads] and [llength $stashes]"
+}
+set bank_width   [expr {[[[lindex $banks 0] getMaster] getWidth] / double($micron)}]
+set bank_height  [expr {[[[lindex $banks 0] getMaster] getHeight] / double($micron)}]
+set head_width   [expr {[[[lindex $heads 0] getMaster] getWidth] / double($micron)}]
+set stash_width  [expr {[[[lindex $stashes 0] getMaster] getWidth] / double($micron)}]
+
+# The 265 signals of an outer bank leave southwards through a 20 um
+# channel on its pin side, which also holds its 128 read-data registers and
+# the hold buffers of its inputs. A small macro keeps 14 um on its pin side
+# for the same purpose.
+set bank_channel  20.0
+set small_channel 14.0
+
+# --------------------------------------------------------------- delta banks
+# West pair mirrored so that its pins face east, east pair in R0.
+set bank_y [expr {$core_y1 - $bank_height}]
+place_at [lindex $banks 0] $core_x0                                          $bank_y MY
+place_at [lindex $banks 1] [expr {$core_x0 + $bank_width + $bank_channel}]     $bank_y MY
+place_at [lindex $banks 2] [expr {$core_x1 - 2 * $bank_width - $bank_channel}] $bank_y R0
+place_at [lindex $banks 3] [expr {$core_x1 - $bank_width}]                     $bank_y R0
+
+# --------------------------------------------------------------- head table and stashes
+# West part of the middle, flush with the pin edge, pins facing the lanes.
+set middle_x0 [expr {$core_x0 + 2 * $bank_width + $bank_channel}]
+set x [expr {$middle_x0 + $small_channel}]
+place_at [lindex $heads 0] $x $core_y0 R0
+set x [expr {$x + $head_width + $small_channel}]
+foreach stash $stashes {
+  place_at $stash $x $core_y0 R0
+  set x [expr {$x + $stash_width + $small_channel}]
+}
+
+# --------------------------------------------------------------- keep-outs
+source [file join [file dirname [info script]] macro_keepouts.tcl]
+foreach inst [concat $banks $heads $stashes] {
+  add_macro_keepout $inst
+}
