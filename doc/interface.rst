@@ -338,11 +338,14 @@ latency can be one edge longer.
 Event                                       Edge
 ==========================================  =================================
 req_tready, ins_ready, res_tvalid low       after edge 5
-every other clk_core register cleared       at edge 6
+every other clk_core control register       cleared at edge 6
 ==========================================  =================================
 
-A transfer that completes at edge 5 or earlier and has no result before
-edge 6 is dropped without a result. No port completes a transfer at or
+Control registers are the valid bits, pointers, counters, credit counters,
+state registers and the lane configuration. Data registers (values, tags,
+timestamps and pointers held beside a valid bit) are not reset, because the
+control registers that qualify them are. A transfer that completes at edge
+5 or earlier and has no result before edge 6 is dropped without a result. No port completes a transfer at or
 after the edge that resets the stage behind it.
 
 After rst_core_n rises, every clk_core register leaves reset at edge 9

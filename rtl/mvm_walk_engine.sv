@@ -246,6 +246,9 @@ module mvm_walk_engine
   end
 
   // ---------------------------------------------------------------- edge 4: hop result at the context array
+  // Each bank keeps its own hop result. The choice between banks is made in
+  // front of each context after edge 4, which is safe because a context has
+  // at most one hop in flight.
   logic [CONTEXTS-1:0]   result_select     [BANKS];
   logic [BANKS-1:0]      result_hit;
   logic [BANKS-1:0]      result_next_valid;
@@ -263,13 +266,17 @@ module mvm_walk_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      result_hit[b]        <= read_word_3[b].commit_ts <= hop_snapshot_3[b];
-      result_next_valid[b] <= read_word_3[b].next_valid;
-      result_next[b]       <= read_word_3[b].next;
-      result_mask[b]       <= read_word_3[b].mask;
-      result_value[b]      <= read_word_3[b].value;
+  for (genvar b = 0; b < BANKS; b++) begin : g_result
+    version_word_t word;
+
+    assign word = read_word_3[b];
+
+    always_ff @(posedge clk) begin
+      result_hit[b]        <= word.commit_ts <= hop_snapshot_3[b];
+      result_next_valid[b] <= word.next_valid;
+      result_next[b]       <= word.next;
+      result_mask[b]       <= word.mask;
+      result_value[b]      <= word.value;
     end
   end
 
