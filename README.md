@@ -1,0 +1,69 @@
+# Kumasi-MVM
+
+Kumasi-MVM is the multi-version tuple materializer of an HTAP database
+accelerator, hardened on ASAP7 at 900 MHz. For each row that the column
+scanner sends on one of eight AXI4-Stream request lanes, it walks the row's
+version chain from newest to oldest and returns the version that the lane's
+snapshot can see, byte-merged onto the base value, in request order. The
+transaction engine writes versions and chain heads through one 160-bit insert
+stream, and a 544-bit clk_fab bus crosses the block through exactly two
+register stages.
+
+The block has two levels: `mvm_partition` (one walk pipeline with seven SRAM
+macros, hardened once and placed eight times) and `mvm_top` (lane staging,
+result FIFOs, insert stream, pass-through and the eight partitions, 56 macros).
+
+![Partition, base outline, after detailed placement](runs/mvm_partition_base_placed.png)
+
+*mvm_partition after detailed placement (run of commit 9326069): four delta
+banks along the north edge with their pins facing the context array, the head
+table and both stashes near the south pin edge.*
+
+## Targets and results
+
+The table gives each target against the latest measured figure and the run
+that gave it. Figures on SRAM paths rest on the kit's typical-only memory
+views and are estimates.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Throughput, random slots | at least 7,920 rows per 1,000 cycles | 7,983.7 | `signoff --only design,bench`, bench run workload, commit 7bb770f |
+| Throughput, slots in sequence | at least 7,920 | 8,000.0 | bench run workload_seq, commit 7bb770f |
+| Testbench | every run passes | 11 of 11 runs pass | `signoff --only design,bench`, commit 7bb770f |
+| Mutants | 85% of 30, 70% of 20 in control | 83.3% of 30 (25), control passed | `signoff --only mutants`, commit 7bb770f: open |
+| Partition cells | about 23,000 (limit 46,000 x 1.5) | 29,726 | partition synthesis, commit 9326069 |
+| Partition utilization | 51% | 50.2% after detailed placement | `make partition-place`, commit 9326069 |
+| Partition clk_core WNS at placement, SS | within about 5% (-55 ps) | -2.0 ps (flow SDC), +263.8 ps (func SDC) | `make partition-place`, commit 9326069 |
+| Top own cells | about 16,000 (limit 32,000 x 1.5) | 18,088 (standalone Yosys count) | top RTL synthesis trial, commit 7bb770f |
+| Sign-off, both levels | SIGNOFF PASS | not run yet | |
+
+## State
+
+Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the
+design-review table (`doc/design_review.rst`), the Murphi protocol models
+(`make model`, `doc/protocol_models.rst`), the full-size RTL of both levels,
+the reference model and the top-level testbench, and the partition flow
+through detailed placement with its checks.
+
+Open: the mutant score (listed in `signoff/pending`), the top's flow, scan
+stitching, clock trees, routing, GDS and the whole sign-off runs of both
+levels, and the narrowed outline. The design is not signed off.
+
+## Use
+
+Tools the project needs: the `signoff` command (the project's sign-off), Yosys
+with read_slang, OpenROAD and OpenROAD-flow-scripts with the asap7 platform
+(`$FLOW_HOME`), Verilator, Icarus Verilog, KLayout's Python module, Python 3,
+and rumur (Debian package, for `make model` only).
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: everything that CI runs (`bash .ci/run` calls it) |
+| `make bench` | lock, design and bench checks of the top |
+| `make mutants` | mutant check of the top's testbench |
+| `make model` | both Murphi models and their failing variants |
+| `make partition-gpl`, `partition-place`, `partition-cts`, `partition-route`, `partition-finish` | partition flow stages |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-finish` | top flow stages |
+| `make signoff` | both levels to GDS, then `signoff run` on each |
+
+The build folder is `build/`. Run records and layout pictures are in `runs/`.
