@@ -32,10 +32,14 @@ identified by its row and commit stamp.
 
 ``make -C model`` builds every run below under build/model with rumur
 (Debian package rumur), compiles the generated C with gcc -O2 -mcx16 and
-runs it on two threads with a limit of 300 s. A run passes only when the
-verifier prints its expected line. The main models must print
-``No error found``, and every variant must fail with the message given in
-section 5.
+runs it on two threads with a limit of 300 s. A variant is the model with
+some of its switch constants (listed under "variants" at the top of each
+model file) set by the Makefile. The Makefile takes the name of every
+failed property from the assertion, invariant and liveness lines of the
+verifier output. A main model passes with exit status 0 and no failed
+property. A variant passes with exit status 1 when the property named for
+it in section 4 is the only one that failed. A time-out or a crash passes
+neither.
 
 2 Message Model
 ===============
@@ -176,20 +180,84 @@ deadlock        no state holds a fence that waits on a walk waiting for a
 4 Results
 =========
 
-The following table gives the runs of ``make -C model`` on two threads.
+4.1 Variants
+------------
 
-=====================  ============  ==========  =======  ========  ===========
-Run                    Rule          States      Time     Memory    Outcome
-=====================  ============  ==========  =======  ========  ===========
-messages               queue front   1,222,506   32 s     77 MB     no error
-messages_nofence       no fence      274         0 s      2 MB      fails
-messages_arrival       arrival       21,721      0 s      4 MB      fails
-pipeline               interface     4,708,377   86 s     296 MB    no error
-pipeline_arrival       16 from       26,437,958  119 s    2.1 GB    fails
-                       arrival
-pipeline_writefirst    write first   2,879       0 s      2 MB      fails
-pipeline_noreorder     no reorder    515         0 s      2 MB      fails
-=====================  ============  ==========  =======  ========  ===========
+Each variant changes the switches given below and must fail on exactly
+one property.
+
+=======================  ================================  =====================================
+Run                      Switches                          Failed property
+=======================  ================================  =====================================
+messages                 none                              none
+messages_nofence         ENGINE_FENCES=false               data: walk read a slot reused after
+                                                           its head read
+messages_arrival         FENCE_AT_FRONT=false              same as messages_nofence
+messages_nofence_owner   ENGINE_FENCES=false,              ownership: walk returned another
+                         CHECK_REUSED_SLOT=false           row's version
+messages_arrival_owner   FENCE_AT_FRONT=false,             same as messages_nofence_owner
+                         CHECK_REUSED_SLOT=false
+messages_older           HIT_AT_SNAPSHOT=false             data: result is not one the
+                                                           specification allows
+messages_nosnapshot      WALK_USES_SNAPSHOT=false          same as messages_older
+messages_stuckfence      END_RELEASES_FENCE=false          partition can drain (liveness)
+pipeline                 none                              none
+pipeline_arrival         COUNT_FROM_ARRIVAL=true,          deadlock: fence, held allocation and
+                         LAST_COMMIT=3                     waiting walk
+pipeline_writefirst      WRITE_BEFORE_HOP=true             issue spacing: uncontended hop not
+                                                           granted
+pipeline_noreorder       RETURN_IN_ORDER=false             order: result returned ahead of an
+                                                           older request
+pipeline_nosnapshot      WALK_USES_SNAPSHOT=false          data: hit newer than the snapshot
+pipeline_stuckfence      END_RELEASES_FENCE=false,         partition can drain (liveness)
+                         LAST_COMMIT=1
+=======================  ================================  =====================================
+
+The switches have the following meaning when they are set away from the
+main model.
+
+- ENGINE_FENCES=false. The engine reuses an unlinked slot without a fence.
+- FENCE_AT_FRONT=false. A fence records the active walks on arrival.
+- CHECK_REUSED_SLOT=false. The reused-slot part of the data check is off,
+  so that another check must catch the fault.
+- HIT_AT_SNAPSHOT=false. A hop hits only on a commit older than the
+  snapshot, so the version committed at the snapshot is skipped and an
+  older version or a miss is returned.
+- WALK_USES_SNAPSHOT=false. A hop hits on the first version it reads.
+- END_RELEASES_FENCE=false. A walk end does not release the fence that
+  recorded the walk, so the fence never leaves the queue.
+- COUNT_FROM_ARRIVAL, WRITE_BEFORE_HOP and RETURN_IN_ORDER select the rules
+  of sections 5.3 to 5.5.
+
+4.2 Runs
+--------
+
+The following table gives the last run of ``make -C model`` on two
+threads (363 s for all runs, then 236 s for the pipeline runs after the
+last change to the pipeline model). With two threads the order of
+exploration varies, so the state count of a failing run changes from run
+to run, and rumur can count two errors when both threads find one before
+it stops. A main run explores its whole state space, so its count is
+fixed.
+
+=======================  ==========  =======  ========  ===========
+Run                      States      Time     Memory    Outcome
+=======================  ==========  =======  ========  ===========
+messages                 1,222,506   31 s     77 MB     no error
+messages_nofence         5,207       0 s      2 MB      fails
+messages_arrival         28,468      0 s      4 MB      fails
+messages_nofence_owner   4,884       0 s      2 MB      fails
+messages_arrival_owner   28,561      0 s      4 MB      fails
+messages_older           57          0 s      2 MB      fails
+messages_nosnapshot      53          0 s      2 MB      fails
+messages_stuckfence      1,259,818   68 s     79 MB     fails
+pipeline                 4,708,377   88 s     296 MB    no error
+pipeline_arrival         23,612,261  109 s    1.5 GB    fails
+pipeline_writefirst      558         0 s      2 MB      fails
+pipeline_noreorder       591         0 s      2 MB      fails
+pipeline_nosnapshot      13,836      0 s      3 MB      fails
+pipeline_stuckfence      18,189      1 s      3 MB      fails
+=======================  ==========  =======  ========  ===========
 
 The pipeline run with three commit stamps (the size at which a reuse can
 follow a two-version chain) was stopped at 300 s after 68.4 million states
@@ -197,6 +265,17 @@ without an error and is not counted as a pass. The main pipeline run uses
 two commit stamps, so its slot reuse follows a delete or an eviction, and
 truncation with reuse of the truncated slot is covered by the message model
 alone.
+
+The liveness proof of rumur is slow on a large set of stuck states.
+pipeline_stuckfence at two commit stamps explored 6.4 million states and
+was stopped at 300 s during the liveness proof, so the Makefile runs it
+with one commit stamp.
+
+The Makefile checks were also run on bad inputs under a separate build
+folder. Each of these stopped make with an error: messages_older expecting
+the ownership property, messages_older expecting no error, a switch name
+that the model does not declare, and pipeline_noreorder with a limit of
+1 ms (exit status 124).
 
 5 Counterexamples
 =================
@@ -209,7 +288,7 @@ slots with the same bank relation can stand in for them.
 -------------------------
 
 Run messages_nofence fails with ``data: walk read a slot reused after its
-head read``. Run with ``--max-errors 40``, the same model also reaches
+head read``. With that check off, run messages_nofence_owner fails with
 ``ownership: walk returned another row's version`` by this sequence.
 
 1. Version write slot 1 (row A, commit 1, chain end). Head write (A, slot 1).
@@ -223,21 +302,24 @@ head read``. Run with ``--max-errors 40``, the same model also reaches
 5.2 Fence Sampling at Arrival
 -----------------------------
 
-Run messages_arrival fails with the same data message. Its shortest
-ownership trace, found as in section 5.1, is this sequence.
+Run messages_arrival fails with the same data message. With that check
+off, run messages_arrival_owner fails with the ownership message by this
+sequence.
 
-1. Version write slot 1 (row A, commit 1, chain end), head write (A, slot 1),
-   both applied.
-2. Head write (invalid) enters the queue and waits.
-3. A fence arrives and records the walks active at arrival, which are none.
-4. A request for row A with snapshot 2 reads the head (A, slot 1), because
+1. Version write slot 1 (row A, commit 1, chain end), head write (A, slot 1)
+   and head write (invalid) are sent. The version write is applied.
+2. A fence is sent. It records the walks active at arrival, which are none.
+3. The head write (A, slot 1) is applied.
+4. Version write slot 1 (row B, commit 2, chain end) is sent behind the
+   fence.
+5. A request for row A with snapshot 2 reads the head (A, slot 1), because
    the delete has not been applied.
-5. The delete is applied. The fence leaves at once.
-6. Version write slot 1 (row B, commit 2) is sent and applied.
+6. The delete is applied, the fence leaves at once, and the version write
+   of row B is applied.
 7. The walk reads slot 1 and returns row B's version.
 
-With the fence recording at the queue front (messages), the fence of step 5
-records the walk and holds step 6 until it ends.
+With the fence recording at the queue front (messages), the fence of step 6
+records the walk and holds the version write until the walk ends.
 
 5.3 Wait Counted From Arrival
 -----------------------------
@@ -295,6 +377,39 @@ Run pipeline_noreorder returns results in completion order and fails with
 the head at edge 3 and takes a context at edge 4. Request r1 (B) misses at
 edge 5 and is complete while r0 still walks.
 
+5.6 Hit Only Below the Snapshot
+-------------------------------
+
+Run messages_older fails with ``data: result is not one the specification
+allows``. Version write slot 1 (A, commit 1, chain end) and head write
+(A, slot 1) are applied. A request for row A with snapshot 1 reads the
+head, and its hop reads commit 1. The specification returns commit 1, and
+the walk misses because it skips a commit equal to its snapshot. The
+pipeline data check (a hit is never newer than the snapshot) would pass
+this fault, so only the message model covers it.
+
+5.7 Walk Without a Snapshot
+---------------------------
+
+Runs messages_nosnapshot and pipeline_nosnapshot fail with the data checks
+of their models. Version write slot 1 (A, commit 1, chain end) and head
+write (A, slot 1) are applied. A request for row A with snapshot 0 reads
+the head and hits commit 1, which its snapshot does not cover. In the
+pipeline model a first request misses at edge 1, the second request
+arrives after edge 1, reads the head at edge 3 and is checked at edge 9.
+
+5.8 Fence Never Released
+------------------------
+
+Runs messages_stuckfence and pipeline_stuckfence fail the liveness
+property ``partition can drain``. In the pipeline counterexample, walks of
+row A read the head, the engine deletes the head and sends a fence, and the
+fence records the walks.
+The walk ends, but the fence keeps it recorded, so the fence and every
+insert behind it stay in the queue and the queue never empties. This is a
+fault of the model, not of the specification, and shows that the liveness
+property fails once a state cannot drain.
+
 6 Decisions
 ===========
 
@@ -324,8 +439,23 @@ reads (which are snapshot reads with fixed snapshots), lanes and the top,
 credits and the request queue depth, result back-pressure, resets and
 looped chains longer than three hops. The pipeline model folds completion
 into the walk end and runs with two commit stamps, as given in section 4.
-The checks on the data allowed set and the liveness property were not seen
-to fail on any variant, so their power rests on review of the model.
+The liveness check of rumur asks only that a drained state stays reachable
+from every state. The request source and the engine can always stop, so a
+version write that loses its bank to an endless stream of hops is not a
+violation, and the bound of the 16-cycle rule on such starvation is not
+checked by either model. The liveness property was seen to fail only on
+the unreleased fence of section 5.8. The deadlock of section 5.3 is caught
+by its invariant. A run without the invariant, to show the liveness
+property failing on it, would need three commit stamps and would be as
+large as the three-stamp pipeline run, which did not finish, so it was not
+made.
+At two commit stamps the arrival rule gives no error (4,726,539 states,
+86 s).
+
+The ownership check of the pipeline model, the order check of the message
+model (inserts in stream order) and the model consistency assertions (for
+example ``bank write without its insert``) were not seen to fail on any
+variant.
 
 8 Findings for the Specification
 ================================

@@ -10,8 +10,12 @@ const
   HOP_LIMIT      : 3;
 
   -- variants
-  ENGINE_FENCES  : true;
-  FENCE_AT_FRONT : true;
+  ENGINE_FENCES      : true;
+  FENCE_AT_FRONT     : true;
+  HIT_AT_SNAPSHOT    : true;
+  WALK_USES_SNAPSHOT : true;
+  END_RELEASES_FENCE : true;
+  CHECK_REUSED_SLOT  : true;
 
 type
   SlotId      : scalarset(SLOT_COUNT);
@@ -278,13 +282,17 @@ begin
     assert result.row = walks[w].row "ownership: walk returned another row's version";
     outcome := result.commit;
   end;
-  assert !walks[w].read_stale "data: walk read a slot reused after its head read";
+  if CHECK_REUSED_SLOT then
+    assert !walks[w].read_stale "data: walk read a slot reused after its head read";
+  end;
   assert walks[w].allowed[outcome] "data: result is not one the specification allows";
 
-  for i: QueueIndex do
-    if i < queued then
-      if queue[i].kind = FENCE & queue[i].sampled then
-        queue[i].waits[w] := false;
+  if END_RELEASES_FENCE then
+    for i: QueueIndex do
+      if i < queued then
+        if queue[i].kind = FENCE & queue[i].sampled then
+          queue[i].waits[w] := false;
+        end;
       end;
     end;
   end;
@@ -450,6 +458,18 @@ ruleset w: WalkId; r: RowId; snapshot: Stamp do
   end;
 end;
 
+-- hit test of a hop
+function hits(version: Version; snapshot: Stamp): boolean;
+begin
+  if !WALK_USES_SNAPSHOT then
+    return true;
+  elsif HIT_AT_SNAPSHOT then
+    return version.commit <= snapshot;
+  else
+    return version.commit < snapshot;
+  end;
+end;
+
 ruleset w: WalkId do
   rule "hop"
     walks[w].message = HOP
@@ -463,7 +483,7 @@ ruleset w: WalkId do
       walks[w].read_stale := true;
     end;
     walks[w].hops := walks[w].hops + 1;
-    if version.commit <= walks[w].snapshot then
+    if hits(version, walks[w].snapshot) then
       walk_end(w, true, version);
     elsif version.next_valid & walks[w].hops < HOP_LIMIT then
       walks[w].pointer := version.next;

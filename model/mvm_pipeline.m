@@ -13,9 +13,11 @@ const
   WAIT_LIMIT         : 2;
 
   -- variants
-  COUNT_FROM_ARRIVAL : false;
-  WRITE_BEFORE_HOP   : false;
-  RETURN_IN_ORDER    : true;
+  COUNT_FROM_ARRIVAL  : false;
+  WRITE_BEFORE_HOP    : false;
+  RETURN_IN_ORDER     : true;
+  END_RELEASES_FENCE  : true;
+  WALK_USES_SNAPSHOT  : true;
 
 type
   SlotId        : 0..SLOT_COUNT-1;
@@ -381,7 +383,9 @@ begin
   end;
   assert !walk.read_stale "data: walk read a slot reused after its head read";
   done[walk.sequence] := true;
-  fence_waits[walk.sequence] := false;
+  if END_RELEASES_FENCE then
+    fence_waits[walk.sequence] := false;
+  end;
 end;
 
 procedure pop();
@@ -561,7 +565,7 @@ begin
     case HOP_RESULT:
       version := contexts[c].data;
       contexts[c].walk.hops := contexts[c].walk.hops + 1;
-      if version.commit <= contexts[c].walk.snapshot then
+      if version.commit <= contexts[c].walk.snapshot | !WALK_USES_SNAPSHOT then
         walk_end(contexts[c].walk, true, version);
         undefine contexts[c];
         contexts[c].state := FREE;
