@@ -252,7 +252,9 @@ could otherwise proceed, a fence and this rule cannot wait on each other.
 --------------------
 
 A walk is active from its head-table read until it ends. This includes the
-cycles in which the request waits for a context. A fence waits
+cycles in which the request waits for a context, and a head-table read in
+the cycle in which a fence reaches the front of the queue counts as
+active for that fence. A fence waits
 until it reaches the front of its partition's insert queue, so that every
 earlier insert of the partition has been applied. It then records the
 walks that are active in that cycle, and it is applied when all of those
@@ -271,8 +273,9 @@ defines.
 ins_ready gives the only ordering between the insert stream and the request
 lanes. A barrier is accepted like any other insert. ins_ready then stays 0
 until every insert accepted before the barrier has been applied in every
-partition. A request accepted on any lane after the first cycle in which
-ins_ready is 1 again sees every insert accepted before the barrier. A
+partition. A request accepted on any lane at an edge later than the first
+edge at which ins_ready is 1 again sees every insert accepted before the
+barrier. A
 snapshot that covers a commit must be used only after the barrier that
 follows the commit's inserts has completed. Without a barrier, the order
 between an insert and a request on another port is free.
@@ -331,8 +334,9 @@ test_mode are 0. In shift mode both are 1 and both clocks run at 100 MHz.
 
 rst_core_n is asserted asynchronously and must stay low for at least four
 clk_core cycles. In the timing below, edge 1 is the first rising edge of
-clk_core after rst_core_n falls. Because the pin is asynchronous, any
-latency can be one edge longer.
+clk_core after rst_core_n falls. When the pin changes at least 200 ps
+before edge 1 and at least 100 ps after the edge before it, every latency
+below is exact. Otherwise the synchronizer can take one edge more.
 
 ==========================================  =================================
 Event                                       Edge
@@ -345,15 +349,16 @@ Control registers are the valid bits, pointers, counters, credit counters,
 state registers and the lane configuration. Data registers (values, tags,
 timestamps and pointers held beside a valid bit) are not reset, because the
 control registers that qualify them are. A transfer that completes at edge
-5 or earlier and has no result before edge 6 is dropped without a result. No port completes a transfer at or
-after the edge that resets the stage behind it.
+5 or earlier and has no result before edge 6 is dropped without a result.
+No port completes a transfer at or after the edge that resets the stage
+behind it.
 
 After rst_core_n rises, every clk_core register leaves reset at edge 9
 (edge 1 being the first rising edge after the release). Each partition then
 clears its 256 head-table entries, one per cycle. req_tready, ins_ready and
 res_tvalid stay 0 until the clear has ended in every partition, and
-req_tready and ins_ready rise no later than 300 clk_core cycles after
-rst_core_n rises. A transfer is accepted in the first cycle in which ready
+req_tready and ins_ready rise no earlier than edge 265 and no later than
+edge 300 after rst_core_n rises. A transfer is accepted in the first cycle in which ready
 is 1. The lane configuration registers return to their reset values. The
 delta banks are not cleared.
 
@@ -364,7 +369,8 @@ A core reset alone does not disturb the pass-through.
 
 rst_fab_n is asserted asynchronously and must stay low for at least four
 clk_fab cycles. Edge 1 is the first rising edge of clk_fab after the pin
-changes, and any latency can be one edge longer.
+changes. The latencies are exact under the same condition as in section
+9.2, and otherwise can be one edge longer.
 
 ==========================================  =================================
 Event                                       Edge

@@ -414,8 +414,8 @@ CASES = {"chains": chains_case, "ordering": ordering_case}
 
 def main():
     parser = argparse.ArgumentParser(description="Write the directed case files")
-    parser.add_argument("--out", default=os.path.join(
-        os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    parser.add_argument("--out", default=os.path.relpath(os.path.join(
+        os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")))
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
     for name, build in CASES.items():

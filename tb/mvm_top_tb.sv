@@ -34,9 +34,9 @@ module mvm_top_tb;
   // ==========================================================================
 
   logic                              clk_core     = 1'b0;
-  logic                              rst_core_n   = 1'b0;
+  logic                              rst_core_n   = 1'b1;
   logic                              clk_fab      = 1'b0;
-  logic                              rst_fab_n    = 1'b0;
+  logic                              rst_fab_n    = 1'b1;
   logic [LANES-1:0]                  req_tvalid   = '0;
   logic [LANES-1:0]                  req_tready;
   logic [LANES*REQ_BEAT_BITS-1:0]    req_tdata    = '0;
@@ -1008,12 +1008,13 @@ module mvm_top_tb;
     end
   endtask
 
-  // Power-up: both resets from time zero, released mid-cycle.
+  // Power-up: both resets fall before the first clock edge, so that the
+  // edges after the fall are counted from a real falling edge, and are
+  // released mid-cycle.
   task automatic power_up();
-    rst_core_n   = 1'b0;
-    rst_fab_n    = 1'b0;
-    core_episode = 1'b1;
-    fab_episode  = 1'b1;
+    #0.2;
+    core_reset_fall();
+    fab_reset_fall();
     result_ready = '1;
     wait_cycles(12);
     #(core_period_ns * 0.3);
@@ -1132,9 +1133,13 @@ module mvm_top_tb;
       send_config(k, lane_view[k], STATUS_SNAPSHOT);
     stall_percent = 4;
     repeat (1500) begin
+      valid_gaps();
       feed_requests(4);
+      keep_inserting(1);
       step();
     end
+    lane_enable   = '1;
+    insert_enable = 1'b1;
 
     // long stall on the even lanes, odd lanes held ready
     stall_percent = 0;
@@ -1160,12 +1165,22 @@ module mvm_top_tb;
     result_ready  = '1;
     stall_percent = 4;
     repeat (600) begin
+      valid_gaps();
       feed_requests(4);
+      keep_inserting(1);
       step();
     end
     stall_percent = 0;
+    lane_enable   = '1;
+    insert_enable = 1'b1;
     wait_idle();
   endtask
+
+  function automatic void valid_gaps();
+    for (int k = 0; k < LANES; k++)
+      lane_enable[k] = below(8) != 0;
+    insert_enable = below(4) != 0;
+  endfunction
 
   // ---------------------------------------------------------------- configuration
   task automatic run_config();
@@ -1173,9 +1188,14 @@ module mvm_top_tb;
     power_up();
     stamps = '{40'd0, 40'd1, 40'd100, 40'd101, 40'd5000, 40'h7F_FFFF_FFFF, 40'h80_0000_0000,
                TS_ONES};
+    // Chain ends point at a version with commit timestamp 0, which a walk
+    // that ran past the end would take.
     for (int p = 0; p < LANES; p++) begin
+      int trap;
       shuffle_slots(1'b0);
       row_list[p].delete();
+      trap = slot_order[1000];
+      send_version(p, trap, 40'd0, 8'hFF, random64(), 0, 1'b0);
       for (int r = 0; r < 48; r++) begin
         logic [31:0] row_id;
         int          length;
@@ -1184,7 +1204,8 @@ module mvm_top_tb;
         length = 1 + below(4);
         for (int v = length - 1; v >= 0; v--)
           send_version(p, slot_order[4*r + v], below(3) == 0 ? stamps[below(8)] : 40'(below(6000)),
-                       8'(random64()), random64(), slot_order[4*r + v + 1], v != length - 1);
+                       8'(random64()), random64(), v == length - 1 ? trap : slot_order[4*r + v + 1],
+                       v != length - 1);
         send_head(p, row_id, slot_order[4*r], 1'b1);
       end
     end
@@ -1242,6 +1263,49 @@ module mvm_top_tb;
       endcase
     end
     fail($sformatf("%s: no end record", path));
+  endtask
+
+  // ---------------------------------------------------------------- chains
+  // After the case file, every context of every partition walks a chain of
+  // 1,000 slots that hits at its last slot, or a loop over the four banks
+  // that ends after 1,024 reads.
+  task automatic run_chains();
+    power_up();
+    run_script("tests/cases/chains.hex");
+    for (int p = 0; p < LANES; p++) begin
+      int          loop [4];
+      logic [31:0] long_row;
+      logic [31:0] loop_row;
+      int          chain [$];
+      shuffle_slots(1'b0);
+      foreach (slot_order[s])
+        if (slot_order[s] < 1020 && chain.size() < 1000)
+          chain.push_back(slot_order[s]);
+      for (int h = 999; h >= 0; h--)
+        send_version(p, chain[h], h == 999 ? 40'd10 : 40'd900, 8'(random64()), random64(),
+                     h == 999 ? 0 : chain[h + 1], h != 999);
+      for (int b = 0; b < 4; b++)
+        loop[b] = 1020 + b;
+      for (int b = 0; b < 4; b++)
+        send_version(p, loop[b], 40'd900, 8'(random64()), random64(), loop[(b + 1) % 4], 1'b1);
+      long_row = row_for_index(8'hA0 + p);
+      loop_row = row_for_index(8'hB0 + p);
+      send_head(p, long_row, chain[0], 1'b1);
+      send_head(p, loop_row, loop[0], 1'b1);
+      row_list[p].delete();
+      row_list[p].push_back(long_row);
+      row_list[p].push_back(loop_row);
+    end
+    barrier_and_wait();
+    // loops first, so that every context takes one
+    for (int k = 0; k < LANES; k++) begin
+      send_config(k, 40'd100, STATUS_SNAPSHOT);
+      for (int n = 0; n < 26; n++)
+        send_request(k, row_list[k][1], random64());
+      for (int n = 0; n < 13; n++)
+        send_request(k, row_list[k][0], random64());
+    end
+    wait_idle(30000);
   endtask
 
   // ---------------------------------------------------------------- spacing
@@ -1399,16 +1463,36 @@ module mvm_top_tb;
     end
     barrier_and_wait();
 
-    for (int round = 0; round < 60; round++) begin
-      // load: long walks on every lane, then short requests that wait for contexts
-      for (int k = 0; k < LANES; k++) begin
-        if (below(3) == 0)
-          send_config(k, 40'(150 + below(300)), below(8) == 0 ? STATUS_NEWEST : STATUS_SNAPSHOT);
-        for (int n = 0; n < 3; n++)
-          send_request(k, chain_row[k][16 + below(8)], random64());
-        for (int n = 0; n < 6; n++)
-          send_request(k, row_list[k][below(16)], random64());
-      end
+    for (int round = 0; round < 80; round++) begin
+      bit light;
+      int focus;
+      int focus_victim [2];
+      int lead;
+      light           = round % 2 == 1;
+      focus           = below(LANES);
+      focus_victim[0] = below(16);
+      focus_victim[1] = below(16);
+      lead            = 2 + below(10);
+
+      // heavy rounds: long walks on every lane, then short requests that wait
+      // for contexts
+      if (!light)
+        for (int k = 0; k < LANES; k++) begin
+          if (below(3) == 0)
+            send_config(k, 40'(150 + below(300)), below(8) == 0 ? STATUS_NEWEST : STATUS_SNAPSHOT);
+          for (int n = 0; n < 3; n++)
+            send_request(k, chain_row[k][16 + below(8)], random64());
+          for (int n = 0; n < 6; n++)
+            send_request(k, row_list[k][below(16)], random64());
+        end
+
+      // light rounds: sparse walks of the victims just before their unlink
+      if (light)
+        for (int t = 0; t < lead; t++) begin
+          if (t % 2 == 0)
+            send_request(focus, chain_row[focus][focus_victim[(t / 2) % 2]], random64());
+          step();
+        end
 
       // unlink, fence, reuse in two partitions
       for (int n = 0; n < 2; n++) begin
@@ -1418,10 +1502,10 @@ module mvm_top_tb;
         int freed;
         int where;
         bit fenced;
-        p      = below(LANES);
+        p      = light ? focus : below(LANES);
         fenced = below(10) != 0;
         donor  = below(16);
-        victim = below(16);
+        victim = light ? focus_victim[n] : below(16);
         if (chain_slots[p][victim].size() < 2 || victim == donor) begin
           // grow the victim instead
           if (free_slots[p].size() == 0)
@@ -1466,6 +1550,12 @@ module mvm_top_tb;
           chain_slots[p][donor].delete(last);
         end
       end
+      if (light)
+        for (int t = 0; t < 16; t++) begin
+          if (t % 2 == 0)
+            send_request(focus, chain_row[focus][focus_victim[(t / 2) % 2]], random64());
+          step();
+        end
       wait_cycles(20 + below(40));
       if (round % 6 == 5)
         barrier_and_wait();
@@ -1533,42 +1623,61 @@ module mvm_top_tb;
              core_first_ready, core_first_access);
   endtask
 
+  // Each reset alone at eight cycle offsets into a full-rate stream, with
+  // valids held through the reset.
   task automatic run_reset_alone();
     power_up();
-    fresh_rows(16);
-    traffic(400, 1'b1);
-
-    // core reset in mid-traffic, valids held through it
-    @(posedge clk_core);
-    #(core_period_ns * (0.2 + 0.6 * real'(below(100)) / 100.0));
-    core_reset_fall();
-    repeat (12) begin
-      feed_requests(2);
-      keep_inserting(1);
-      step();
+    for (int offset = 0; offset < 8; offset++) begin
+      // before the first reset every head-table entry holds a row
+      if (offset == 0) begin
+        for (int p = 0; p < LANES; p++) begin
+          row_list[p].delete();
+          row_head[p].delete();
+          send_version(p, 1023, 40'd0, 8'hFF, random64(), 0, 1'b0);
+          for (int e = 0; e < HEAD_ENTRIES; e++) begin
+            row_list[p].push_back(row_for_index(e));
+            row_head[p].push_back(1023);
+            send_head(p, row_list[p][e], 1023, 1'b1);
+          end
+        end
+        barrier_and_wait();
+      end
+      else
+        fresh_rows(8);
+      traffic(60 + offset, 1'b1);
+      @(posedge clk_core);
+      #(core_period_ns * (0.2 + 0.6 * real'(below(100)) / 100.0));
+      core_reset_fall();
+      repeat (8 + 2 * offset) begin
+        feed_requests(2);
+        keep_inserting(1);
+        step();
+      end
+      offer_after_reset();
+      core_reset_rise();
+      wait_core_recovered();
+      check_first_access();
+      wait_idle();
+      // every old row misses after the head-table clear
+      if (offset == 0) begin
+        for (int k = 0; k < LANES; k++)
+          foreach (row_list[k][e])
+            send_request(k, row_list[k][e], random64());
+        wait_idle();
+      end
     end
-    offer_after_reset();
-    core_reset_rise();
-    wait_core_recovered();
-    check_first_access();
-    wait_idle();
-    // old rows miss after the head-table clear
-    for (int k = 0; k < LANES; k++)
-      repeat (8)
-        send_request(k, row_list[k][below(row_list[k].size())], random64());
-    wait_idle();
-    fresh_rows(16);
-    traffic(300, 1'b1);
-    wait_idle();
 
     // fabric reset in mid-traffic; the core keeps running
-    traffic(50, 1'b1);
-    @(posedge clk_fab);
-    #(0.31);
-    fab_reset_fall();
-    traffic(12, 1'b1);
-    fab_reset_rise();
-    traffic(100, 1'b1);
+    fresh_rows(16);
+    for (int offset = 0; offset < 8; offset++) begin
+      traffic(40 + offset, 1'b1);
+      @(posedge clk_fab);
+      #(0.1 + 0.1 * real'(offset));
+      fab_reset_fall();
+      traffic(6 + offset, 1'b1);
+      fab_reset_rise();
+      traffic(20, 1'b1);
+    end
     wait_idle();
   endtask
 
@@ -1682,7 +1791,7 @@ module mvm_top_tb;
       "concurrent":   begin watchdog_limit = 40000;  run_concurrent(); end
       "stalls":       begin watchdog_limit = 30000;  run_stalls(); end
       "config":       begin watchdog_limit = 20000;  run_config(); end
-      "chains":       begin watchdog_limit = 40000;  power_up(); run_script("tests/cases/chains.hex"); end
+      "chains":       begin watchdog_limit = 60000;  run_chains(); end
       "spacing":      begin watchdog_limit = 40000;  run_spacing(); end
       "reset_alone":  begin watchdog_limit = 20000;  run_reset_alone(); end
       "reset_min":    begin watchdog_limit = 60000;  run_reset_min(); end
