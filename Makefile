@@ -54,6 +54,7 @@ top-floorplan:
 
 top-place:
 	$(TOP) place
+	$(TOP) place_repair_timing
 
 top-cts:
 	$(TOP) cts

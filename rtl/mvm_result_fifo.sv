@@ -19,7 +19,8 @@ module mvm_result_fifo
   output logic [RES_BEAT_BITS-1:0]  res_tdata
 );
 
-  // The output register is one of the RES_FIFO_DEPTH entries
+  // The output register is one of the RES_FIFO_DEPTH entries. The skid
+  // register adds one more, so the credits never fill the lane.
   localparam int STORE_DEPTH  = RES_FIFO_DEPTH - 1;
   localparam int POINTER_BITS = 3;
   localparam int COUNT_BITS   = 3;
@@ -36,15 +37,26 @@ module mvm_result_fifo
   logic                      write_store;
   logic                      out_load;
   logic                      out_clk;
+  logic                      advance;
+  logic                      skid_valid;
+  logic                      skid_load;
+  logic                      skid_clk;
+  logic [RES_BEAT_BITS-1:0]  skid_data;
+  logic [RES_BEAT_BITS-1:0]  front_data;
 
   // ---------------------------------------------------------------- control
+  // The store advances on the skid register's state alone, so res_tready
+  // reaches only the output and skid registers beside the pins.
   assign pop         = res_tvalid & res_tready;
   assign out_free    = ~res_tvalid | pop;
   assign stored      = count != '0;
-  assign bypass      = out_free & ~stored & in_valid;
-  assign read_store  = out_free & stored;
+  assign advance     = ~skid_valid & (stored | in_valid);
+  assign bypass      = advance & ~stored;
+  assign read_store  = advance & stored;
   assign write_store = in_valid & ~bypass;
-  assign out_load    = read_store | bypass;
+  assign out_load    = out_free & (skid_valid | advance);
+  assign skid_load   = ~out_free & advance;
+  assign front_data  = stored ? store[read_pointer] : in_data;
 
   // ---------------------------------------------------------------- storage
   for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_entry
@@ -96,14 +108,35 @@ module mvm_result_fifo
   );
 
   always_ff @(posedge out_clk) begin
-    res_tdata <= stored ? store[read_pointer] : in_data;
+    res_tdata <= skid_valid ? skid_data : front_data;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_port_n)
       res_tvalid <= 1'b0;
     else
-      res_tvalid <= (res_tvalid & ~pop) | stored | in_valid;
+      res_tvalid <= ~out_free | skid_valid | advance;
+  end
+
+  // ---------------------------------------------------------------- skid register
+  mvm_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= front_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      skid_valid <= 1'b0;
+    else if (out_free)
+      skid_valid <= 1'b0;
+    else if (advance)
+      skid_valid <= 1'b1;
   end
 
   // ---------------------------------------------------------------- credit return

@@ -34,3 +34,9 @@ name = "fakeram_256x64"
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "mvm_partition"
+lef   = "build/flow_top/partition/$outline/mvm_partition.lef"
+lib   = { slow = "build/flow_top/partition/$outline/mvm_partition_slow.lib", typical = "build/flow_top/partition/$outline/mvm_partition_typical.lib", fast = "build/flow_top/partition/$outline/mvm_partition_fast.lib" }
+model = ["rtl/mvm_partition.sv"]

@@ -1,0 +1,109 @@
+# ============================================================================
+# mvm_top_func.sdc  Top-level constraints, functional mode
+# ============================================================================
+# Units are ps and fF.
+
+# ---------------------------------------------------------------- clocks
+set core_period  1111
+set fab_period   1000
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_fab  -period $fab_period  [get_ports clk_fab]
+
+set_clock_uncertainty -setup 35 [get_clocks clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_fab]
+set_clock_uncertainty -hold  8  [get_clocks {clk_core clk_fab}]
+
+# No signal passes between the two clocks. The pass-through is the only
+# clk_fab logic and it takes nothing from clk_core, so no path between them
+# is real.
+set_clock_groups -asynchronous -group [get_clocks clk_core] -group [get_clocks clk_fab]
+
+# ---------------------------------------------------------------- mode
+# Functional mode holds the test controls low
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# ---------------------------------------------------------------- derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# ---------------------------------------------------------------- drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ---------------------------------------------------------------- scan ports
+# Chains 0 to 67 run on clk_core, chains 68 and 69 on clk_fab
+set core_scan_in   {}
+set core_scan_out  {}
+for {set chain 0} {$chain < 68} {incr chain} {
+  lappend core_scan_in  "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_scan_in   [get_ports $core_scan_in]
+set core_scan_out  [get_ports $core_scan_out]
+set fab_scan_in    [get_ports {scan_in[68] scan_in[69]}]
+set fab_scan_out   [get_ports {scan_out[68] scan_out[69]}]
+
+# ---------------------------------------------------------------- budgets
+# Port delays count from the registers' mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set fab  [at_mean_arrival clk_fab]
+
+# Request lanes
+set_input_delay  {*}$core -max 450 [get_ports {req_tvalid[*] req_tdata[*] req_tuser[*]}]
+set_input_delay  {*}$core -min 0   [get_ports {req_tvalid[*] req_tdata[*] req_tuser[*]}]
+set_output_delay {*}$core -max 450 [get_ports {req_tready[*]}]
+set_output_delay {*}$core -min 0   [get_ports {req_tready[*]}]
+
+# Result lanes
+set_input_delay  {*}$core -max 500 [get_ports {res_tready[*]}]
+set_input_delay  {*}$core -min 0   [get_ports {res_tready[*]}]
+set_output_delay {*}$core -max 500 [get_ports {res_tvalid[*] res_tdata[*]}]
+set_output_delay {*}$core -min 0   [get_ports {res_tvalid[*] res_tdata[*]}]
+
+# Insert stream
+set_input_delay  {*}$core -max 550 [get_ports {ins_valid ins_data[*]}]
+set_input_delay  {*}$core -min 0   [get_ports {ins_valid ins_data[*]}]
+set_output_delay {*}$core -max 400 [get_ports ins_ready]
+set_output_delay {*}$core -min 0   [get_ports ins_ready]
+
+# Pass-through
+set_input_delay  {*}$fab  -max 500 [get_ports {fab_in_data[*]}]
+set_input_delay  {*}$fab  -min 0   [get_ports {fab_in_data[*]}]
+set_output_delay {*}$fab  -max 450 [get_ports {fab_out_data[*]}]
+set_output_delay {*}$fab  -min 0   [get_ports {fab_out_data[*]}]
+
+# Scan and test ports
+set_input_delay  {*}$core -max 550 [concat $core_scan_in [get_ports {scan_en test_mode}]]
+set_input_delay  {*}$core -min 0   [concat $core_scan_in [get_ports {scan_en test_mode}]]
+set_output_delay {*}$core -max 500 $core_scan_out
+set_output_delay {*}$core -min 0   $core_scan_out
+set_input_delay  {*}$fab  -max 550 $fab_scan_in
+set_input_delay  {*}$fab  -min 0   $fab_scan_in
+set_output_delay {*}$fab  -max 500 $fab_scan_out
+set_output_delay {*}$fab  -min 0   $fab_scan_out
+
+# ---------------------------------------------------------------- resets
+set_input_delay  {*}$core -max 550 [get_ports rst_core_n]
+set_input_delay  {*}$core -min 0   [get_ports rst_core_n]
+set_input_delay  {*}$fab  -max 550 [get_ports rst_fab_n]
+set_input_delay  {*}$fab  -min 0   [get_ports rst_fab_n]
+
+# rst_core_n clears the synchronizer asynchronously and its release is
+# resampled there, so the clear only needs a bound of one period and no
+# removal check. The test-mode bypass into the resampling register stays a
+# timed clk_core path.
+set core_clears [all_registers -async_pins -clock clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n] -to $core_clears
+# Removal at the synchronizer is meaningless for an asynchronous pin
+set_false_path -hold -from [get_ports rst_core_n] -to $core_clears
+
+# rst_fab_n clears its synchronizer in the same way, bounded by one clk_fab
+# period.
+set fab_clears [all_registers -async_pins -clock clk_fab]
+set_max_delay $fab_period -ignore_clock_latency -from [get_ports rst_fab_n] -to $fab_clears
+# Removal at the synchronizer is meaningless for an asynchronous pin
+set_false_path -hold -from [get_ports rst_fab_n] -to $fab_clears

@@ -1,0 +1,98 @@
+# ============================================================================
+# mvm_top_shift.sdc  Top-level constraints, scan shift mode
+# ============================================================================
+# Units are ps and fF.
+
+# ---------------------------------------------------------------- clocks
+set core_period  10000
+set fab_period   10000
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_fab  -period $fab_period  [get_ports clk_fab]
+
+set_clock_uncertainty -setup 35 [get_clocks clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_fab]
+set_clock_uncertainty -hold  8  [get_clocks {clk_core clk_fab}]
+
+# No chain mixes the clocks and no other signal passes between them, so no
+# path between clk_core and clk_fab is real in shift either.
+set_clock_groups -asynchronous -group [get_clocks clk_core] -group [get_clocks clk_fab]
+
+# ---------------------------------------------------------------- mode
+# Shift mode holds scan enable and test mode high
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+
+# ---------------------------------------------------------------- derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# ---------------------------------------------------------------- drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ---------------------------------------------------------------- scan ports
+# Chains 0 to 67 run on clk_core, chains 68 and 69 on clk_fab
+set core_scan_in   {}
+set core_scan_out  {}
+for {set chain 0} {$chain < 68} {incr chain} {
+  lappend core_scan_in  "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_scan_in   [get_ports $core_scan_in]
+set core_scan_out  [get_ports $core_scan_out]
+set fab_scan_in    [get_ports {scan_in[68] scan_in[69]}]
+set fab_scan_out   [get_ports {scan_out[68] scan_out[69]}]
+
+# ---------------------------------------------------------------- budgets
+# Every port has 4 ns of the 10 ns shift period outside the block
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set fab  [at_mean_arrival clk_fab]
+
+set core_inputs  [get_ports {req_tvalid[*] req_tdata[*] req_tuser[*] res_tready[*] ins_valid ins_data[*]}]
+set core_outputs [get_ports {req_tready[*] res_tvalid[*] res_tdata[*] ins_ready}]
+
+# Lanes and insert stream
+set_input_delay  {*}$core -max 4000 $core_inputs
+set_input_delay  {*}$core -min 0    $core_inputs
+set_output_delay {*}$core -max 4000 $core_outputs
+set_output_delay {*}$core -min 0    $core_outputs
+
+# Pass-through
+set_input_delay  {*}$fab  -max 4000 [get_ports {fab_in_data[*]}]
+set_input_delay  {*}$fab  -min 0    [get_ports {fab_in_data[*]}]
+set_output_delay {*}$fab  -max 4000 [get_ports {fab_out_data[*]}]
+set_output_delay {*}$fab  -min 0    [get_ports {fab_out_data[*]}]
+
+# Scan and test ports
+set_input_delay  {*}$core -max 4000 [concat $core_scan_in [get_ports {scan_en test_mode}]]
+set_input_delay  {*}$core -min 0    [concat $core_scan_in [get_ports {scan_en test_mode}]]
+set_output_delay {*}$core -max 4000 $core_scan_out
+set_output_delay {*}$core -min 0    $core_scan_out
+set_input_delay  {*}$fab  -max 4000 $fab_scan_in
+set_input_delay  {*}$fab  -min 0    $fab_scan_in
+set_output_delay {*}$fab  -max 4000 $fab_scan_out
+set_output_delay {*}$fab  -min 0    $fab_scan_out
+
+# ---------------------------------------------------------------- resets
+# In test mode the reset pins bypass the synchronizers and reach the
+# resampling registers as timed inputs.
+set_input_delay  {*}$core -max 4000 [get_ports rst_core_n]
+set_input_delay  {*}$core -min 0    [get_ports rst_core_n]
+set_input_delay  {*}$fab  -max 4000 [get_ports rst_fab_n]
+set_input_delay  {*}$fab  -min 0    [get_ports rst_fab_n]
+
+# The synchronizer still clears asynchronously in test mode. Its clear is
+# bounded by one shift period and has no removal check.
+set core_clears [all_registers -async_pins -clock clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n] -to $core_clears
+# Removal at the synchronizer is meaningless for an asynchronous pin
+set_false_path -hold -from [get_ports rst_core_n] -to $core_clears
+
+# The fabric synchronizer is bounded in the same way
+set fab_clears [all_registers -async_pins -clock clk_fab]
+set_max_delay $fab_period -ignore_clock_latency -from [get_ports rst_fab_n] -to $fab_clears
+# Removal at the synchronizer is meaningless for an asynchronous pin
+set_false_path -hold -from [get_ports rst_fab_n] -to $fab_clears
