@@ -4,3 +4,8 @@ date,commit,level,outline,stage,sdc,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area
 2026-12-22,9326069,mvm_partition,base,3_place,flow,-2.0,-27.9,10.5,,,5142,50.2,"worst: scan_en fan-out to 7,900 SE pins, timed at 1.111 ns only under the flow SDC"
 2026-12-22,9326069,mvm_partition,base,3_place,func,263.8,0,10.5,,,5142,50.2,"worst: request queue count to a clock-gate enable, 770 ps arrival"
 2026-12-22,9326069,mvm_partition,base,3_place,shift,3836,0,10.5,,,5142,50.2,"10 ns shift clock"
+2026-12-22,192fc1d,mvm_partition,base,4_cts,flow,-11.2,-417.0,-34.7,,,,,"stopped in post-CTS repair (RSZ-0060 after 6,909 hold buffers); chains in plain location order; scan_en budgeted at 667 ps; ICG-gated flops 95 ps ahead of free flops"
+2026-12-22,192fc1d,mvm_partition,base,4_cts,flow,124.8,0,11.6,,,,52,"chains kept by clock net (424 changes); scan_en without budget in the flow SDC; -balance_levels; 5,696 hold buffers"
+2026-12-22,7bb770f,mvm_top,base,synth,,,,,,,4310,,"27,525 own cells (7,262 INVx1 beside QN-only flops), 10,399 flops, 106 ICG; partitions as black boxes"
+2026-12-22,7bb770f,mvm_top,base,3_place,func,-228.4,-9301,6.1,,,,,"clk_core; clk_fab -151 ps; global placement stopped at overflow 0.4 (GPL-0305 below 0.35)"
+2026-12-22,7bb770f,mvm_top,base,3_6_repair,func,-107.5,-2247,6.1,,,,,"clk_core; clk_fab -29.3 ps; worst: res_tready into result FIFO pointers placed toward P3 and P7"

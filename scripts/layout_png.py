@@ -20,7 +20,7 @@ args = parser.parse_args()
 options = db.LoadLayoutOptions()
 if args.layout.endswith(".def"):
     lefdef = options.lefdef_config
-    lefdef.lef_files = [path for pattern in args.lef for path in sorted(glob.glob(pattern))]
+    lefdef.lef_files = [os.path.abspath(path) for pattern in args.lef for path in sorted(glob.glob(pattern))]
     lefdef.read_lef_with_def = False
     lefdef.produce_cell_outlines = True
     lefdef.produce_placement_blockages = True
