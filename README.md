@@ -30,7 +30,7 @@ views and are estimates.
 | Throughput, random slots | at least 7,920 rows per 1,000 cycles | 7,983.7 | `signoff --only design,bench`, bench run workload, commit 7bb770f |
 | Throughput, slots in sequence | at least 7,920 | 8,000.0 | bench run workload_seq, commit 7bb770f |
 | Testbench | every run passes | 11 of 11 runs pass | `signoff --only design,bench`, commit 7bb770f |
-| Mutants | 85% of 30, 70% of 20 in control | 83.3% of 30 (25), control passed | `signoff --only mutants`, commit 7bb770f: open |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), control passed | `signoff --only mutants`, commit 5f1e7e8 |
 | Partition cells | about 23,000 (limit 46,000 x 1.5) | 29,726 | partition synthesis, commit 9326069 |
 | Partition utilization | 51% | 50.2% after detailed placement | `make partition-place`, commit 9326069 |
 | Partition clk_core WNS at placement, SS | within about 5% (-55 ps) | -2.0 ps (flow SDC), +263.8 ps (func SDC) | `make partition-place`, commit 9326069 |
