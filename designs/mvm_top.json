@@ -73,7 +73,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "mvm_partition"
   ],
   "platform": "asap7",
   "flow": {
