@@ -273,7 +273,10 @@ module mvm_top
     assign side_req_data[k] = req_data;
     assign side_ins_data[k] = ins_data_held;
     assign side_res_data[k] = res_data;
-    assign scan_out[8*k +: 8] = part_scan_out[k];
+
+    // Scan outputs are held low unless scan_en is 1, so that the chains' last
+    // functional registers never drive the pins in functional mode.
+    assign scan_out[8*k +: 8] = part_scan_out[k] & {8{scan_en}};
   end
 
   // ---------------------------------------------------------------- top scan chains
