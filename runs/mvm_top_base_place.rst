@@ -71,3 +71,35 @@ unchanged. The placement is being repeated with this RTL.
 
 Scan stitching of the top, the shift mode in the flow, the clock tree,
 routing and the narrowed outline were not run.
+
+7 Second Run
+============
+
+With the result FIFO change (commit 807c5aa) and partition views written
+from the partition's placement with stitched scan chains, timing after
+repair was worse.
+
+==========================  ==============  =============  ==========
+Stage                       clk_core WNS    clk_fab WNS    TNS
+==========================  ==============  =============  ==========
+after timing repair         -473.7 ps       -33.7 ps       -5,772 ps
+==========================  ==============  =============  ==========
+
+The res_tready paths were gone. The worst endpoints were now scan_out[61]
+to scan_out[63], from partition 7's last chain registers to the west pins
+under the functional 500 ps output budget, a path that only the stitched
+partition views show. The scan outputs are now held low unless scan_en is
+1. The next worst path ran from req_tvalid[7] through five gates to the
+req_tready[7] register, which global placement had left about 400 um east
+of the lane's pins (-296.6 ps, with 112 ps and 108 ps of wire delay on two
+segments). The lane logic has no pull toward its pins strong enough against
+its 146-bit bus to the partition.
+
+A hook after global placement now moves each lane's registers (g_lane[k])
+and the synthesized gates whose every neighbour belongs to that lane into
+a band of the west strip level with the lane's pins, before resizing and
+detailed placement. About 2,300 cells per lane move. At 20 um the west
+strip would hold them at about 80% density, so the strip is widened to
+36 um, which makes the die 16 um wider. The clk_fab miss (-33.7 ps) runs
+from a fabric reset tree register through 700 ps of buffering to a
+pass-through register, within 5% of the period.

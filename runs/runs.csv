@@ -9,3 +9,6 @@ date,commit,level,outline,stage,sdc,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area
 2026-12-22,7bb770f,mvm_top,base,synth,,,,,,,4310,,"27,525 own cells (7,262 INVx1 beside QN-only flops), 10,399 flops, 106 ICG; partitions as black boxes"
 2026-12-22,7bb770f,mvm_top,base,3_place,func,-228.4,-9301,6.1,,,,,"clk_core; clk_fab -151 ps; global placement stopped at overflow 0.4 (GPL-0305 below 0.35)"
 2026-12-22,7bb770f,mvm_top,base,3_6_repair,func,-107.5,-2247,6.1,,,,,"clk_core; clk_fab -29.3 ps; worst: res_tready into result FIFO pointers placed toward P3 and P7"
+2026-12-22,192fc1d,mvm_partition,base,5_1_grt,flow,,,,4575,,,,"global route stopped (GRT-0116) after two rounds of 30 congestion iterations; overflow over the inner banks, where M2 and M4 have no capacity"
+2026-12-22,192fc1d,mvm_partition,base,5_1_grt,flow,,,,3596,,,,"no rows beside the outer banks; layer adjustment 0.15; 100 congestion iterations: 5,170 at 10, 3,346 at 20, 3,596 at 60; stopped by hand in the second round"
+2026-12-22,807c5aa,mvm_top,base,3_6_repair,func,-473.7,-5772,3.3,,,,,"worst: partition scan_out to the west pins in func mode (stitched partition views); then req_tvalid[7] to req_tready[7] flop placed ~400 um east (-296.6 ps); clk_fab -33.7 ps on the fab reset tree"
