@@ -358,7 +358,9 @@ After rst_core_n rises, every clk_core register leaves reset at edge 9
 clears its 256 head-table entries, one per cycle. req_tready, ins_ready and
 res_tvalid stay 0 until the clear has ended in every partition, and
 req_tready and ins_ready rise no earlier than edge 265 and no later than
-edge 300 after rst_core_n rises. A transfer is accepted in the first cycle in which ready
+edge 300 after rst_core_n rises, so the first transfer can complete at
+edge 266. In test mode the synchronizer is bypassed, and every latency
+after a release is three edges shorter. A transfer is accepted in the first cycle in which ready
 is 1. The lane configuration registers return to their reset values. The
 delta banks are not cleared.
 

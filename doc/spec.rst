@@ -587,7 +587,11 @@ pin comparison between the two outlines checks both rules.
 The self-checking testbench drives the top as the Interface Specification
 defines it and checks every result against a reference model of its
 sections 6 and 7. It is written from the specifications, not from the RTL.
-The runs are given in the following table.
+Where the ordering rules allow more than one result, the testbench accepts
+exactly the set of results that they allow. Every reset pin change keeps at
+least 120 ps after and 220 ps before each edge of its own clock, so the
+reset latencies of Interface Specification sections 9.2 and 9.3 are checked
+as exact. The runs are given in the following table.
 
 =============  ======================================================================
 Run            Content
@@ -599,25 +603,48 @@ workload       256 rows per partition with two-version chains written through th
                first and prints FIGURE rows_per_kcycle (goal 7,920). Its activity
                gives the power.
 workload_seq   the same with slots allocated in sequence, same figure and goal
-concurrent     unlink, fence and slot reuse sent back to back while requests wait for
-               contexts
-ordering       fences, barriers, head writes against head-table reads, each
-               counterexample of the protocol models, rows of one lane over all 256
-               entries
+concurrent     80 rounds of unlink (by a head write or a version write), fence and
+               reuse of the freed slot as another row's newest version, sent back
+               to back. Heavy rounds put long walks on every lane with short
+               requests waiting for contexts, light rounds place sparse walks of
+               the victim rows just before their unlink. One rewrite in ten has no
+               fence, and either content is then accepted.
+ordering       rows of one lane over all 256 entries, barrier visibility with the
+               version writes delayed by walks on their bank, a fence while every
+               context walks and a request waits, unlink, fence and reuse with the
+               head's bank busy, the fence offset sweep (unlink, fence and reuse at
+               14 cycle offsets against sparse walks, with and without the fence),
+               and each counterexample of the protocol models (section 15.2)
 stalls         res_tready dropped for 1, 3 and 10,000 cycles at random points,
-               ins_valid and req_tvalid gaps, every tag returned once and in order
-config         configuration beats between requests, every status code
-chains         misses, invalid heads, chain ends, byte masks, a looped chain that
-               ends after 1,024 hops
-spacing        one context under a stream of version writes, issue exactly every five
-               cycles
-reset_alone    each reset alone in mid-traffic at every cycle offset of a full-rate
-               stream, an access in the first cycle after each reset ends, the other
-               domain undisturbed
-reset_min      both resets at their minimum length, alone and together, from a random
-               start state and at every cycle offset
+               ins_valid and req_tvalid gaps, every tag returned once and in order,
+               the other lanes at full rate during the long stall
+config         configuration beats between requests on every lane, every status
+               code, snapshots at the edges of the 40-bit range
+chains         collisions on one index, chain ends, every timestamp compare, hits
+               along a 300-hop chain, a 700-hop miss, a chain through all 1,024
+               slots that hits at its last read, looped chains of one and three
+               slots, deleted and rewritten heads, every byte-mask pattern, and
+               chain ends under load in every partition, with the end pointer
+               naming a slot that a walk running past the end would hit. Then in
+               every partition a 1,000-slot chain that hits at its last slot and
+               a loop over the four banks, with enough requests that every
+               context walks a loop to its 1,024-read bound.
+spacing        chains of 1 to 12 and 60 hops and a loop in every partition, with
+               the even lanes keeping each chain in one bank, measured alone, on
+               one lane under a stream of version writes to its banks, and on all
+               lanes with writes. The latency must grow by exactly five cycles per
+               hop and not change with the writes.
+reset_alone    core reset at eight cycle offsets of a full-rate stream with
+               inserts, the first while every head-table entry holds a row that
+               must miss afterwards, and fabric reset at eight offsets while the
+               core runs. Checks an access in the first ready cycle, the reset
+               values of the lane configuration, and the other domain
+               undisturbed. One core and one fabric reset follow in test mode,
+               where the release takes effect three edges earlier.
+reset_min      both resets at their minimum length, alone and together, from a
+               random start state and at 16 cycle offsets of a full-rate stream
 passthrough    fab_out_data against fab_in_data two clk_fab cycles earlier, with
-               fabric resets
+               random data, all ones, all zeros and a fabric reset
 =============  ======================================================================
 
 15.2 Protocol Models
@@ -630,9 +657,35 @@ any message that a state does not expect as an error. The pipeline model
 follows the hop loop cycle by cycle with the head table, the banks, the
 insert queue and the 16-cycle write limit, with only the stalls and bypasses
 that this specification states. Both check data, order and deadlock at the
-smallest size at which requests collide, and each counterexample becomes a
-directed case of the run ``ordering``. What each model leaves out is stated
-with the model.
+smallest size at which requests collide. What each model leaves out is
+stated with the model.
+
+Each counterexample of the models is replayed by the run ``ordering`` as
+given in the following table. A model's interleaving is reached on the
+block by sweeping the request or insert timing over several cycles, and
+every result is checked against the set that the ordering rules allow.
+
+==============================  ==================================================================
+Counterexample                  Replay
+==============================  ==================================================================
+reuse without a fence           head of A deleted and the second slot of its chain rewritten for
+                                row B while walks of A start every third cycle, at four offsets
+                                without and four with a fence
+fence sampling at arrival       a version write on a bank busy with walks holds the delete in
+                                the queue, so the fence stands behind it while requests read
+                                the old head, at eight offsets
+wait counted from arrival       every context walking a 40-hop chain, requests waiting for
+                                contexts, truncation, fence and reuse behind the fence, then a
+                                barrier that must complete
+version write ahead of a hop    a lone three-hop walk with a version write to its bank at 32
+                                offsets, latency equal to that of the walk alone
+return without reorder          a 30-hop walk followed by misses and a base-only read on the
+                                same lane
+hit only below the snapshot     a commit equal to the snapshot, behind a miss
+walk without a snapshot         snapshot 0 against a commit of 1, behind a miss
+fence never released            head deleted under walks, fence, reuse, then a barrier that must
+                                complete
+==============================  ==================================================================
 
 15.3 Sign-Off
 -------------

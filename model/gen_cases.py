@@ -248,6 +248,32 @@ def chains_case():
         merge_row = row_with_index(generator, 0x80 + number)
         script.request(7, merge_row, base())
     script.idle()
+
+    # chain ends under load: every context walks to a chain end whose pointer
+    # names a slot with an old commit, which a walk that ran past the end
+    # would take
+    end_rows = []
+    for partition in range(ref.LANES):
+        trap = 900
+        script.version(partition, trap, 0, 0xFF, 0x7EA9_0000 + partition)
+        end_rows.append([])
+        for number in range(16):
+            end_row = row_with_index(generator, 0xC0 + number)
+            end_rows[partition].append(end_row)
+            length = 3 + number % 4
+            slots = [910 + 6 * number + hop for hop in range(length)]
+            for position in reversed(range(length)):
+                last = position == length - 1
+                script.version(partition, slots[position], 9_000 - position, 0x0F,
+                               generator.getrandbits(64), trap if last else slots[position + 1],
+                               0 if last else 1)
+            script.head(partition, end_row, slots[0])
+    script.barrier()
+    for partition in range(ref.LANES):
+        script.configure(partition, 100)
+        for number in range(40):
+            script.request(partition, end_rows[partition][number % 16], base())
+    script.idle()
     return script
 
 
@@ -406,7 +432,185 @@ def ordering_case():
     script.request(partition, row_a, base())
     script.request(partition, row_b, base())
     script.idle()
+
+    counterexample_cases(script, generator)
     return script
+
+
+def timed(script, events):
+    """Replays (cycle, action) pairs in cycle order, actions at one cycle in list order."""
+    now = 0
+    for time, action in sorted(events, key=lambda event: event[0]):
+        if time > now:
+            script.wait(time - now)
+            now = time
+        action()
+
+
+def row_pair(generator, entry):
+    """Two different rows that share one head-table index."""
+    first = row_with_index(generator, entry)
+    second = row_with_index(generator, entry)
+    while second == first:
+        second = row_with_index(generator, entry)
+    return first, second
+
+
+# ============================================================================
+# Protocol model counterexamples, replayed on the block
+# ============================================================================
+
+def counterexample_cases(script, generator):
+    base = lambda: generator.getrandbits(64)  # noqa: E731
+
+    # reuse without a fence (and with one): delete the head of A and rewrite
+    # the second slot of its chain for B, while walks of A start every third
+    # cycle, so that the bank of that slot has cycles free for the write
+    for fenced in (False, True):
+        for offset in range(4):
+            number = 4 * fenced + offset
+            partition = number
+            head_slot = 4 * (100 + number)
+            slot = 4 * (100 + number) + 1
+            row_a, row_b = row_pair(generator, 0x20 + number)
+            script.chain(partition, row_a, [head_slot, slot], [5, 1],
+                         values=[0xA500 + number, 0xA000 + number])
+            script.barrier()
+            script.configure(partition, 2)
+
+            def unlink_and_reuse(partition=partition, row_a=row_a, slot=slot, fenced=fenced,
+                                 number=number):
+                script.head(partition, row_a, slot, valid=0)
+                if fenced:
+                    script.fence(partition)
+                script.version(partition, slot, 2, 0xFF, 0xB000 + number)
+
+            events = [(3 * step, lambda: script.request(partition, row_a, base()))
+                      for step in range(10)]
+            events.append((10 + offset, unlink_and_reuse))
+            timed(script, events)
+            script.barrier()
+            script.request(partition, row_a, base())
+            script.idle()
+
+    # fence sampled at arrival: a version write on a busy bank holds the head
+    # delete, so the fence stands in the queue while requests read the old head
+    for offset in range(8):
+        partition = (offset + 1) % ref.LANES
+        busy_rows = []
+        for number in range(6):
+            busy_row = row_with_index(generator, 0x40 + number)
+            busy_rows.append(busy_row)
+            script.chain(partition, busy_row, [4 * (20 * number + hop) + 1 for hop in range(8)],
+                         [9_000] * 8)
+        slot = 4 * (150 + offset) + 1
+        spacer = 4 * (160 + offset) + 1
+        row_a, row_b = row_pair(generator, 0x50 + offset)
+        script.version(partition, slot, 1, 0xFF, 0xA100 + offset)
+        script.head(partition, row_a, slot)
+        script.barrier()
+        script.configure(partition, 2)
+
+        def busy(partition=partition, busy_rows=busy_rows):
+            for busy_row in busy_rows:
+                script.request(partition, busy_row, base())
+
+        def inserts(partition=partition, row_a=row_a, slot=slot, spacer=spacer, offset=offset):
+            script.version(partition, spacer, 9_000, 0xFF, 0x5A)
+            script.head(partition, row_a, slot, valid=0)
+            script.fence(partition)
+            script.version(partition, slot, 2, 0xFF, 0xB100 + offset)
+
+        def reads(partition=partition, row_a=row_a):
+            for _ in range(6):
+                script.request(partition, row_a, base())
+
+        timed(script, [(0, busy), (12 + offset % 6, inserts), (13 + offset % 6, reads),
+                       (30 + offset % 6, reads)])
+        script.barrier()
+        script.request(partition, row_a, base())
+        script.idle()
+
+    # wait counted only at the queue front: every context walks, requests
+    # wait for contexts, then truncation, fence and reuse behind the fence
+    partition = 2
+    long_rows = []
+    pool = [slot for slot in generator.sample(range(960), 960) if slot & 3 == 1][:240]
+    pool += [slot for slot in range(960) if slot & 3 != 1 and slot not in pool][:720]
+    for number in range(24):
+        long_row = row_with_index(generator, 0x60 + number)
+        long_rows.append(long_row)
+        script.chain(partition, long_row, pool[40 * number:40 * (number + 1)], [8_000] * 40)
+    row_a, _ = row_pair(generator, 0x90)
+    script.chain(partition, row_a, [1000, 1001], [2, 1], values=[0xC2, 0xC1])
+    script.barrier()
+    script.configure(partition, 0)
+    for long_row in long_rows:
+        script.request(partition, long_row, base())
+    for _ in range(3):
+        script.request(partition, row_a, base())
+    script.wait(6)
+    script.version(partition, 1000, 2, 0xFF, 0xC2)
+    for _ in range(3):
+        script.request(partition, row_a, base())
+    script.fence(partition)
+    script.version(partition, 1001, 3, 0xFF, 0xC3, 1000, 1)
+    script.head(partition, row_a, 1001)
+    script.barrier()
+    script.configure(partition, 0, ref.STATUS_NEWEST)
+    script.request(partition, row_a, base())
+    script.idle()
+
+    # results return in request order: a long walk, then misses and a
+    # base-only read that finish first
+    partition = 3
+    long_row = row_with_index(generator, 0xA0)
+    miss_row = row_pair(generator, 0xA0)[1]
+    empty_row = row_with_index(generator, 0xA1)
+    script.chain(partition, long_row, [400 + hop for hop in range(30)], [9_000] * 29 + [5])
+    script.barrier()
+    script.configure(partition, 100)
+    script.request(partition, long_row, base())
+    script.request(partition, miss_row, base())
+    script.request(partition, empty_row, base())
+    script.configure(partition, 100, ref.STATUS_BASE_ONLY)
+    script.request(partition, long_row, base())
+    script.configure(partition, 100)
+    script.request(partition, long_row, base())
+    script.request(partition, miss_row, base())
+    script.idle()
+
+    # a commit equal to the snapshot hits; snapshot 0 sees no commit, also
+    # right behind a miss
+    row_a, row_b = row_pair(generator, 0xA2)
+    script.version(partition, 501, 1, 0x3C, 0xC0FFEE00C0FFEE00)
+    script.head(partition, row_a, 501)
+    script.barrier()
+    for snapshot, status in ((1, ref.STATUS_SNAPSHOT), (0, ref.STATUS_SNAPSHOT),
+                             (0, ref.STATUS_NEWEST), (2, ref.STATUS_SNAPSHOT)):
+        script.configure(partition, snapshot, status)
+        script.request(partition, row_b, base())
+        script.request(partition, row_a, base())
+    script.idle()
+
+    # a fence that recorded walks is released when they end: delete the head
+    # under walks, fence, reuse, then a barrier must complete
+    row_a, row_b = row_pair(generator, 0xA3)
+    chain_slots = [600 + 4 * hop for hop in range(6)]
+    script.chain(partition, row_a, chain_slots, [9_000] * 5 + [3])
+    script.barrier()
+    script.configure(partition, 10)
+    for _ in range(6):
+        script.request(partition, row_a, base())
+    script.wait(3)
+    script.head(partition, row_a, chain_slots[0], valid=0)
+    script.fence(partition)
+    script.version(partition, chain_slots[5], 4, 0xFF, 0xD4)
+    script.head(partition, row_b, chain_slots[5])
+    script.barrier()
+    script.request(partition, row_a, base())
+    script.request(partition, row_b, base())
+    script.idle()
 
 
 CASES = {"chains": chains_case, "ordering": ordering_case}

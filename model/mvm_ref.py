@@ -364,6 +364,23 @@ def self_check():
         wanted = {0x33} if fenced else {0x33, 0x99}
         expect(f"reuse fenced={fenced}", seen, wanted)
 
+    # head delete, then reuse: a walk that read the old head sees the new
+    # row's version only without a fence
+    for fenced in (True, False):
+        block = Block()
+        row = 0x00000100
+        block.insert(version_write(0, 1, 1, 0xFF, 0xAA, 0, 0))
+        block.insert(head_write(0, row, 1, 1))
+        block.insert(barrier())
+        block.configure(0, config_beat(2, STATUS_SNAPSHOT))
+        block.insert(head_write(0, row, 1, 0))
+        if fenced:
+            block.insert(fence(0))
+        block.insert(version_write(0, 1, 2, 0xFF, 0xBB, 0, 0))
+        seen = block.request(0, request_beat(row, 0, 1))
+        wanted = {0xAA, 0} if fenced else {0xAA, 0xBB, 0}
+        expect(f"delete and reuse fenced={fenced}", seen, wanted)
+
     # unwritten slot
     block = Block()
     block.insert(head_write(2, 0x42, 9, 1))

@@ -86,9 +86,10 @@ module mvm_top_tb;
   real         core_period_ns = 1.111;
   real         fab_period_ns  = 1.000;
   int          error_count    = 0;
-  int          note_count     = 0;
   longint      core_cycle     = 0;
   longint      fab_cycle      = 0;
+  realtime     core_edge_ns   = 0.0;
+  realtime     fab_edge_ns    = 0.0;
   longint      watchdog_limit = 200000;
   bit          finished       = 1'b0;
 
@@ -96,12 +97,6 @@ module mvm_top_tb;
     error_count++;
     if (error_count <= ERROR_LIMIT)
       $display("ERROR core cycle %0d: %s", core_cycle, text);
-  endfunction
-
-  function automatic void note(string text);
-    note_count++;
-    if (note_count <= 20)
-      $display("NOTE core cycle %0d: %s", core_cycle, text);
   endfunction
 
   // ==========================================================================
@@ -596,6 +591,7 @@ module mvm_top_tb;
   bit          barrier_pending     = 1'b0;
   longint      results_total       = 0;
   longint      results_open        = 0;
+  longint      results_later       = 0;
   longint      requests_total      = 0;
   longint      last_latency        [LANES];
   longint      results_seen        [LANES];
@@ -607,6 +603,8 @@ module mvm_top_tb;
   longint      measure_lane_count  [LANES];
 
   // core reset episode
+  int          release_shift       = 0;
+  int          functional_ready    = 0;
   bit          core_episode        = 1'b0;
   int          core_fall_edge      = 0;
   bit          core_risen          = 1'b0;
@@ -653,6 +651,9 @@ module mvm_top_tb;
       fail($sformatf("lane %0d: model overflow for row %08h", lane, request.row_id));
     if (allowed_any || allowed_count > 1)
       results_open++;
+    // counted for the summary only
+    if (allowed_count > 1 && beat[63:0] !== allowed_value[0])
+      results_later++;
     matched = allowed_any;
     for (int i = 0; i < allowed_count; i++)
       if (beat[63:0] === allowed_value[i])
@@ -722,6 +723,7 @@ module mvm_top_tb;
 
   always @(posedge clk_core) begin
     core_cycle++;
+    core_edge_ns = $realtime;
     if (core_cycle > watchdog_limit && !finished) begin
       fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_limit));
       finish_run();
@@ -732,16 +734,9 @@ module mvm_top_tb;
       core_fall_edge++;
       if (core_risen)
         core_rise_edge++;
-      if (core_fall_edge == 6 && (|req_tready || ins_ready || |res_tvalid))
-        note($sformatf("core reset: a port is still high at edge 6 after the fall (one edge late)"));
-      if (core_fall_edge == 7) begin
-        drop_after_core_reset();
-        barrier_pending    = 1'b0;
-        barriers_completed = barriers_accepted;
-        core_quiet         = 1'b1;
-        scoreboard_on      = 1'b1;
-      end
-      if (core_quiet && core_risen && core_rise_edge > 264)
+      if (core_fall_edge == 6)
+        core_quiet = 1'b1;
+      if (core_quiet && core_risen && core_rise_edge > 265 - release_shift)
         core_quiet = 1'b0;
       if (core_quiet && (|req_tready || ins_ready || |res_tvalid) && !core_port_error) begin
         core_port_error = 1'b1;
@@ -749,8 +744,17 @@ module mvm_top_tb;
                        req_tready, ins_ready, res_tvalid, core_fall_edge,
                        core_risen ? $sformatf(", edge %0d after the release", core_rise_edge) : ""));
       end
-      // the first cycle with ready high must take the offered beat
-      if (core_risen && core_rise_edge > 264) begin
+      if (core_fall_edge == 6) begin
+        drop_after_core_reset();
+        barrier_pending    = 1'b0;
+        barriers_completed = barriers_accepted;
+        scoreboard_on      = 1'b1;
+      end
+
+      // Ready set at edge N is seen here at edge N + 1, so edges 265 to 300
+      // appear as 266 to 301. The first cycle with ready high must take the
+      // offered beat.
+      if (core_risen && core_rise_edge > 265 - release_shift) begin
         for (int k = 0; k < LANES; k++)
           if (req_tready[k] && !core_ready_seen[k])
             core_first_access[k] = req_tvalid[k];
@@ -759,11 +763,11 @@ module mvm_top_tb;
         core_ready_seen     |= req_tready;
         core_ins_ready_seen |= ins_ready;
         if (core_first_ready == 0 && (|req_tready || ins_ready))
-          core_first_ready = core_rise_edge;
-        if (core_rise_edge == 302) begin
+          core_first_ready = core_rise_edge - 1;
+        if (core_rise_edge == 301 - release_shift) begin
           if (core_ready_seen != '1 || !core_ins_ready_seen)
-            fail($sformatf("core reset: req_tready seen %b, ins_ready seen %b within 300 cycles of the release",
-                           core_ready_seen, core_ins_ready_seen));
+            fail($sformatf("core reset: req_tready risen %b, ins_ready risen %b by edge %0d after the release",
+                           core_ready_seen, core_ins_ready_seen, 300 - release_shift));
           core_episode = 1'b0;
         end
       end
@@ -824,25 +828,25 @@ module mvm_top_tb;
   always @(posedge clk_fab) begin
     logic [FAB_BITS-1:0] normal;
     bit                  must_zero;
-    bit                  may_zero;
     fab_cycle++;
+    fab_edge_ns = $realtime;
     normal = fab_sample_2;
     if (fab_episode) begin
       fab_fall_edge++;
       if (fab_risen)
         fab_rise_edge++;
     end
-    must_zero = fab_episode && fab_fall_edge >= 6 && (!fab_risen || fab_rise_edge <= 8);
-    may_zero  = fab_episode && fab_fall_edge >= 5 && (!fab_risen || fab_rise_edge <= 9);
+    // cleared at edge 4 of the fall, first capture at edge 7 of the release,
+    // both seen one edge later
+    must_zero = fab_episode && fab_fall_edge >= 5 && (!fab_risen || fab_rise_edge <= 8 - release_shift);
     if (fab_checking && fab_history >= 2) begin
       fab_checked++;
-      if (must_zero ? fab_out_data !== '0
-                    : (fab_out_data !== normal && !(may_zero && fab_out_data === '0))) begin
+      if (must_zero ? fab_out_data !== '0 : fab_out_data !== normal) begin
         fab_errors++;
         if (fab_errors <= 5)
           fail($sformatf("pass-through at clk_fab cycle %0d (fall edge %0d, release edge %0d): out %h..., expected %s%h...",
                          fab_cycle, fab_fall_edge, fab_rise_edge, fab_out_data[63:0],
-                         must_zero ? "zero " : (may_zero ? "zero or " : ""), normal[63:0]));
+                         must_zero ? "zero " : "", normal[63:0]));
       end
     end
     if (fab_episode && fab_risen && fab_rise_edge >= 10) begin
@@ -950,9 +954,9 @@ module mvm_top_tb;
 
   task automatic finish_run();
     finished = 1'b1;
-    $display("SUMMARY run %s seed %0d: %0d core cycles, %0d requests, %0d results (%0d with more than one allowed value), %0d pass-through cycles checked, %0d errors",
-             test_name, seed, core_cycle, requests_total, results_total, results_open, fab_checked,
-             error_count);
+    $display("SUMMARY run %s seed %0d: %0d core cycles, %0d requests, %0d results (%0d with more than one allowed value, %0d of them not the first allowed), %0d pass-through cycles checked, %0d errors",
+             test_name, seed, core_cycle, requests_total, results_total, results_open, results_later,
+             fab_checked, error_count);
     $display("FIGURE cycles %0d", core_cycle);
     if (error_count == 0)
       $display("BENCH PASS");
@@ -962,7 +966,31 @@ module mvm_top_tb;
   endtask
 
   // ---------------------------------------------------------------- resets
+  // A reset pin changes at least 120 ps after and 220 ps before every edge of
+  // the clocks named, so that the latencies of the reset tables are exact.
+  // The pin tasks check the 100 ps and 200 ps of the specification.
+  function automatic bit clear_of_edges(bit core, bit fab, real after_ns = 0.12,
+                                        real before_ns = 0.22);
+    realtime now;
+    now = $realtime;
+    // power-up changes come before the first edge of either clock
+    if (core_cycle == 0 && fab_cycle == 0)
+      return 1'b1;
+    if (core && (now - core_edge_ns < after_ns || core_edge_ns + core_period_ns - now < before_ns))
+      return 1'b0;
+    if (fab && (now - fab_edge_ns < after_ns || fab_edge_ns + fab_period_ns - now < before_ns))
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_clear_of_edges(bit core, bit fab);
+    while (!clear_of_edges(core, fab))
+      #0.01;
+  endtask
+
   task automatic core_reset_fall();
+    if (!clear_of_edges(1'b1, 1'b0, 0.1, 0.2))
+      fail("bench: rst_core_n falls too close to a clk_core edge");
     rst_core_n          = 1'b0;
     core_episode        = 1'b1;
     core_fall_edge      = 0;
@@ -976,12 +1004,16 @@ module mvm_top_tb;
   endtask
 
   task automatic core_reset_rise();
+    if (!clear_of_edges(1'b1, 1'b0, 0.1, 0.2))
+      fail("bench: rst_core_n rises too close to a clk_core edge");
     rst_core_n     = 1'b1;
     core_risen     = 1'b1;
     core_rise_edge = 0;
   endtask
 
   task automatic fab_reset_fall();
+    if (!clear_of_edges(1'b0, 1'b1, 0.1, 0.2))
+      fail("bench: rst_fab_n falls too close to a clk_fab edge");
     rst_fab_n     = 1'b0;
     fab_episode   = 1'b1;
     fab_fall_edge = 0;
@@ -990,6 +1022,8 @@ module mvm_top_tb;
   endtask
 
   task automatic fab_reset_rise();
+    if (!clear_of_edges(1'b0, 1'b1, 0.1, 0.2))
+      fail("bench: rst_fab_n rises too close to a clk_fab edge");
     rst_fab_n     = 1'b1;
     fab_risen     = 1'b1;
     fab_rise_edge = 0;
@@ -1008,16 +1042,15 @@ module mvm_top_tb;
     end
   endtask
 
-  // Power-up: both resets fall before the first clock edge, so that the
-  // edges after the fall are counted from a real falling edge, and are
-  // released mid-cycle.
+  // Power-up: both resets fall before the first edge of either clock, so
+  // that the edges after the fall are counted from a real falling edge.
   task automatic power_up();
-    #0.2;
+    #0.1;
     core_reset_fall();
     fab_reset_fall();
     result_ready = '1;
     wait_cycles(12);
-    #(core_period_ns * 0.3);
+    wait_clear_of_edges(1'b1, 1'b1);
     core_reset_rise();
     fab_reset_rise();
     wait_core_recovered();
@@ -1577,11 +1610,15 @@ module mvm_top_tb;
     end
   endtask
 
+  // The first request of each lane runs on the lane's configuration as it
+  // stands, which is the reset value after a core reset.
   task automatic fresh_rows(int rows);
     fill_two_version(rows, 1'b0);
     barrier_and_wait();
-    for (int k = 0; k < LANES; k++)
+    for (int k = 0; k < LANES; k++) begin
+      send_request(k, row_list[k][0], random64());
       send_config(k, lane_view[k], STATUS_SNAPSHOT);
+    end
   endtask
 
   task automatic traffic(int cycles, bit with_inserts);
@@ -1621,6 +1658,11 @@ module mvm_top_tb;
                      core_first_access));
     $display("core reset: ready %0d edges after the release, transfers in the first ready cycle %b",
              core_first_ready, core_first_access);
+    if (release_shift == 0)
+      functional_ready = core_first_ready;
+    else if (core_first_ready != functional_ready - release_shift)
+      fail($sformatf("core reset in test mode: ready at edge %0d after the release, %0d edges before the functional edge %0d expected",
+                     core_first_ready, release_shift, functional_ready));
   endtask
 
   // Each reset alone at eight cycle offsets into a full-rate stream, with
@@ -1672,12 +1714,43 @@ module mvm_top_tb;
     for (int offset = 0; offset < 8; offset++) begin
       traffic(40 + offset, 1'b1);
       @(posedge clk_fab);
-      #(0.1 + 0.1 * real'(offset));
+      #(0.15 + 0.09 * real'(offset));
       fab_reset_fall();
       traffic(6 + offset, 1'b1);
+      wait_clear_of_edges(1'b0, 1'b1);
       fab_reset_rise();
       traffic(20, 1'b1);
     end
+    wait_idle();
+
+    // In test mode the pins bypass the synchronizers, so a release takes
+    // effect three edges earlier and an assertion as early as before.
+    test_mode     = 1'b1;
+    release_shift = 3;
+    traffic(40, 1'b1);
+    @(posedge clk_core);
+    #(core_period_ns * 0.5);
+    wait_clear_of_edges(1'b1, 1'b0);
+    core_reset_fall();
+    traffic(10, 1'b1);
+    offer_after_reset();
+    wait_clear_of_edges(1'b1, 1'b0);
+    core_reset_rise();
+    wait_core_recovered();
+    check_first_access();
+    fresh_rows(8);
+    traffic(40, 1'b1);
+    @(posedge clk_fab);
+    #0.4;
+    fab_reset_fall();
+    traffic(8, 1'b1);
+    wait_clear_of_edges(1'b0, 1'b1);
+    fab_reset_rise();
+    traffic(20, 1'b1);
+    wait_idle();
+    test_mode     = 1'b0;
+    release_shift = 0;
+    traffic(100, 1'b1);
     wait_idle();
   endtask
 
@@ -1700,7 +1773,7 @@ module mvm_top_tb;
       real phase;
       kind   = i % 3;
       offset = i / 3;
-      phase  = 0.1 + 0.8 * real'(below(100)) / 100.0;
+      phase  = 0.9 * real'(below(100)) / 100.0;
       if (need_rows)
         fresh_rows(4);
       need_rows = 1'b0;
@@ -1711,9 +1784,11 @@ module mvm_top_tb;
           step();
         end
 
-      // four cycles of the own clock, both resets from one instant
+      // four cycles of the own clock, both resets from one instant that is
+      // clear of the edges of both clocks
       @(posedge clk_core);
       #(core_period_ns * phase);
+      wait_clear_of_edges(kind != 1, kind != 0);
       if (kind != 1)
         core_reset_fall();
       if (kind != 0)
@@ -1737,7 +1812,7 @@ module mvm_top_tb;
       if (kind == 1)
         traffic(20, 1'b1);
       else begin
-        // beats offered before edge 7 may still be taken before the reset
+        // beats offered before edge 6 may still be taken before the reset
         while (!core_quiet)
           step();
         offer_after_reset();
@@ -1753,6 +1828,50 @@ module mvm_top_tb;
     wait_idle();
   endtask
 
+  // ---------------------------------------------------------------- ordering
+  // A version write to the bank of a lone walk, at every offset from the
+  // request: hops take precedence, so the latency never changes. The writes
+  // repeat the slot contents, so the walk reads the same chain whichever
+  // content it meets.
+  task automatic replay_write_beside_hop();
+    int          lane;
+    logic [31:0] row_id;
+    int          slots [3];
+    longint      alone;
+    lane   = 3;
+    row_id = row_for_index(8'hF3);
+    for (int h = 0; h < 3; h++)
+      slots[h] = 4 * (300 + h);
+    for (int h = 2; h >= 0; h--)
+      send_version(lane, slots[h], 40'd900, 8'hFF, 64'(h), h == 2 ? 0 : slots[h + 1], h != 2);
+    send_head(lane, row_id, slots[0], 1'b1);
+    barrier_and_wait();
+    send_config(lane, 40'd0, STATUS_SNAPSHOT);
+    send_request(lane, row_id, random64());
+    wait_idle();
+    alone = last_latency[lane];
+    for (int variant = 0; variant < 3; variant++)
+      for (int offset = 0; offset < 32; offset++) begin
+        send_request(lane, row_id, random64());
+        wait_cycles(offset);
+        if (variant < 2)
+          send_version(lane, slots[variant], 40'd900, 8'hFF, 64'(variant), slots[variant + 1], 1'b1);
+        else
+          send_version(lane, 4 * 310, 40'd5, 8'hFF, random64(), 0, 1'b0);
+        wait_idle();
+        if (last_latency[lane] != alone)
+          fail($sformatf("write beside a hop: latency %0d with a write %0d cycles after the request (variant %0d), %0d alone",
+                         last_latency[lane], offset, variant, alone));
+      end
+    $display("write beside a hop: three-hop latency %0d cycles at every offset", alone);
+  endtask
+
+  task automatic run_ordering();
+    power_up();
+    run_script("tests/cases/ordering.hex");
+    replay_write_beside_hop();
+  endtask
+
   // ---------------------------------------------------------------- pass-through
   task automatic run_passthrough();
     power_up();
@@ -1761,6 +1880,7 @@ module mvm_top_tb;
     #(0.62);
     fab_reset_fall();
     wait_cycles(30);
+    wait_clear_of_edges(1'b0, 1'b1);
     fab_reset_rise();
     wait_cycles(1000);
     fabric_random = 1'b0;
@@ -1796,7 +1916,7 @@ module mvm_top_tb;
       "reset_alone":  begin watchdog_limit = 20000;  run_reset_alone(); end
       "reset_min":    begin watchdog_limit = 60000;  run_reset_min(); end
       "passthrough":  begin watchdog_limit = 20000;  run_passthrough(); end
-      "ordering":     begin watchdog_limit = 60000;  power_up(); run_script("tests/cases/ordering.hex"); end
+      "ordering":     begin watchdog_limit = 60000;  run_ordering(); end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     wait_idle();
