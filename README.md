@@ -23,18 +23,22 @@ table and both stashes near the south pin edge.*
 
 The table gives each target against the latest measured figure and the run
 that gave it. Figures on SRAM paths rest on the kit's typical-only memory
-views and are estimates.
+views and are estimates. Timing at placement has ideal clocks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, random slots | at least 7,920 rows per 1,000 cycles | 7,983.7 | `signoff --only design,bench`, bench run workload, commit 7bb770f |
-| Throughput, slots in sequence | at least 7,920 | 8,000.0 | bench run workload_seq, commit 7bb770f |
-| Testbench | every run passes | 11 of 11 runs pass | `signoff --only design,bench`, commit 7bb770f |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), control passed | `signoff --only mutants`, commit 5f1e7e8 |
+| Throughput, random slots | at least 7,920 rows per 1,000 cycles | 7,983.7 | `signoff --only design,bench`, bench run workload, commit 5f1e7e8 and later |
+| Throughput, slots in sequence | at least 7,920 | 8,000.0 | bench run workload_seq, same runs |
+| Testbench | every run passes | 11 of 11 runs pass | `signoff --only design,bench`, every commit from 7bb770f |
+| Coverage | 90% of lines and branches | 100% (550 lines, 185 branches) | `signoff --only coverage`, testbench of the last bench commit |
+| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20) | `signoff --only mutants`, testbench of the last bench commit |
+| Protocol models | no error, every variant fails | passes | `make model`, commit 787c0ca |
 | Partition cells | about 23,000 (limit 46,000 x 1.5) | 29,726 | partition synthesis, commit 9326069 |
 | Partition utilization | 51% | 50.2% after detailed placement | `make partition-place`, commit 9326069 |
 | Partition clk_core WNS at placement, SS | within about 5% (-55 ps) | -2.0 ps (flow SDC), +263.8 ps (func SDC) | `make partition-place`, commit 9326069 |
-| Top own cells | about 16,000 (limit 32,000 x 1.5) | 18,088 (standalone Yosys count) | top RTL synthesis trial, commit 7bb770f |
+| Top own cells | about 16,000 (limit 32,000 x 1.5) | 27,525 | top synthesis, commit 7bb770f |
+| Top clk_core WNS at placement, SS | within about 5% (-55 ps) | -473.7 ps: open | `make top-place`, commit 807c5aa (see runs/mvm_top_base_place.rst) |
+| Top clk_fab WNS at placement, SS | within about 5% (-50 ps) | -33.7 ps | same run |
 | Sign-off, both levels | SIGNOFF PASS | not run yet | |
 
 ## State
@@ -42,12 +46,18 @@ views and are estimates.
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the
 design-review table (`doc/design_review.rst`), the Murphi protocol models
 (`make model`, `doc/protocol_models.rst`), the full-size RTL of both levels,
-the reference model and the top-level testbench, and the partition flow
-through detailed placement with its checks.
+the reference model and the top-level testbench with coverage and mutants
+above their bars, the partition flow through detailed placement with its
+checks, and the top flow through placement.
 
-Open: the mutant score (listed in `signoff/pending`), the top's flow, scan
-stitching, clock trees, routing, GDS and the whole sign-off runs of both
-levels, and the narrowed outline. The design is not signed off.
+Open: top timing at placement (the lane logic is now placed in the west
+strip by a hook, and the scan outputs are gated, see the run record), the
+partition's clock tree and routing (global routing overflows over the
+inner banks), scan stitching at the top, GDS and the whole sign-off runs of
+both levels, and the narrowed outline. The partition came out at 29,726
+cells against the planned 23,000, so its outline is 206 x 119 um and the
+die 871 x 250 um against the planned 799 x 226 um. The design is not signed
+off.
 
 ## Use
 
@@ -58,7 +68,7 @@ and rumur (Debian package, for `make model` only).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: everything that CI runs (`bash .ci/run` calls it) |
+| `make ci` | the test command: everything that CI runs (`bash .ci/run` calls it), about 20 minutes |
 | `make bench` | lock, design and bench checks of the top |
 | `make mutants` | mutant check of the top's testbench |
 | `make model` | both Murphi models and their failing variants |
