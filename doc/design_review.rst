@@ -31,7 +31,7 @@ Bench runs are named by their ``test=`` argument.
      - high
      - Results return under credits into an 8-entry result FIFO per lane in
        the west strip (Interface Specification, section 11), and the strip
-       widens to 20 um.
+       widens (36 um in the base outline).
      - test=stalls, test=workload
    * - DR-2
      - Chain s1 (commit 300), s2 (250), s3 (100), snapshot 200. A walk reads
@@ -72,8 +72,8 @@ Bench runs are named by their ``test=`` argument.
      - medium
      - M1 and M2 rails and M5 straps, joined to M6, in the strips, the spine
        and the channels. Their drop counts in the top's 2%.
-     - unconnected-supply check at global placement in CI, sign-off grid and
-       ir of mvm_top
+     - unconnected-supply check at global placement in CI; sign-off grid and
+       ir of mvm_top (not run yet)
    * - DR-7
      - The hop loop named four registers (grant, SRAM, read data, context)
        for a bound of five cycles, and the contexts were sized on five.
@@ -87,7 +87,8 @@ Bench runs are named by their ``test=`` argument.
      - low
      - The flops of mvm_reset_sync are the only registers off the chains, and
        test mode bypasses them.
-     - scan shift simulation of every chain, chain check in CI
+     - scan-flop check in CI; scan shift simulation of every chain (written
+       for the partition, not yet run on a routed netlist)
    * - not adopted
      - Proposal to set CONTEXTS to the smallest count whose workload run
        passes.
@@ -128,7 +129,8 @@ Bench runs are named by their ``test=`` argument.
      - medium
      - Two plain registers in series after mvm_reset_sync, before the tree
        branches, counted in the latencies (sections 9.2 to 9.4).
-     - test=reset_min at every cycle offset, sign-off crossings check
+     - test=reset_min at every cycle offset; sign-off crossings check (not
+       run yet)
    * - DR-13
      - The row-ID to head-table index function was not defined, so the
        engine and the intake could pick different bits. With the lane chosen
