@@ -31,7 +31,7 @@ Bench runs are named by their ``test=`` argument.
      - high
      - Results return under credits into an 8-entry result FIFO per lane in
        the west strip (Interface Specification, section 11), and the strip
-       widens (36 um in the base outline).
+       widens to 20 um.
      - test=stalls, test=workload
    * - DR-2
      - Chain s1 (commit 300), s2 (250), s3 (100), snapshot 200. A walk reads

@@ -103,3 +103,23 @@ strip would hold them at about 80% density, so the strip is widened to
 36 um, which makes the die 16 um wider. The clk_fab miss (-33.7 ps) runs
 from a fabric reset tree register through 700 ps of buffering to a
 pass-through register, within 5% of the period.
+
+8 Third Run (Failed)
+====================
+
+The third run took the RTL with gated scan outputs and a hook after global
+placement that spread each lane's g_lane registers and the synthesized gates
+whose every placed neighbour belonged to the same lane (2,195 to 2,532 cells
+per lane) over a band of a 36 um west strip level with the lane's pins.
+Detailed placement then ran for 34 minutes 46 seconds and stopped::
+
+    [INFO DPL-0034] Detailed placement failed on the following 7 instances:
+    [ERROR DPL-0036] Detailed placement failed.
+
+All seven were output buffers (output1639 to output2149) of the result
+pins, which had no room left at the west edge once the raster filled the
+bands up to the pins. No timing repair ran, so this run gives no timing
+figure. The hook and the wider strip were taken out of the flow again, and
+the flow stands as in the second run. A next attempt should keep a column
+free beside the pins for the port buffers and run the move before
+buffer_ports.
