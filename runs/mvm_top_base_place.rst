@@ -107,7 +107,7 @@ pass-through register, within 5% of the period.
 8 Third Run (Failed)
 ====================
 
-The third run took the RTL with gated scan outputs and a hook after global
+The third run took the RTL of commit 86a8d6b (gated scan outputs), the flow settings of that commit and a hook after global
 placement that spread each lane's g_lane registers and the synthesized gates
 whose every placed neighbour belonged to the same lane (2,195 to 2,532 cells
 per lane) over a band of a 36 um west strip level with the lane's pins.

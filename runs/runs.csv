@@ -12,4 +12,4 @@ date,commit,level,outline,stage,sdc,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area
 2026-12-22,192fc1d,mvm_partition,base,5_1_grt,flow,,,,4575,,,,"global route stopped (GRT-0116) after two rounds of 30 congestion iterations; overflow over the inner banks, where M2 and M4 have no capacity"
 2026-12-22,192fc1d,mvm_partition,base,5_1_grt,flow,,,,3596,,,,"no rows beside the outer banks; layer adjustment 0.15; 100 congestion iterations: 5,170 at 10, 3,346 at 20, 3,596 at 60; stopped by hand in the second round"
 2026-12-22,807c5aa,mvm_top,base,3_6_repair,func,-473.7,-5772,3.3,,,,,"worst: partition scan_out to the west pins in func mode (stitched partition views); then req_tvalid[7] to req_tready[7] flop placed ~400 um east (-296.6 ps); clk_fab -33.7 ps on the fab reset tree"
-2026-12-22,ca4b1e0,mvm_top,base,3_5_place_dp,func,,,,,,,,"failed: lane logic moved into a 36 um west strip after global placement; DPL-0036 on 7 output buffers after 34 min 46 s; not repaired, so no timing taken"
+2026-12-22,86a8d6b,mvm_top,base,3_5_place_dp,func,,,,,,,,"failed: lane logic moved into a 36 um west strip after global placement; DPL-0036 on 7 output buffers after 34 min 46 s; not repaired, so no timing taken"
