@@ -37,7 +37,7 @@ views and are estimates. Timing at placement has ideal clocks.
 | Partition utilization | 51% | 50.2% after detailed placement | `make partition-place`, commit 9326069 |
 | Partition clk_core WNS at placement, SS | within about 5% (-55 ps) | -2.0 ps (flow SDC), +263.8 ps (func SDC) | `make partition-place`, commit 9326069 |
 | Top own cells | about 16,000 (limit 32,000 x 1.5) | 27,525 | top synthesis, commit 7bb770f |
-| Top clk_core WNS at placement, SS | within about 5% (-55 ps) | -473.7 ps: open | `make top-place`, commit 807c5aa (see runs/mvm_top_base_place.rst) |
+| Top clk_core WNS at placement, SS | within about 5% (-55 ps) | -473.7 ps: open | `make top-place`, commit 807c5aa, before the scan-output gating of 86a8d6b (runs/mvm_top_base_place.rst) |
 | Top clk_fab WNS at placement, SS | within about 5% (-50 ps) | -33.7 ps | same run |
 | Sign-off, both levels | SIGNOFF PASS | not run yet | |
 
@@ -50,14 +50,33 @@ the reference model and the top-level testbench with coverage and mutants
 above their bars, the partition flow through detailed placement with its
 checks, and the top flow through placement.
 
-Open: top timing at placement (the lane logic is now placed in the west
-strip by a hook, and the scan outputs are gated, see the run record), the
-partition's clock tree and routing (global routing overflows over the
-inner banks), scan stitching at the top, GDS and the whole sign-off runs of
-both levels, and the narrowed outline. The partition came out at 29,726
+Open: top timing at placement. The second top run missed clk_core by
+473.7 ps, first on the partitions' scan outputs (now gated by scan_en in
+the RTL, not yet placed again) and then on lane logic that global
+placement leaves hundreds of microns east of its pins; a third run that
+moved the lane logic into a wider west strip failed detailed placement
+(see runs/mvm_top_base_place.rst). Also open: the partition's clock tree
+and routing (global routing overflows over the inner banks), scan
+stitching at the top, GDS and the whole sign-off runs of both levels, and
+the narrowed outline. The partition came out at 29,726
 cells against the planned 23,000, so its outline is 206 x 119 um and the
 die 871 x 250 um against the planned 799 x 226 um. The design is not signed
 off.
+
+## Known weaknesses
+
+- Four mutants survive the testbench (27 of 30 caught over all modules, 19
+  of 20 in control logic, both above their bars): a round-robin pointer bit
+  of a bank arbiter, the fence's count of active walks in one partition, a
+  read-data select bit of one context stuck at 1, and that select
+  register's reset value. Arbitration order is not visible at the ports;
+  the other three still want directed tests.
+- The protocol models do not check starvation of a version write, and the
+  pipeline model's ownership check, the message model's insert-order check
+  and their internal consistency assertions have not been seen to fail
+  (doc/protocol_models.rst).
+- The scan-shift simulation and the scan stitching of the partition are
+  written but have not run on a routed netlist.
 
 ## Use
 
