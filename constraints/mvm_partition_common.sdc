@@ -1,8 +1,9 @@
 # ==========================================================================
 # mvm_partition_common.sdc  Partition clock, port budgets and derates
 # ==========================================================================
-# Units are ps and fF. The including file sets clock_period and test_value
-# (0 or 1, or empty to leave scan_en and test_mode free).
+# Units are ps and fF. The including file sets clock_period, test_value
+# (0 or 1, or empty to leave scan_en and test_mode free) and port_driver
+# (a cell, or empty for the timing views).
 
 # --------------------------------------------------------------- clk_core
 create_clock -name clk_core -period $clock_period [get_ports clk]
@@ -16,7 +17,9 @@ if {$test_value ne ""} {
 }
 
 # --------------------------------------------------------------- port drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+if {$port_driver ne ""} {
+  set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # --------------------------------------------------------------- on-chip variation
@@ -38,7 +41,23 @@ set port_budget [expr {round(0.6 * $clock_period)}]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
-set_input_delay  {*}$outside -max $port_budget [all_inputs -no_clocks]
-set_input_delay  {*}$outside -min 0            [all_inputs -no_clocks]
+# scan_en and test_mode keep one value for a whole mode. Where they are
+# left free (flow and views), they take no budget, so that repair does not
+# build the enable's fanout tree for a functional cycle that it never has.
+set budget_inputs {}
+set static_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {$test_value eq "" && [get_full_name $port] in {scan_en test_mode}} {
+    lappend static_inputs $port
+  } else {
+    lappend budget_inputs $port
+  }
+}
+
+set_input_delay  {*}$outside -max $port_budget $budget_inputs
+set_input_delay  {*}$outside -min 0            $budget_inputs
+if {[llength $static_inputs]} {
+  set_input_delay {*}$outside 0 $static_inputs
+}
 set_output_delay {*}$outside -max $port_budget [all_outputs]
 set_output_delay {*}$outside -min 0            [all_outputs]

@@ -7,5 +7,6 @@
 
 set clock_period 1111
 set test_value   ""
+set port_driver  BUFx2_ASAP7_75t_L
 
 source [file join $::env(PROJECT_ROOT) constraints mvm_partition_common.sdc]

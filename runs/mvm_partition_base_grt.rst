@@ -94,10 +94,31 @@ example with the stashes below the outer banks against the die edge, and
 the head table in a corner of the middle against the south edge with the
 request intake on one side. That was not tried here.
 
-5 Present Setting
+5 Run With Congestion Allowed
+=============================
+
+A third run let global routing end congested (-allow_congestion, two
+rounds of 40 iterations, 16 minutes). Its final report:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              515998        211006           40.89%             4 /  0 / 2983
+    M3              648245        307174           47.39%             0 /  5 / 718
+    M4              516574        151135           29.26%             2 /  1 / 559
+    M5              468519         72607           15.50%             1 /  3 / 201
+    Total          2149336        741922           34.52%             7 /  9 / 4461
+    [WARNING GRT-0115] Global routing finished with congestion.
+
+At 34.5% usage the overflow is a matter of topology, not of capacity. The
+incremental global route after repair_design had not ended after 23
+minutes, and the run was stopped there, 62 minutes after it started. No
+database was routed in detail, so no GDS, views or whole sign-off run exist
+for this floorplan.
+
+6 Present Setting
 =================
 
-To reach a routed database at all, the flow now lets global routing end
-congested after 40 iterations (-allow_congestion) and bounds detailed
-routing at 12 iterations. The routed result and its violations are in
-runs/mvm_partition_base_routed.rst.
+The flow keeps the layer adjustment of 0.15 and 100 congestion iterations
+without -allow_congestion, so it stops at global routing with GRT-0116
+until the small macros are moved.

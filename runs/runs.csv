@@ -13,3 +13,6 @@ date,commit,level,outline,stage,sdc,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area
 2026-12-22,192fc1d,mvm_partition,base,5_1_grt,flow,,,,3596,,,,"no rows beside the outer banks; layer adjustment 0.15; 100 congestion iterations: 5,170 at 10, 3,346 at 20, 3,596 at 60; stopped by hand in the second round"
 2026-12-22,807c5aa,mvm_top,base,3_6_repair,func,-473.7,-5772,3.3,,,,,"worst: partition scan_out to the west pins in func mode (stitched partition views); then req_tvalid[7] to req_tready[7] flop placed ~400 um east (-296.6 ps); clk_fab -33.7 ps on the fab reset tree"
 2026-12-22,86a8d6b,mvm_top,base,3_5_place_dp,func,,,,,,,,"failed: lane logic moved into a 36 um west strip after global placement; DPL-0036 on 7 output buffers after 34 min 46 s; not repaired, so no timing taken"
+2026-12-22,192fc1d,mvm_partition,base,5_1_grt,flow,,,,4461,,,,"-allow_congestion after two rounds of 40 iterations; usage 34.5%; overflow M2 2,983, M3 718, M4 559, M5 201; 583 nets cross the head table and stashes with no way round in their box"
+2026-12-22,192fc1d,mvm_partition,base,3_5_place_dp,flow,,,,,,,,"placement blockage over the outer channels: detailed placement failed (DPL-0036) on 33 taps and cells left inside it; rows are cut there instead"
+2026-12-22,192fc1d,mvm_partition,base,4_cts,flow,125.9,0,2.3,,,5101,52,"no rows beside the outer banks; 5,776 hold buffers; scan shift simulation passes on 3_place"

@@ -61,12 +61,43 @@ export MAX_ROUTING_LAYER   = M5
 export IO_PLACER_H         = M4
 export IO_PLACER_V         = M5
 
+# --------------------------------------------------------------- corners
+# Slow for setup and hold, fast for hold. The memories have a typical view
+# only, which both corners take and the SDC derates.
+export CORNERS               = slow fast
+export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/partition_rc.tcl
+export SETUP_SLACK_MARGIN    = 10
+export HOLD_SLACK_MARGIN     = 15
+
 # --------------------------------------------------------------- placement
 export PLACE_DENSITY          = 0.50
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/partition_global_place.tcl
 export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/connect_supplies.tcl
 
+# --------------------------------------------------------------- clock tree
+# Port budgets count from the built tree, so the flow's own repair after
+# the tree is replaced by one that reads the SDC again.
+export PARTITION_SDC          = $(PROJECT_ROOT)/constraints/mvm_partition_flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/partition_pre_cts.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/partition_post_cts.tcl
+
+# --------------------------------------------------------------- routing and finish
+# Nets that meet a macro need more rounds of rip-up than the stock 30 to
+# find their way round it. In the present floorplan global routing still
+# stops at about 3,600 overflowing cells around the head table and the
+# stashes.
+export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/partition_pre_grt.tcl
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
+export POST_FILLCELL_TCL     = $(FLOW_SCRIPTS)/connect_supplies.tcl
+export GDS_ALLOW_EMPTY       = fake.*
+
 # --------------------------------------------------------------- run
-export NUM_CORES = 6
+export NUM_CORES = 8
 export OR_SEED   = 7

@@ -76,3 +76,48 @@ source [file join [file dirname [info script]] macro_keepouts.tcl]
 foreach inst [concat $banks $heads $stashes] {
   add_macro_keepout $inst
 }
+
+# --------------------------------------------------------------- outer channels
+# M1 to M4 are blocked over every bank and M5 runs north to south, so the
+# signals of an outer bank can reach the middle only below the inner bank.
+# With cells in the channel beside the outer bank, the global router took
+# the straight way over the inner bank and ended with 4,575 overflowing
+# cells. Each outer channel therefore has no rows beside its bank, which
+# puts the bank's registers below the banks and the way round inside every
+# net's box. A placement blockage alone left taps and some cells there that
+# detailed placement could not move far enough.
+proc cut_rows {block x0 y0 x1 y1} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y1 || [$box yMax] <= $y0 || [$box xMin] >= $x1 || [$box xMax] <= $x0} {
+      continue
+    }
+    lassign [$row getOrigin] origin_x origin_y
+    set site    [$row getSite]
+    set name    [$row getName]
+    set orient  [$row getOrient]
+    set spacing [$row getSpacing]
+    set count   [$row getSiteCount]
+    set left    [expr {max(0, ($x0 - $origin_x) / $spacing)}]
+    set skip    [expr {min($count, ($x1 - $origin_x + $spacing - 1) / $spacing)}]
+    odb::dbRow_destroy $row
+    if {$left > 0} {
+      odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $left $spacing
+    }
+    if {$skip < $count} {
+      odb::dbRow_create $block ${name}_east $site [expr {$origin_x + $skip * $spacing}] $origin_y \
+        $orient HORIZONTAL [expr {$count - $skip}] $spacing
+    }
+  }
+}
+
+set channel_y0 [expr {round($bank_y * $micron)}]
+set channel_y1 [expr {round($core_y1 * $micron)}]
+foreach channel_x0 [list [expr {$core_x0 + $bank_width}] [expr {$core_x1 - $bank_width - $bank_channel}]] {
+  set x0 [expr {round($channel_x0 * $micron)}]
+  set x1 [expr {round(($channel_x0 + $bank_channel) * $micron)}]
+  cut_rows $block $x0 $channel_y0 $x1 $channel_y1
+  odb::dbBlockage_create $block $x0 $channel_y0 $x1 $channel_y1
+  utl::info FLW 911 [format "no rows beside an outer bank: x %.3f to %.3f, y %.3f to %.3f" \
+    $channel_x0 [expr {$channel_x0 + $bank_channel}] $bank_y $core_y1]
+}
