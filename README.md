@@ -55,8 +55,12 @@ Open: top timing at placement. The second top run missed clk_core by
 the RTL, not yet placed again) and then on lane logic that global
 placement leaves hundreds of microns east of its pins; a third run that
 moved the lane logic into a wider west strip failed detailed placement
-(see runs/mvm_top_base_place.rst). Also open: the partition's clock tree
-and routing (global routing overflows over the inner banks), scan
+(see runs/mvm_top_base_place.rst). Also open: the partition's routing.
+Its clock tree builds (setup +125.9 ps, hold +2.3 ps after repair at
+placement parasitics, 5,776 hold buffers), but global routing stops at
+3,596 overflowing cells because 583 nets cross the head table and the two
+stashes, where M1 to M4 are blocked (signoff/pending,
+runs/mvm_partition_base_grt.rst). Also open: scan
 stitching at the top, GDS and the whole sign-off runs of both levels, and
 the narrowed outline. The partition came out at 29,726
 cells against the planned 23,000, so its outline is 206 x 119 um and the
@@ -75,8 +79,9 @@ off.
   pipeline model's ownership check, the message model's insert-order check
   and their internal consistency assertions have not been seen to fail
   (doc/protocol_models.rst).
-- The scan-shift simulation and the scan stitching of the partition are
-  written but have not run on a routed netlist.
+- The partition's scan chains are stitched and the scan-shift simulation
+  passes on the placed netlist (and fails with a chain cut); it has not run
+  on a routed netlist, and the top's own chains are not stitched yet.
 
 ## Use
 
@@ -92,6 +97,8 @@ and rumur (Debian package, for `make model` only).
 | `make mutants` | mutant check of the top's testbench |
 | `make model` | both Murphi models and their failing variants |
 | `make partition-gpl`, `partition-place`, `partition-cts`, `partition-route`, `partition-finish` | partition flow stages |
+| `make partition-scan-sim`, `partition-scan-sim-bad` | scan shift through every partition chain, and the same with one chain cut (must fail) |
+| `make partition-views` | the partition's LEF and Liberty views, one session per corner |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-finish` | top flow stages |
 | `make signoff` | both levels to GDS, then `signoff run` on each |
 
