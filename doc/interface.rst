@@ -422,7 +422,8 @@ scan_in[69:68]     top, 2 chains               clk_fab
 =================  ==========================  =========
 
 scan_out uses the same numbering. Scan chains are stitched after
-placement. Until then scan_out is driven to 0.
+placement, and every chain is non-inverting from its scan_in to its
+scan_out. At the top, scan_out is 0 whenever scan_en is 0.
 
 11 Partition Ports
 ==================
