@@ -14,10 +14,8 @@ set_clock_uncertainty -setup 35 [get_clocks clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_fab]
 set_clock_uncertainty -hold  8  [get_clocks {clk_core clk_fab}]
 
-# No signal passes between the two clocks. The pass-through is the only
-# clk_fab logic and it takes nothing from clk_core, so no path between them
-# is real.
-set_clock_groups -asynchronous -group [get_clocks clk_core] -group [get_clocks clk_fab]
+# No signal passes between clk_core and clk_fab, so the two clocks need no
+# exception. A path between them would be timed and would show up as a miss.
 
 # ---------------------------------------------------------------- mode
 # Functional mode holds the test controls low
