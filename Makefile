@@ -16,7 +16,9 @@ TOP_RESULTS       = build/flow_top/results/asap7/mvm_top/$(OUTLINE)
         partition-synth partition-floorplan partition-gpl partition-place partition-cts \
         partition-route partition-finish partition-views \
         top-synth top-floorplan top-place top-cts top-route top-finish \
-        check-floorplan check-floorplan-bad early-partition early-top
+        check-floorplan check-floorplan-bad early-partition early-top \
+        check-reset-x check-reset-x-bad check-slvt-synth check-slvt-final check-slvt-bad \
+        check-ir-split check-ir-split-bad top-check-floorplan top-check-floorplan-bad coverage
 
 all: partition-finish top-finish
 
@@ -32,6 +34,9 @@ bench:
 
 mutants:
 	signoff run signoff/mvm_top.toml --only mutants --out build/signoff/mutants_top
+
+coverage:
+	signoff run signoff/mvm_top.toml --only coverage --out build/signoff/coverage_top
 
 # ---------------------------------------------------------------- partition flow
 include flow/partition.mk
@@ -77,6 +82,33 @@ early-partition: partition-place
 early-top: top-synth
 	signoff run signoff/mvm_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_top
 
+check-reset-x:
+	scripts/check_reset_x.sh
+
+check-reset-x-bad:
+	scripts/check_reset_x_bad.sh
+
+check-slvt-synth: partition-synth top-synth
+	scripts/check_slvt.py $(PARTITION_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.v
+
+check-slvt-final: partition-finish top-finish
+	scripts/check_slvt.py $(PARTITION_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v
+
+check-slvt-bad:
+	scripts/check_slvt_bad.sh
+
+check-ir-split:
+	OUTLINE=$(OUTLINE) scripts/check_ir_split.py
+
+check-ir-split-bad:
+	scripts/check_ir_split_bad.sh
+
+top-check-floorplan:
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan_top.tcl RUN_LOG_NAME_STEM=3_6_check_floorplan_top
+
+top-check-floorplan-bad:
+	OUTLINE=$(OUTLINE) scripts/check_floorplan_top_bad.sh
+
 ci:
 	scripts/ci.sh
 
@@ -88,3 +120,4 @@ signoff-top: top-finish
 	signoff run signoff/mvm_top.toml -D outline=$(OUTLINE)
 
 signoff: signoff-partition signoff-top
+	$(MAKE) check-slvt-final check-ir-split top-check-floorplan check-reset-x
