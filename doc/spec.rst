@@ -339,23 +339,32 @@ in both rows. Macros are placed by the following rules.
 * The four delta banks stand along the north edge, the edge away from the
   spine, with their long side vertical.
 * Every bank's pin edge faces the context array in the middle. Banks 0 and 1
-  stand at the west end in MY and banks 2 and 3 at the east end in R0.
-* A channel of 10 um in front of each bank's pin edge holds that bank's
-  address and read-data registers (edges 1 and 3 of the hop loop).
-* The head table and both stashes stand at the south edge in the middle,
-  beside the request intake and the result return, which sit at the west end
-  of the pin edge with the lane pins.
+  stand at the west end in MY and banks 2 and 3 at the east end in R0, the
+  outer banks in the core's north corners.
+* A channel of 12 um in front of each outer bank's pin edge carries that
+  bank's signals south. It has no rows, so the bank's registers stand below
+  the banks and nothing crosses the inner bank, where M1 to M4 are blocked.
+* Each stash stands in a south corner below an outer bank, with its pins
+  facing the middle. The reorder stash takes the south-west corner next to
+  the result pins and the base stash the south-east corner.
+* The head table stands 10 um above the pin edge, just east of the lane
+  pins. The channel below it has no rows and carries the nets between the
+  request intake on its west and the insert apply on its east.
+* Every small memory is reached by logic from one side only, and its clock
+  pin gets a leaf buffer of its own.
 * Macro orientations are R0 and MY only.
 
-The sizes fit as follows. The banks and their channels take
-4 x 16.72 + 4 x 10 = 107 um of the 188 um width, leaving 81 um for the
-context array in the middle. The banks take 84 um of the 107 um height,
-leaving a band of 23 um at the pin edge for the intake, the result return and
-the insert apply. The head table (42 um high) and the stashes (28 um high)
-are taller than that band and are therefore placed in the middle span, where
-their widths of 16.72 + 2 x 8.36 = 33.4 um leave room beside them. The bank
-pins are on M4, and the M5 straps and vertical M5 signals cross the banks
-above their obstructions.
+The sizes fit as follows. The banks and the outer channels take
+4 x 16.72 + 2 x 12 = 91 um of the 204 um core width, leaving 89 um between
+the inner banks' pin edges for the context array. The banks take 84 um of
+the 116.6 um core height, which leaves a band of 32.6 um at the pin edge.
+The stashes (28 um high) fit into that band below the outer banks. The head
+table (42 um high) does not, so it stands in the middle span. The lane pins
+take the west third of the pin edge from the reorder stash's east edge
+(x 10.4 um) to 68.7 um. The bank pins are on M4, and the M5 straps and
+vertical M5 signals cross the banks above their obstructions.
+runs/mvm_partition_base_macros.rst records the placements tried before this
+one.
 
 9.3 Top Outline
 ---------------
@@ -582,7 +591,7 @@ die width     799           751             48
 The die is 751 x 226 um (169,726 um2, 3.3:1). The east strip still holds the
 skid buffer, the partition select and the credit counters (about 600 flops,
 estimate) in 5 x 224 um. In the narrowed
-partition the context array keeps 71 um between the bank channels.
+partition the context array keeps about 85 um between the inner banks.
 
 North, south and west pins keep their coordinates, which is why the
 pass-through pins lie within the middle half of the narrowed outline from

@@ -16,3 +16,13 @@ date,commit,level,outline,stage,sdc,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area
 2026-12-22,192fc1d,mvm_partition,base,5_1_grt,flow,,,,4461,,,,"-allow_congestion after two rounds of 40 iterations; usage 34.5%; overflow M2 2,983, M3 718, M4 559, M5 201; 583 nets cross the head table and stashes with no way round in their box"
 2026-12-22,192fc1d,mvm_partition,base,3_5_place_dp,flow,,,,,,,,"placement blockage over the outer channels: detailed placement failed (DPL-0036) on 33 taps and cells left inside it; rows are cut there instead"
 2026-12-22,192fc1d,mvm_partition,base,4_cts,flow,125.9,0,2.3,,,5101,52,"no rows beside the outer banks; 5,776 hold buffers; scan shift simulation passes on 3_place"
+2026-12-23,fb07a43,mvm_partition,base,4_cts,flow,142.9,0,5.75,,,,,"variant A (small macros in a west column); 6,357 hold buffers; nets crossing banks 0 and 1: 191 and 193 (runs/mvm_partition_base_macros.rst)"
+2026-12-23,fb07a43,mvm_partition,base,5_1_grt,flow,,,,2169,,,,"variant A at iteration 40, all around bank 0; stopped"
+2026-12-23,fb07a43,mvm_partition,base,4_cts,flow,-30.6,,7.36,,,,,"variant A2 (A without rows beside the stashes); 8,619 hold buffers"
+2026-12-23,fb07a43,mvm_partition,base,5_1_grt,flow,,,,9035,,,,"variant A2 at iteration 10, over the west banks; stopped"
+2026-12-23,fb07a43,mvm_partition,base,4_cts,flow,74.9,0,7.55,,,,,"variant B (stashes in the south corners, head table over a 10 um channel at x 58.5); 5,419 hold buffers"
+2026-12-23,fb07a43,mvm_partition,base,5_1_grt,flow,,,,104,,,,"variant B: 41 at iteration 30, 104 at 60, at the head table's corners and the lane pins under its channel; stopped"
+2026-12-23,fb07a43,mvm_partition,base,4_cts,flow,152.2,0,6.85,,,,,"variant B2 (B with the head table at x 70, lane pins past the south-west stash); 5,143 hold buffers"
+2026-12-23,fb07a43,mvm_partition,base,5_1_grt,flow,,,,0,,,,"variant B2: no overflow after 14 extra iterations (80 s); repair found 878 hold misses, worst -161.2 ps at bank 0's address (bank clock on a register leaf 70 um away); stopped"
+2026-12-23,fb07a43,mvm_partition,base,4_cts,flow,152.3,0,8.66,,,,,"adopted floorplan (B2) with a leaf buffer for each memory clock; 5,258 hold buffers"
+2026-12-23,fb07a43,mvm_partition,base,5_1_grt,flow,110.2,0,15.0,0,,12912,54,"no overflow (usage 30.9%); 659 hold misses after extraction from global routes, worst -14.4 ps, repaired with 1,018 buffers; 0 antenna violations; 9 min on 8 threads"

@@ -2,9 +2,11 @@
 # partition_macros.tcl  Delta banks, head table and stashes of a partition
 # ==========================================================================
 # The pin edge (south) faces the spine. The delta banks stand along the
-# north edge with their pin edges towards the context array in the middle,
-# and the head table and stashes stand on the south edge beside the
-# request intake and the result return. Macros are found by master.
+# north edge with their pin edges towards the context array in the middle.
+# The small memories stand where logic reaches them from one side only:
+# each stash in a south corner under an outer bank, and the head table
+# over a channel without rows, which carries the nets that pass it.
+# Macros are found by master.
 
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -33,59 +35,19 @@ proc place_at {inst x y orient} {
 }
 
 # --------------------------------------------------------------- sizes
-set banks      [macros_of $block fakeram_256x128]
-set heads      [macros_of $block fakeram_256x64]
-set stashes    [macros_of $block fakeregfile_64x64]
+set banks   [macros_of $block fakeram_256x128]
+set heads   [macros_of $block fakeram_256x64]
+set stashes [macros_of $block fakeregfile_64x64]
 if {[llength $banks] != 4 || [llength $heads] != 1 || [llength $stashes] != 2} {
   error "partition_macros: expected 4 banks, 1 head table and 2 stashes, found\
          [llength $banks], [llength $heads] and [llength $stashes]"
 }
-set bank_width   [expr {[[[lindex $banks 0] getMaster] getWidth] / double($micron)}]
-set bank_height  [expr {[[[lindex $banks 0] getMaster] getHeight] / double($micron)}]
-set head_width   [expr {[[[lindex $heads 0] getMaster] getWidth] / double($micron)}]
-set stash_width  [expr {[[[lindex $stashes 0] getMaster] getWidth] / double($micron)}]
+set bank_width  [expr {[[[lindex $banks 0] getMaster] getWidth] / double($micron)}]
+set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / double($micron)}]
+set head_width  [expr {[[[lindex $heads 0] getMaster] getWidth] / double($micron)}]
+set stash_width [expr {[[[lindex $stashes 0] getMaster] getWidth] / double($micron)}]
 
-# The 265 signals of an outer bank leave southwards through a 20 um
-# channel on its pin side, which also holds its 128 read-data registers and
-# the hold buffers of its inputs. A small macro keeps 14 um on its pin side
-# for the same purpose.
-set bank_channel  20.0
-set small_channel 14.0
-
-# --------------------------------------------------------------- delta banks
-# West pair mirrored so that its pins face east, east pair in R0.
-set bank_y [expr {$core_y1 - $bank_height}]
-place_at [lindex $banks 0] $core_x0                                          $bank_y MY
-place_at [lindex $banks 1] [expr {$core_x0 + $bank_width + $bank_channel}]     $bank_y MY
-place_at [lindex $banks 2] [expr {$core_x1 - 2 * $bank_width - $bank_channel}] $bank_y R0
-place_at [lindex $banks 3] [expr {$core_x1 - $bank_width}]                     $bank_y R0
-
-# --------------------------------------------------------------- head table and stashes
-# West part of the middle, flush with the pin edge, pins facing the lanes.
-set middle_x0 [expr {$core_x0 + 2 * $bank_width + $bank_channel}]
-set x [expr {$middle_x0 + $small_channel}]
-place_at [lindex $heads 0] $x $core_y0 R0
-set x [expr {$x + $head_width + $small_channel}]
-foreach stash $stashes {
-  place_at $stash $x $core_y0 R0
-  set x [expr {$x + $stash_width + $small_channel}]
-}
-
-# --------------------------------------------------------------- keep-outs
-source [file join [file dirname [info script]] macro_keepouts.tcl]
-foreach inst [concat $banks $heads $stashes] {
-  add_macro_keepout $inst
-}
-
-# --------------------------------------------------------------- outer channels
-# M1 to M4 are blocked over every bank and M5 runs north to south, so the
-# signals of an outer bank can reach the middle only below the inner bank.
-# With cells in the channel beside the outer bank, the global router took
-# the straight way over the inner bank and ended with 4,575 overflowing
-# cells. Each outer channel therefore has no rows beside its bank, which
-# puts the bank's registers below the banks and the way round inside every
-# net's box. A placement blockage alone left taps and some cells there that
-# detailed placement could not move far enough.
+# --------------------------------------------------------------- row cutting
 proc cut_rows {block x0 y0 x1 y1} {
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -111,6 +73,51 @@ proc cut_rows {block x0 y0 x1 y1} {
   }
 }
 
+# --------------------------------------------------------------- delta banks
+# West pair mirrored so that its pins face east, east pair in R0. The 265
+# signals of an outer bank leave southwards through a 12 um channel on its
+# pin side, on M3 and M5 at about 40 tracks a micron.
+set bank_channel 12.0
+set bank_y [expr {$core_y1 - $bank_height}]
+place_at [lindex $banks 0] $core_x0                                            $bank_y MY
+place_at [lindex $banks 1] [expr {$core_x0 + $bank_width + $bank_channel}]     $bank_y MY
+place_at [lindex $banks 2] [expr {$core_x1 - 2 * $bank_width - $bank_channel}] $bank_y R0
+place_at [lindex $banks 3] [expr {$core_x1 - $bank_width}]                     $bank_y R0
+
+# --------------------------------------------------------------- stashes
+# The reorder stash stands in the south-west corner next to the result
+# pins, and the base stash in the south-east corner, pins facing the middle.
+# Each fits in the band below its outer bank.
+place_at [lindex $stashes 1] $core_x0                           $core_y0 MY
+place_at [lindex $stashes 0] [expr {$core_x1 - $stash_width}]   $core_y0 R0
+
+# --------------------------------------------------------------- head table
+# The head table stands just east of the lane pins, which end at a third of
+# the die width (68.7 um), 10 um above the pin edge. The channel below it
+# has no rows, so the nets between the request intake on its west and the
+# insert apply on its east pass under it inside their boxes. Standing on
+# the pin edge, it left 309 nets with no way round.
+set head_x 70.0
+set head_y [expr {$core_y0 + 10.0}]
+place_at [lindex $heads 0] $head_x $head_y R0
+cut_rows $block [expr {round(($head_x - 1.0) * $micron)}] [expr {round($core_y0 * $micron)}] \
+  [expr {round(($head_x + $head_width + 1.0) * $micron)}] [expr {round($head_y * $micron)}]
+
+# --------------------------------------------------------------- keep-outs
+source [file join [file dirname [info script]] macro_keepouts.tcl]
+foreach inst [concat $banks $heads $stashes] {
+  add_macro_keepout $inst
+}
+
+# --------------------------------------------------------------- outer channels
+# M1 to M4 are blocked over every bank and M5 runs north to south, so the
+# signals of an outer bank can reach the middle only below the inner bank.
+# With cells in the channel beside the outer bank, the global router took
+# the straight way over the inner bank and ended with 4,575 overflowing
+# cells. Each outer channel therefore has no rows beside its bank, which
+# puts the bank's registers below the banks and the way round inside every
+# net's box. A placement blockage alone left taps and some cells there that
+# detailed placement could not move far enough.
 set channel_y0 [expr {round($bank_y * $micron)}]
 set channel_y1 [expr {round($core_y1 * $micron)}]
 foreach channel_x0 [list [expr {$core_x0 + $bank_width}] [expr {$core_x1 - $bank_width - $bank_channel}]] {

@@ -31,8 +31,18 @@ proc edge_span {from to} {
 }
 
 # --------------------------------------------------------------- lanes, west third
-set lane_to [expr {$die_x0 + $width / 3.0}]
-set_io_pin_constraint -region [edge_span $die_x0 $lane_to] \
+# The reorder stash stands in the south-west corner, so the lane pins start
+# past its east edge.
+set stash_width 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    set stash_width [expr {[[$inst getMaster] getWidth] / double($micron)}]
+  }
+}
+set core_x0   [expr {[[$block getCoreArea] xMin] / double($micron)}]
+set lane_from [expr {$core_x0 + $stash_width + 1.0}]
+set lane_to   [expr {$die_x0 + $width / 3.0}]
+set_io_pin_constraint -region [edge_span $lane_from $lane_to] \
   -pin_names [port_names {req_* res_*}]
 
 # --------------------------------------------------------------- inserts, east third
