@@ -18,7 +18,8 @@ TOP_RESULTS       = build/flow_top/results/asap7/mvm_top/$(OUTLINE)
         top-synth top-floorplan top-place top-cts top-route top-finish \
         check-floorplan check-floorplan-bad early-partition early-top \
         check-reset-x check-reset-x-bad check-slvt-synth check-slvt-final check-slvt-bad \
-        check-ir-split check-ir-split-bad top-check-floorplan top-check-floorplan-bad coverage
+        check-ir-split check-ir-split-bad top-check-floorplan top-check-floorplan-bad coverage \
+        flat-timing flat-timing-estimate flat-timing-bad
 
 all: partition-finish top-finish
 
@@ -109,6 +110,15 @@ top-check-floorplan:
 top-check-floorplan-bad:
 	OUTLINE=$(OUTLINE) scripts/check_floorplan_top_bad.sh
 
+flat-timing: partition-finish top-finish
+	scripts/flat_timing.sh
+
+flat-timing-estimate:
+	scripts/flat_timing.sh --estimate
+
+flat-timing-bad:
+	tests/cases/flat_timing/run_bad.sh --estimate
+
 ci:
 	scripts/ci.sh
 
@@ -120,4 +130,4 @@ signoff-top: top-finish
 	signoff run signoff/mvm_top.toml -D outline=$(OUTLINE)
 
 signoff: signoff-partition signoff-top
-	$(MAKE) check-slvt-final check-ir-split top-check-floorplan check-reset-x
+	$(MAKE) check-slvt-final check-ir-split top-check-floorplan check-reset-x flat-timing
