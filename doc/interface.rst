@@ -319,6 +319,12 @@ when no other context contends for the bank, whatever version writes are
 pending. The latency of a lone request therefore grows by exactly five
 cycles per hop.
 
+Each partition has 16 walk contexts. A request that finds none free waits
+at the request intake. When n walks contend for one bank, with n at least
+five, each of them issues one hop in every n cycles. Walks of equal length
+that start within n cycles of each other therefore end within n cycles of
+each other.
+
 9 Clocks, Resets and Modes
 ==========================
 

@@ -594,6 +594,7 @@ module mvm_top_tb;
   longint      results_later       = 0;
   longint      requests_total      = 0;
   longint      last_latency        [LANES];
+  longint      last_result_cycle   [LANES];
   longint      results_seen        [LANES];
 
   // throughput window
@@ -620,6 +621,7 @@ module mvm_top_tb;
     for (int k = 0; k < LANES; k++) begin
       next_tag[k]           = '0;
       last_latency[k]       = 0;
+      last_result_cycle[k]  = 0;
       results_seen[k]       = 0;
       measure_lane_count[k] = 0;
     end
@@ -642,6 +644,7 @@ module mvm_top_tb;
     end
     request = outstanding[lane].pop_front();
     last_latency[lane] = core_cycle - longint'(request.cycle);
+    last_result_cycle[lane] = core_cycle;
     results_seen[lane]++;
     if (beat[71:64] !== request.tag)
       fail($sformatf("lane %0d: result tag %02h, expected %02h (row %08h)", lane, beat[71:64],
@@ -1261,6 +1264,51 @@ module mvm_top_tb;
     lane_enable   = '1;
     stall_percent = 0;
     wait_idle();
+    crowded_chain_ends();
+  endtask
+
+  // Twelve long walks hold most contexts while short chains end, one after
+  // the other, in the remaining ones, with the other banks reading words
+  // whose next pointer is valid. Every chain ends on a version newer than
+  // the snapshot, and its end points at a trap with commit timestamp 0.
+  task automatic crowded_chain_ends();
+    logic [31:0] long_row  [LANES][12];
+    logic [31:0] short_row [LANES][8];
+    for (int p = 0; p < LANES; p++) begin
+      int trap;
+      int next;
+      shuffle_slots(1'b0);
+      trap = slot_order[SLOTS - 1];
+      send_version(p, trap, 40'd0, 8'hFF, random64(), 0, 1'b0);
+      next = 0;
+      for (int r = 0; r < 20; r++) begin
+        int          length;
+        logic [31:0] row_id;
+        length = r < 12 ? 16 : 1 + r % 2;
+        for (int h = length - 1; h >= 0; h--)
+          send_version(p, slot_order[next + h], 40'd5000, 8'(random64()), random64(),
+                       h == length - 1 ? trap : slot_order[next + h + 1], h != length - 1);
+        row_id = row_for_index(8'h40 + 5 * r + p);
+        send_head(p, row_id, slot_order[next], 1'b1);
+        if (r < 12)
+          long_row[p][r] = row_id;
+        else
+          short_row[p][r - 12] = row_id;
+        next += length;
+      end
+    end
+    barrier_and_wait();
+    for (int k = 0; k < LANES; k++)
+      send_config(k, 40'd1000, STATUS_SNAPSHOT);
+    for (int round = 0; round < 4; round++) begin
+      for (int k = 0; k < LANES; k++) begin
+        for (int r = 0; r < 12; r++)
+          send_request(k, long_row[k][r], random64());
+        for (int n = 0; n < 30; n++)
+          send_request(k, short_row[k][below(8)], random64());
+      end
+      wait_idle();
+    end
   endtask
 
   // ---------------------------------------------------------------- case files
@@ -1408,6 +1456,70 @@ module mvm_top_tb;
     wait_idle();
   endtask
 
+  // ---------------------------------------------------------------- bank sharing
+  // Ten requests for one row walk the same 40-hop chain, which keeps every
+  // slot in one bank. Round-robin gives each of the ten contexts one hop in
+  // every ten cycles, so the walks end within about ten cycles of each other
+  // and the batch takes about ten cycles per hop. Each bank is taken in turn.
+  localparam int SHARE_COUNT = 10;
+  localparam int SHARE_HOPS  = 40;
+
+  logic [31:0] share_row [LANES][4];
+
+  task automatic build_sharing_chains();
+    for (int p = 0; p < LANES; p++)
+      for (int b = 0; b < 4; b++) begin
+        for (int h = SHARE_HOPS - 1; h >= 0; h--)
+          send_version(p, 4 * (200 + h) + b, h == SHARE_HOPS - 1 ? 40'd10 : 40'd900, 8'(random64()),
+                       random64(), 4 * (201 + h) + b, h != SHARE_HOPS - 1);
+        share_row[p][b] = row_for_index(128 + 4 * p + b);
+        send_head(p, share_row[p][b], 4 * 200 + b, 1'b1);
+      end
+    barrier_and_wait();
+  endtask
+
+  task automatic measure_sharing();
+    build_sharing_chains();
+    for (int b = 0; b < 4; b++) begin
+      longint seen_before [LANES];
+      longint first_accept [LANES];
+      longint first_result [LANES];
+      longint bound;
+      for (int k = 0; k < LANES; k++) begin
+        seen_before[k]  = results_seen[k];
+        first_accept[k] = -1;
+        first_result[k] = -1;
+        for (int n = 0; n < SHARE_COUNT; n++)
+          send_request(k, share_row[k][b], random64());
+      end
+      for (int w = 0; w < 20 * SHARE_COUNT * SHARE_HOPS && !lanes_idle(); w++) begin
+        step();
+        for (int k = 0; k < LANES; k++)
+          if (first_result[k] < 0 && results_seen[k] > seen_before[k]) begin
+            first_result[k] = last_result_cycle[k];
+            first_accept[k] = last_result_cycle[k] - last_latency[k];
+          end
+      end
+      if (!lanes_idle()) begin
+        fail($sformatf("sharing: bank %0d batch did not return", b));
+        finish_run();
+      end
+      for (int k = 0; k < LANES; k++) begin
+        bound = first_accept[k] + spacing_latency[0][k][0] + SHARE_COUNT * (SHARE_HOPS + 1);
+        $display("sharing lane %0d bank %0d: results from %0d to %0d cycles after the first request, spread %0d",
+                 k, b, first_result[k] - first_accept[k], last_result_cycle[k] - first_accept[k],
+                 last_result_cycle[k] - first_result[k]);
+        if (last_result_cycle[k] - first_result[k] > 2 * SHARE_COUNT)
+          fail($sformatf("sharing lane %0d bank %0d: results of one batch spread over %0d cycles",
+                         k, b, last_result_cycle[k] - first_result[k]));
+        if (last_result_cycle[k] > bound)
+          fail($sformatf("sharing lane %0d bank %0d: last result %0d cycles after the first request, bound %0d",
+                         k, b, last_result_cycle[k] - first_accept[k], bound - first_accept[k]));
+      end
+      wait_cycles(6);
+    end
+  endtask
+
   task automatic run_spacing();
     power_up();
     for (int c = 0; c < 12; c++)
@@ -1452,6 +1564,8 @@ module mvm_top_tb;
     $display("spacing: lone 1-hop latency %0d cycles, 12-hop %0d, 60-hop %0d, 1,024-read loop %0d",
              spacing_latency[0][0][0], spacing_latency[0][0][11], spacing_latency[0][0][12],
              spacing_latency[0][0][15]);
+
+    measure_sharing();
   endtask
 
   // ---------------------------------------------------------------- concurrent inserts
@@ -1752,6 +1866,61 @@ module mvm_top_tb;
     release_shift = 0;
     traffic(100, 1'b1);
     wait_idle();
+    reset_under_walks();
+  endtask
+
+  // Core resets while every context walks a 24-hop chain, so that every bank
+  // has hops in flight. After each reset every partition takes two fences
+  // and a barrier, which must complete, and every row is read again.
+  localparam int BUSY_HOPS = 24;
+
+  task automatic restore_busy_rows();
+    for (int p = 0; p < LANES; p++) begin
+      foreach (row_list[p][r])
+        send_head(p, row_list[p][r], row_head[p][r], 1'b1);
+      send_fence(p);
+      send_fence(p);
+    end
+    barrier_and_wait(4000);
+    for (int k = 0; k < LANES; k++) begin
+      send_config(k, 40'd100, STATUS_SNAPSHOT);
+      foreach (row_list[k][r])
+        send_request(k, row_list[k][r], random64());
+    end
+    wait_idle();
+  endtask
+
+  task automatic reset_under_walks();
+    for (int p = 0; p < LANES; p++) begin
+      shuffle_slots(1'b0);
+      row_list[p].delete();
+      row_head[p].delete();
+      for (int r = 0; r < 16; r++) begin
+        for (int h = BUSY_HOPS - 1; h >= 0; h--)
+          send_version(p, slot_order[BUSY_HOPS * r + h], h == BUSY_HOPS - 1 ? 40'd10 : 40'd900,
+                       8'(random64()), random64(),
+                       h == BUSY_HOPS - 1 ? 0 : slot_order[BUSY_HOPS * r + h + 1], h != BUSY_HOPS - 1);
+        row_list[p].push_back(row_for_index(8'h60 + r));
+        row_head[p].push_back(slot_order[BUSY_HOPS * r]);
+      end
+    end
+    for (int round = 0; round < 6; round++) begin
+      restore_busy_rows();
+      traffic(60 + 7 * round, 1'b1);
+      @(posedge clk_core);
+      #(core_period_ns * (0.2 + 0.6 * real'(below(100)) / 100.0));
+      core_reset_fall();
+      repeat (8) begin
+        feed_requests(2);
+        step();
+      end
+      offer_after_reset();
+      core_reset_rise();
+      wait_core_recovered();
+      check_first_access();
+      wait_idle();
+    end
+    restore_busy_rows();
   endtask
 
   task automatic run_reset_min();
@@ -1866,10 +2035,49 @@ module mvm_top_tb;
     $display("write beside a hop: three-hop latency %0d cycles at every offset", alone);
   endtask
 
+  // A walk that read its head before a fence keeps the old content of its
+  // last slot, although the chain is unlinked, fenced and that slot rewritten
+  // while the walk is under way. The walk takes about 500 cycles, so a
+  // rewrite let through early lands long before the walk reads the slot.
+  // Two rounds run back to back, so that consecutive fences are covered.
+  localparam int FENCE_HOPS = 100;
+
+  task automatic fence_outlives_walk();
+    for (int k = 0; k < LANES; k++)
+      send_config(k, 40'd100, STATUS_SNAPSHOT);
+    for (int round = 0; round < 2; round++) begin
+      logic [31:0] row_id [LANES];
+      int          last   [LANES];
+      for (int p = 0; p < LANES; p++) begin
+        int chain [$];
+        shuffle_slots(1'b0);
+        for (int h = 0; h < FENCE_HOPS; h++)
+          chain.push_back(slot_order[h]);
+        for (int h = FENCE_HOPS - 1; h >= 0; h--)
+          send_version(p, chain[h], h == FENCE_HOPS - 1 ? 40'd10 : 40'd900, 8'(random64()), random64(),
+                       h == FENCE_HOPS - 1 ? 0 : chain[h + 1], h != FENCE_HOPS - 1);
+        row_id[p] = row_for_index(8'hC0 + round);
+        last[p]   = chain[FENCE_HOPS - 1];
+        send_head(p, row_id[p], chain[0], 1'b1);
+      end
+      barrier_and_wait();
+      for (int k = 0; k < LANES; k++)
+        send_request(k, row_id[k], random64());
+      wait_cycles(30);
+      for (int p = 0; p < LANES; p++) begin
+        send_head(p, row_id[p], 0, 1'b0);
+        send_fence(p);
+        send_version(p, last[p], 40'd10, 8'hFF, random64(), 0, 1'b0);
+      end
+      wait_idle();
+    end
+  endtask
+
   task automatic run_ordering();
     power_up();
     run_script("tests/cases/ordering.hex");
     replay_write_beside_hop();
+    fence_outlives_walk();
   endtask
 
   // ---------------------------------------------------------------- pass-through
@@ -1913,7 +2121,7 @@ module mvm_top_tb;
       "config":       begin watchdog_limit = 20000;  run_config(); end
       "chains":       begin watchdog_limit = 60000;  run_chains(); end
       "spacing":      begin watchdog_limit = 40000;  run_spacing(); end
-      "reset_alone":  begin watchdog_limit = 20000;  run_reset_alone(); end
+      "reset_alone":  begin watchdog_limit = 30000;  run_reset_alone(); end
       "reset_min":    begin watchdog_limit = 60000;  run_reset_min(); end
       "passthrough":  begin watchdog_limit = 20000;  run_passthrough(); end
       "ordering":     begin watchdog_limit = 60000;  run_ordering(); end
