@@ -105,6 +105,16 @@ module mvm_insert_east
     end
   end
 
+  // ---------------------------------------------------------------- check arming
+  // The checks wait for the first reset, since the state before it is
+  // arbitrary. The flag has no load in the netlist.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   // ---------------------------------------------------------------- partition select
   for (genvar p = 0; p < LANES; p++) begin : g_partition
     assign part_valid[p]  = send & (main_partition == 3'(p));
@@ -117,7 +127,7 @@ module mvm_insert_east
         credit_count[p] <= credit_count[p] - CREDIT_BITS'(part_valid[p]) + CREDIT_BITS'(part_credit[p]);
     end
 
-    credit_in_range : assert property (@(posedge clk) disable iff (!rst_n) credit_count[p] <= CREDIT_BITS'(INS_QUEUE_DEPTH));
+    credit_in_range : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) credit_count[p] <= CREDIT_BITS'(INS_QUEUE_DEPTH));
   end
 
   assign part_data = {main_data[KEEP_BITS-1:5], main_data[1:0]};
@@ -152,7 +162,7 @@ module mvm_insert_east
   end
 
   // ---------------------------------------------------------------- checks
-  no_take_in_reset : assert property (@(posedge clk) rst_n || !take);
-  no_skid_overrun  : assert property (@(posedge clk) disable iff (!rst_n) !store_in || !skid_valid);
+  no_take_in_reset : assert property (@(posedge clk) disable iff (!checks_armed) rst_n || !take);
+  no_skid_overrun  : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !store_in || !skid_valid);
 
 endmodule

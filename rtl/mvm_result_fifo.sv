@@ -148,7 +148,16 @@ module mvm_result_fifo
   end
 
   // ---------------------------------------------------------------- checks
-  no_overflow     : assert property (@(posedge clk) disable iff (!rst_n) !write_store || read_store || count != COUNT_BITS'(STORE_DEPTH));
-  no_pop_in_reset : assert property (@(posedge clk) rst_n || !pop);
+  // The checks wait for the first reset, since the state before it is
+  // arbitrary. The flag has no load in the netlist.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  no_overflow     : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !write_store || read_store || count != COUNT_BITS'(STORE_DEPTH));
+  no_pop_in_reset : assert property (@(posedge clk) disable iff (!checks_armed) rst_n || !pop);
 
 endmodule
