@@ -112,3 +112,24 @@ channel without rows, that buffer stands 84.9 um below the pin.
 
 Global routing had no overflow, and the worst hold miss after extraction
 from the global routes was -14.4 ps instead of -161.2 ps.
+
+6 Detailed Routing and the Track Grid
+=====================================
+
+Detailed routing of that database stopped 3.5 minutes in, at 20%:
+
+::
+
+    Failed to find a path between pin u_reorder_stash.u_macro/rdata_out[0] and source aps:
+    [ERROR DRT-0255] Maze Route cannot find path of net reorder_read_data\[0\] in worker of routeBox ( 7980 0 ) ( 11970 3990 ).
+    [WARNING DRT-0418] Term u_base_stash.u_macro/rdata_out[0] has no pins on routing grid
+
+The memories' pins are 24 nm squares on M4 whose centres lie 60 nm above a
+multiple of 48 nm from the macro's origin. The M4 tracks lie at 12 nm plus
+multiples of 48 nm, so a macro at y = 1.080 um (both stashes) or 33.720 um
+(the banks) has every pin centre half a pitch off the tracks, and the
+router warned of this for every macro. The macro placement now moves each
+macro towards the core's centre, by less than one pitch, until its pin
+centres lie on the M4 tracks in y and on the M5 tracks in x. The stashes
+then stand at y = 1.104 um, the banks at 33.696 um and the head table at
+(70.032, 11.088) um.

@@ -26,12 +26,78 @@ proc macros_of {block master_name} {
   return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
 }
 
+# Each macro moves towards the core's centre until its pin centres lie on
+# the M4 tracks (y) and the M5 tracks (x). With pins half a pitch off the
+# M4 tracks, detailed routing found no path into the south-west stash
+# (DRT-0255).
+proc track_step {layer_name direction} {
+  set block [ord::get_db_block]
+  set grid  [$block findTrackGrid [[$block getTech] findLayer $layer_name]]
+  if {$direction eq "y"} {
+    lassign [$grid getGridPatternY 0] origin count step
+  } else {
+    lassign [$grid getGridPatternX 0] origin count step
+  }
+  return [list $origin $step]
+}
+
+proc snap {position offset origin step toward} {
+  set phase [expr {($position + $offset - $origin) % $step}]
+  if {$phase == 0} {
+    return $position
+  }
+  if {$toward > 0} {
+    return [expr {$position + $step - $phase}]
+  }
+  return [expr {$position - $phase}]
+}
+
 proc place_at {inst x y orient} {
-  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set block  [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set core   [$block getCoreArea]
+  set master [$inst getMaster]
+  set pin_box ""
+  foreach term [$master getMTerms] {
+    if {[$term getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach pin [$term getMPins] {
+      foreach box [$pin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4"} {
+          set pin_box $box
+          break
+        }
+      }
+      break
+    }
+    if {$pin_box ne ""} {
+      break
+    }
+  }
+  if {$pin_box eq ""} {
+    error "partition_macros: [$master getName] has no M4 pin"
+  }
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {$orient eq "MY"} {
+    set pin_x [expr {[$master getWidth] - $pin_x}]
+  }
+
+  set x [expr {round($x * $micron)}]
+  set y [expr {round($y * $micron)}]
+  lassign [track_step M5 x] origin step
+  set centre_x [expr {$x + [$master getWidth] / 2}]
+  set x [snap $x $pin_x $origin $step [expr {($centre_x < ([$core xMin] + [$core xMax]) / 2) ? 1 : -1}]]
+  lassign [track_step M4 y] origin step
+  set centre_y [expr {$y + [$master getHeight] / 2}]
+  set y [snap $y $pin_y $origin $step [expr {($centre_y < ([$core yMin] + [$core yMax]) / 2) ? 1 : -1}]]
+
   $inst setOrient $orient
-  $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+  $inst setLocation $x $y
   $inst setPlacementStatus FIRM
-  utl::info FLW 910 "[$inst getName] ([[$inst getMaster] getName]) at ($x, $y) $orient"
+  utl::info FLW 910 [format "%s (%s) at (%.3f, %.3f) %s" [$inst getName] [$master getName] \
+    [expr {$x / double($micron)}] [expr {$y / double($micron)}] $orient]
 }
 
 # --------------------------------------------------------------- sizes
