@@ -26,3 +26,6 @@ date,commit,level,outline,stage,sdc,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area
 2026-12-23,fb07a43,mvm_partition,base,5_1_grt,flow,,,,0,,,,"variant B2: no overflow after 14 extra iterations (80 s); repair found 878 hold misses, worst -161.2 ps at bank 0's address (bank clock on a register leaf 70 um away); stopped"
 2026-12-23,fb07a43,mvm_partition,base,4_cts,flow,152.3,0,8.66,,,,,"adopted floorplan (B2) with a leaf buffer for each memory clock; 5,258 hold buffers"
 2026-12-23,fb07a43,mvm_partition,base,5_1_grt,flow,110.2,0,15.0,0,,12912,54,"no overflow (usage 30.9%); 659 hold misses after extraction from global routes, worst -14.4 ps, repaired with 1,018 buffers; 0 antenna violations; 9 min on 8 threads"
+2026-12-23,03104db,mvm_partition,base,5_2_route,flow,,,,0,0,,,"detailed routing clean after 14 iterations (23,881 / 6,131 / 4,760 / 167 / 4 / 0), 75 min on 8 threads, 19 GB"
+2026-12-23,03104db,mvm_partition,base,6_final,func,26.3,0,3.6,0,0,6114,54.5,"whole sign-off (b6085ad): SIGNOFF OPEN, 26 passed, electrical open (95 SE pins over 320 ps slew at SS, worst 351.6 ps); hold +3.6 ps at FF; IR 0.40%; clock slew 35.3 ps; power 57.0 mW (estimate)"
+2026-12-23,03104db,mvm_partition,base,6_final,shift,3669.7,0,3.6,,,,,"same run, shift mode"

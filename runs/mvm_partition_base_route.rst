@@ -1,0 +1,89 @@
+.. ==========================================================================
+.. mvm_partition_base_route.rst  Routed partition and its first sign-off
+.. ==========================================================================
+
+=============================================
+Partition, Base Outline, Routing and Sign-Off
+=============================================
+
+1 Run
+=====
+
+The partition was built by ``make partition-finish`` from its floorplan on
+eight threads with OR_SEED 7, with the macro placement of
+runs/mvm_partition_base_macros.rst (commit 03104db). The table gives the
+stages.
+
+=================  ========  ==================================================
+Stage              Time      Result
+=================  ========  ==================================================
+floorplan, place   10 min    utilization 50.0%, scan chains stitched (8 x 982)
+clock tree         5 min     6,082 hold buffers, setup +128.1 ps, hold +8.6 ps
+global route       9 min     no overflow (usage 31.3%), 1,015 hold buffers
+detailed route     75 min    23,881, 6,131, 4,760, 167, 4, then 0 violations
+fill, GDS, report  3 min     setup +26.3 ps, hold +3.5 ps, 95 slew violations
+=================  ========  ==================================================
+
+Detailed routing took 19 GB of memory. The final report reads one SPEF, so
+its hold figure is the slow corner's.
+
+2 First Whole Sign-Off
+======================
+
+``signoff run signoff/mvm_partition.toml`` (752 s, RTL of commit 03104db)
+passed 23 checks and
+failed five. The figures below come from it.
+
+===========  ================================================================
+Check        Result
+===========  ================================================================
+slack        pass in func and shift at SS, TT and FF: setup +26.3 ps (func,
+             SS), hold +3.6 ps (func, FF, at bank 1's chip enable)
+clocks       pass: clock slew 35.3 ps at TT, port skew 36.9 ps, insertion
+             286.5 ps at SS
+ir           pass: 0.40% on VDD, 0.35% on VSS (limit 1%)
+power        57.0 mW on the workload at TT, 44.0 mW of it in the memories
+             (estimate, from the sign-off's memory figures)
+drc, lvs     pass: no violation beyond the stock markers, no open or short
+placement    utilization 54.5% after routing, 38,301 placed cells
+gatesim      fail: every run from random starts stopped at the first edge
+             on the lane stage's credit assertion, before reset had acted
+structure    fail: 20 unread inputs (reserved insert beat bits, test_mode)
+routing      fail: only because the pending row of the unrouted floorplan
+             no longer matched a miss
+electrical   fail: 95 SE pins over 320 ps of slew at SS, 111 at FF
+record       error: runs/signoff.csv had no row yet
+===========  ================================================================
+
+The assertions of the top's lane stage, insert stream and result FIFO now
+wait for the first reset, and gate simulation of the partition then passed
+22 of 22 runs. The unread inputs are listed with their reason in
+signoff/mvm_partition.toml. The scan-shift simulation passed on the routed
+netlist through all eight chains (513 bits each), and failed with chain 5
+cut. The partition's views (LEF, and Liberty at slow, typical and fast, one
+session each) were written by ``make partition-views`` into build/views.
+
+3 Slew on the Scan Enable
+=========================
+
+::
+
+    fail slew/func/SS: 95 pins over; worst u_walk_engine.g_context[5].u_start_gate.u_icg/SE 0.3516 ns (at most 0.32)
+    fail slew/func/FF: 111 pins over; worst u_insert_apply.g_entry[7].entry_q[94]$_DFF_P_/SE 0.3748 ns (at most 0.32)
+
+The scan_en tree was repaired at placement and after global routing with no
+slew margin, and the extracted wires are about 10% slower. An ECO in a
+scratch copy, run before filler placement on the routed database
+(extraction, repair_design with a 10% margin, 18 buffers on 28 nets,
+incremental global routing, and detailed routing of the 64 changed nets),
+reported 2,110,366 violations in its first pass of detailed routing and was
+stopped, so no ECO is part of the flow. The miss stays in signoff/pending.
+The next run repairs slew with a margin before routing.
+
+4 Second Whole Sign-Off
+=======================
+
+With the assertions armed by the first reset and the unread inputs listed
+(commit b6085ad), ``signoff run signoff/mvm_partition.toml --record`` ended
+with SIGNOFF OPEN: 26 checks passed, and electrical failed only under its
+pending row. runs/signoff.csv holds its figures.

@@ -13,75 +13,84 @@ The block has two levels: `mvm_partition` (one walk pipeline with seven SRAM
 macros, hardened once and placed eight times) and `mvm_top` (lane staging,
 result FIFOs, insert stream, pass-through and the eight partitions, 56 macros).
 
-![Partition, base outline, after detailed placement](runs/mvm_partition_base_placed.png)
+![Partition, base outline, routed](runs/mvm_partition_base_routed.png)
 
-*mvm_partition after detailed placement (run of commit 9326069): four delta
-banks along the north edge with their pins facing the context array, the head
-table and both stashes near the south pin edge.*
+*mvm_partition routed to GDS (commit 03104db): four delta banks along the
+north edge with their pins facing the context array, the reorder and base
+stashes in the south corners below the outer banks, and the head table
+over a channel without rows just east of the lane pins. Most of the
+picture is metal fill.*
 
 ## Targets and results
 
 The table gives each target against the latest measured figure and the run
-that gave it. Figures on SRAM paths rest on the kit's typical-only memory
-views and are estimates. Timing at placement has ideal clocks.
+that gave it. Figures on SRAM paths, power and IR drop rest on the kit's
+typical-only memory views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, random slots | at least 7,920 rows per 1,000 cycles | 7,983.7 | `signoff --only design,bench`, bench run workload, commit 5f1e7e8 and later |
-| Throughput, slots in sequence | at least 7,920 | 8,000.0 | bench run workload_seq, same runs |
-| Testbench | every run passes | 11 of 11 runs pass | `signoff --only design,bench`, every commit from 7bb770f |
-| Coverage | 90% of lines and branches | 100% (550 lines, 185 branches) | `signoff --only coverage`, testbench of the last bench commit |
-| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20) | `signoff --only mutants`, testbench of the last bench commit |
-| Protocol models | no error, every variant fails | passes | `make model`, commit 787c0ca |
-| Partition cells | about 23,000 (limit 46,000 x 1.5) | 29,726 | partition synthesis, commit 9326069 |
-| Partition utilization | 51% | 50.2% after detailed placement | `make partition-place`, commit 9326069 |
-| Partition clk_core WNS at placement, SS | within about 5% (-55 ps) | -2.0 ps (flow SDC), +263.8 ps (func SDC) | `make partition-place`, commit 9326069 |
-| Top own cells | about 16,000 (limit 32,000 x 1.5) | 27,525 | top synthesis, commit 7bb770f |
-| Top clk_core WNS at placement, SS | within about 5% (-55 ps) | -473.7 ps: open | `make top-place`, commit 807c5aa, before the scan-output gating of 86a8d6b (runs/mvm_top_base_place.rst) |
-| Top clk_fab WNS at placement, SS | within about 5% (-50 ps) | -33.7 ps | same run |
-| Sign-off, both levels | SIGNOFF PASS | not run yet | |
+| Throughput, random slots | at least 7,920 rows per 1,000 cycles | 7,983.7 | `signoff --only design,bench`, bench run workload, commit b058c21 |
+| Throughput, slots in sequence | at least 7,920 | 8,000.0 | bench run workload_seq, same run |
+| Testbench | every run passes | 11 of 11 runs pass (15.4 s) | `signoff --only design,bench`, commit b6085ad |
+| Coverage | 90% of lines and branches | 100% (550 lines, 185 branches) | `signoff --only coverage`, commit b058c21 |
+| Mutants, top configuration | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | `signoff --only mutants`, commit b058c21 |
+| Mutants, partition configuration | same | pass, 3 survivors (see below) | whole partition run, RTL of commit b6085ad |
+| Partition cells | about 23,000 (limit 46,000 x 1.5) | 29,719 synthesized, 38,301 placed after the tree and repair | whole partition run |
+| Partition utilization | 51% at the floorplan | 50.0% after detailed placement, 54.5% routed | `make partition-place` and the whole run |
+| Partition setup, func | no negative slack at SS | +26.3 ps (SS), +203.9 ps (TT), +245.4 ps (FF) | whole partition run, routed, extracted |
+| Partition hold | no negative slack at SS and FF | +31.4 ps (SS), +3.6 ps (FF) | same run |
+| Partition clock slew | at most 60 ps at TT | 35.3 ps | same run |
+| Partition IR drop | 1% (the partition's share of 3%) | 0.40% VDD, 0.35% VSS | same run |
+| Partition slew limit | Liberty's 320 ps | 95 SE pins over at SS (351.6 ps worst): open | same run, signoff/pending |
+| Partition DRC, LVS | clean | clean | same run |
+| Partition SLVT share | at most 25% | 0% | `scripts/check_slvt.py` on the synthesized netlist |
+| Partition scan | 8 chains, shift through every chain | 8 x 982 flops, passes on the routed netlist | `make partition-scan-sim` |
+| Top own cells | about 16,000 (limit 32,000 x 1.5) | 29,619 | top synthesis |
+| Top SLVT share | at most 25% | 15.7% of the synthesized netlist | `scripts/check_slvt.py` |
+| Top clk_core WNS at placement, SS | within about 5% (-55 ps) | -473.7 ps at commit 807c5aa: open | `make top-place` (runs/mvm_top_base_place.rst) |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, electrical (slew) open | `signoff run signoff/mvm_partition.toml --record`, RTL of commit b6085ad on the layout of 03104db |
+| Sign-off, top | SIGNOFF PASS | not run | |
 
 ## State
 
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the
 design-review table (`doc/design_review.rst`), the Murphi protocol models
 (`make model`, `doc/protocol_models.rst`), the full-size RTL of both levels,
-the reference model and the top-level testbench with coverage and mutants
-above their bars, the partition flow through detailed placement with its
-checks, and the top flow through placement.
+the reference model and the top-level testbench, whose directed phases now
+catch every drawn mutant of the top configuration, and the partition from
+RTL to GDS. The partition's floorplan was reworked so that no memory stands
+where nets must cross it (runs/mvm_partition_base_macros.rst), and it
+routes with no violation. Its whole sign-off run passes every check except
+the slew limit on the scan enable tree (runs/mvm_partition_base_route.rst,
+signoff/pending). Its views for the top (LEF and Liberty at three corners,
+one session each) are written by `make partition-views`.
 
-Open: top timing at placement. The second top run missed clk_core by
-473.7 ps, first on the partitions' scan outputs (now gated by scan_en in
-the RTL, not yet placed again) and then on lane logic that global
-placement leaves hundreds of microns east of its pins; a third run that
-moved the lane logic into a wider west strip failed detailed placement
-(see runs/mvm_top_base_place.rst). Also open: the partition's routing.
-Its clock tree builds (setup +125.9 ps, hold +2.3 ps after repair at
-placement parasitics, 5,776 hold buffers), but global routing stops at
-3,596 overflowing cells because 583 nets cross the head table and the two
-stashes, where M1 to M4 are blocked (signoff/pending,
-runs/mvm_partition_base_grt.rst). Also open: scan
-stitching at the top, GDS and the whole sign-off runs of both levels, and
-the narrowed outline. The partition came out at 29,726
-cells against the planned 23,000, so its outline is 206 x 119 um and the
-die 871 x 250 um against the planned 799 x 226 um. The design is not signed
-off.
+Open: the slew on the partition's scan enable, and the whole top below
+placement. The top misses clk_core at placement in its last recorded run
+(-473.7 ps, signoff/pending); its scan stitching, clock tree, routing, GDS
+and sign-off are not done, and neither is flat timing on final netlists
+(`make flat-timing` exists and has run only on estimates). The IR split
+(`scripts/check_ir_split.py`) waits for the top's IR figure. The narrowed
+outline is not started. The RTL is not frozen. The design is not signed off.
 
 ## Known weaknesses
 
-- Four mutants survive the testbench (27 of 30 caught over all modules, 19
-  of 20 in control logic, both above their bars): a round-robin pointer bit
-  of a bank arbiter, the fence's count of active walks in one partition, a
-  read-data select bit of one context stuck at 1, and that select
-  register's reset value. Arbitration order is not visible at the ports;
-  the other three still want directed tests.
+- The partition configuration's mutant draw leaves three survivors, all
+  above the bars: bit 1 of a context's hop counter inverted, and two clock
+  gate enables stuck at 1 (result return queue entry 1, intake slot 3).
+  None has a directed test yet.
+- The assertions inside the partition's units still act from the first edge,
+  before reset; only the top's units wait for the first reset. Gate-level
+  runs are not affected, because the netlists carry no assertions.
+- The flat timing script holds every clock gate's SE pin at 0 in both
+  modes, because OpenSTA passes no clock edge through an ICG whose SE is 1,
+  so shift mode is timed with functional gating.
 - The protocol models do not check starvation of a version write, and the
   pipeline model's ownership check, the message model's insert-order check
   and their internal consistency assertions have not been seen to fail
   (doc/protocol_models.rst).
-- The partition's scan chains are stitched and the scan-shift simulation
-  passes on the placed netlist (and fails with a chain cut); it has not run
-  on a routed netlist, and the top's own chains are not stitched yet.
+- The partition's power and IR drop rest on the memories' Liberty and the
+  specification's memory power figures.
 
 ## Use
 
@@ -92,7 +101,7 @@ and rumur (Debian package, for `make model` only).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: everything that CI runs (`bash .ci/run` calls it), about 20 minutes |
+| `make ci` | the test command: everything that CI runs (`bash .ci/run` calls it), about 40 minutes |
 | `make bench` | lock, design and bench checks of the top |
 | `make mutants` | mutant check of the top's testbench |
 | `make model` | both Murphi models and their failing variants |
@@ -100,6 +109,12 @@ and rumur (Debian package, for `make model` only).
 | `make partition-scan-sim`, `partition-scan-sim-bad` | scan shift through every partition chain, and the same with one chain cut (must fail) |
 | `make partition-views` | the partition's LEF and Liberty views, one session per corner |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-finish` | top flow stages |
-| `make signoff` | both levels to GDS, then `signoff run` on each |
+| `make signoff` | both levels to GDS, then `signoff run` on each and the project's own checks |
+| `make coverage` | coverage check of the top's testbench |
+| `make check-reset-x`, `check-reset-x-bad` | four-state Icarus reset simulation of mvm_top, and its bad input (must fail) |
+| `make check-slvt-synth`, `check-slvt-final`, `check-slvt-bad` | SLVT share per level |
+| `make check-ir-split`, `check-ir-split-bad` | partition and top IR drop added per rail, at most 3% |
+| `make top-check-floorplan`, `top-check-floorplan-bad` | floorplan targets of the placed top |
+| `make flat-timing`, `flat-timing-estimate`, `flat-timing-bad` | flat timing of both levels in sta |
 
 The build folder is `build/`. Run records and layout pictures are in `runs/`.
