@@ -91,17 +91,19 @@ set_input_delay  {*}$fab  -max 550 [get_ports rst_fab_n]
 set_input_delay  {*}$fab  -min 0   [get_ports rst_fab_n]
 
 # rst_core_n clears the synchronizer asynchronously and its release is
-# resampled there, so the clear only needs a bound of one period and no
-# removal check. The test-mode bypass into the resampling register stays a
+# resampled there, so the clear needs only a bound and no removal check.
+# The pin's own delay counts from the registers' mean clock arrival, so the
+# bound is two periods: one for that arrival and the pin's budget, one for
+# the route. The test-mode bypass into the resampling register stays a
 # timed clk_core path.
 set core_clears [all_registers -async_pins -clock clk_core]
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n] -to $core_clears
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports rst_core_n] -to $core_clears
 # Removal at the synchronizer is meaningless for an asynchronous pin
 set_false_path -hold -from [get_ports rst_core_n] -to $core_clears
 
-# rst_fab_n clears its synchronizer in the same way, bounded by one clk_fab
-# period.
+# rst_fab_n clears its synchronizer in the same way, bounded by two clk_fab
+# periods.
 set fab_clears [all_registers -async_pins -clock clk_fab]
-set_max_delay $fab_period -ignore_clock_latency -from [get_ports rst_fab_n] -to $fab_clears
+set_max_delay [expr {2 * $fab_period}] -ignore_clock_latency -from [get_ports rst_fab_n] -to $fab_clears
 # Removal at the synchronizer is meaningless for an asynchronous pin
 set_false_path -hold -from [get_ports rst_fab_n] -to $fab_clears

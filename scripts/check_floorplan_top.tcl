@@ -316,8 +316,7 @@ foreach net {VDD VSS} {
 }
 
 # --------------------------------------------------------------- scan flops
-# Chains are stitched later. Every flop must already be a scan flop, apart
-# from the reset synchronizers.
+# Every flop is a scan flop, apart from the reset synchronizers
 set plain 0
 set scan  0
 foreach inst $cells {
@@ -333,6 +332,119 @@ foreach inst $cells {
 }
 if {$plain} {
   fail "$plain flop(s) outside the reset synchronizers are not scan flops"
+}
+
+# --------------------------------------------------------------- scan chains
+# The top's own chains, by clock: each is followed from scan_in to
+# scan_out, must pass its input unchanged, hold flops of its clock only and
+# end in a gate with scan_en. Together they hold every top scan flop.
+set chain_clocks {64 clk_core 65 clk_core 66 clk_core 67 clk_core 68 clk_fab 69 clk_fab}
+
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} { set input [$driver findITerm A] }
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# 1 if the net is driven from the named port through buffers alone
+proc from_port {net name} {
+  for {set depth 0} {$depth < 256 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $name} { return 1 }
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set on_chain [dict create]
+dict for {k clock} $chain_clocks {
+  set in_port  [$block findBTerm "scan_in\[$k\]"]
+  set out_port [$block findBTerm "scan_out\[$k\]"]
+  if {[$in_port getNet] eq "NULL" || [$out_port getNet] eq "NULL"} {
+    fail "chain $k is not stitched"
+    continue
+  }
+  set net    [$in_port getNet]
+  set target [$out_port getNet]
+  set parity 0
+  set length 0
+  set gated  0
+  set broken ""
+  while {1} {
+    # Repair may have put buffers between one link and the next, so the
+    # search runs through buffer trees.
+    set nets [list $net]
+    set found {}
+    set done 0
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+      set here [lindex $nets $i]
+      if {$here eq $target} { set done 1; break }
+      foreach pin [$here getITerms] {
+        if {![$pin isInputSignal]} continue
+        set pin_name [[$pin getMTerm] getName]
+        set owner [$pin getInst]
+        if {$pin_name eq "SI" || ($pin_name eq "A" && [string match scan_*_${k}_* [$owner getName]])} {
+          lappend found $pin
+        } elseif {[regexp {^(BUF|HB)} [[$owner getMaster] getName]]} {
+          set output [[$owner findITerm Y] getNet]
+          if {$output ne "NULL"} { lappend nets $output }
+        }
+      }
+    }
+    if {$done} break
+    if {[llength $found] != 1} {
+      set broken "[expr {[llength $found] ? "forks" : "ends"}] at net [$net getName]"
+      break
+    }
+    set next [lindex $found 0]
+    set inst [$next getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      if {[dict exists $on_chain [$inst getName]]} {
+        set broken "meets [$inst getName] a second time"
+        break
+      }
+      dict set on_chain [$inst getName] $k
+      if {[clock_root [$inst findITerm CLK]] ne $clock} {
+        set broken "holds [$inst getName], which is not clocked by $clock"
+        break
+      }
+      incr length
+      set parity [expr {!$parity}]
+      set net [[$inst findITerm QN] getNet]
+    } else {
+      if {[string match INV* $master]} { set parity [expr {!$parity}] }
+      if {[string match AND* $master] && [from_port [[$inst findITerm B] getNet] scan_en]} { set gated 1 }
+      set net [[$inst findITerm Y] getNet]
+    }
+  }
+  if {$broken ne ""} {
+    fail "chain $k $broken"
+    continue
+  }
+  if {$parity} { fail "chain $k inverts" }
+  if {!$gated} { fail "chain $k does not end in a gate with scan_en" }
+  puts "  chain $k  $clock  $length flops"
+}
+if {[dict size $on_chain] != $scan} {
+  fail "[expr {$scan - [dict size $on_chain]}] of $scan top scan flops are on no chain"
 }
 
 # --------------------------------------------------------------- utilization

@@ -52,7 +52,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # is overridden whole. DFFHQx4 has no scan twin and must stay unused.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-export POST_SYNTH_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/top_synth_keep.tcl
+export POST_SYNTH_TCL         = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 # --------------------------------------------------------------- floorplan
 include $(TOP_FLOW_DIR)/$(OUTLINE).mk
@@ -71,20 +72,47 @@ export IO_PLACER_H          = M4
 export IO_PLACER_V          = M7
 
 # --------------------------------------------------------------- placement
-export PLACE_DENSITY         = 0.60
+# The pin registers and the lane logic are placed by top_anchors.tcl and
+# held while global placement puts the gates between them. The placer
+# still diverges (GPL-0305) below an overflow of about 0.5 in this core,
+# where the partitions leave 7% free in strips a few microns wide, so it
+# stops at 0.55. top_evacuate.tcl then moves the cells that still lie over a
+# partition out to its nearest edge, and the detailed placer legalizes. The port buffers are inserted by the hook, and
+# timing-driven mode is off because its first step would remove them.
+export PLACE_DENSITY          = 0.60
+export DONT_BUFFER_PORTS      = 1
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+export GLOBAL_PLACEMENT_ARGS  = -overflow 0.55
+export DETAIL_PLACEMENT_ARGS  = -max_displacement {150 60}
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/top_anchors.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/top_global_place.tcl
+export PRE_RESIZE_TCL         = $(FLOW_SCRIPTS)/top_resize.tcl
+export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/connect_supplies.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/top_evacuate.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/connect_supplies.tcl
 
-# The partitions leave 7% of the core free, in strips a few microns wide.
-# Global placement diverged (GPL-0305) below an overflow of about 0.35 at
-# every density, step and bin setting tried, so it stops at 0.4 and the
-# detailed placer is allowed to carry cells the rest of the way out of the
-# partition outlines.
-export GLOBAL_PLACEMENT_ARGS = -overflow 0.4
-export DETAIL_PLACEMENT_ARGS = -max_displacement {150 60}
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
+# --------------------------------------------------------------- scan
+# Chains of each clock, as clock:first scan port:count
+export TOP_SCAN_CHAINS = clk_core:64:4 clk_fab:68:2
+
+# --------------------------------------------------------------- clock tree
+# Each clock is split into zones fed by a trunk of its own, the tree
+# builder builds the zones, and the partitions' clock pins go on the trunk
+# at their views' insertion delay ahead of the registers. Port budgets
+# count from the built tree, so the flow's own repair after the tree is
+# replaced by one that reads the SDC again.
+export LAYER_PARASITICS_FILE  = $(FLOW_SCRIPTS)/top_rc.tcl
+export TOP_SDC                = $(PROJECT_ROOT)/constraints/mvm_top_func.sdc
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 15
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/top_pre_cts.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/top_post_cts.tcl
 
 # --------------------------------------------------------------- run
-export NUM_CORES = 4
+export NUM_CORES = 6
 export OR_SEED   = 7
 
 # --------------------------------------------------------------- partition view rules

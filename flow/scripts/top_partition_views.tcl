@@ -35,14 +35,20 @@ foreach lib [[ord::get_db] getLibs] {
 create_clock -name clk_core -period 1111 [get_ports clk]
 set_clock_latency -source 0 [get_clocks clk_core]
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-set stage [lindex [split [file tail $source] _] 0]
-if {$stage >= 3} {
-  estimate_parasitics -placement
+source [file join $::env(FLOW_SCRIPTS) partition_rc.tcl]
+
+# A partition from before its clock tree (a placed one) gets a provisional
+# tree in this session only, on the partition's own wire estimate. Without it the view carries the bare clock net, 1.7 pF on the clock pin
+# and an insertion delay that its arcs do not count, and the top's tree is
+# built against both. Figures at the top then rest on that tree until a
+# partition with its own tree replaces it.
+set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+if {[llength [$clock_net getITerms]] > 64} {
+  clock_tree_synthesis -sink_clustering_enable -repair_clock_nets
+  puts "Provisional clock tree built for the view"
 }
-if {$stage >= 4} {
-  set_propagated_clock [all_clocks]
-}
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 # --------------------------------------------------------------- views
 write_timing_model -library_name mvm_partition_$corner -cell_name mvm_partition \

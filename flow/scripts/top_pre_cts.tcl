@@ -1,0 +1,219 @@
+# ==========================================================================
+# top_pre_cts.tcl  Clock trunks of the top, built before the tree builder
+# ==========================================================================
+# The core is 880 um wide and its clock sinks stand in a west strip, along
+# a 10 um spine and in an east strip. Built whole by the tree builder, the
+# clock reached the registers between 360 and 980 ps, because its long
+# branches were repaired with repeaters after balancing. Each clock is
+# therefore split here into zones of at most 110 um, each with a tap
+# buffer at its sinks, and the taps are fed from the clock pin by a trunk
+# that bisects them. The tree builder then builds only the zones and the
+# gated nets below them, and top_clock_balance.tcl evens out the zones
+# once the tree is built.
+#
+# The partitions' clock pins are taken off first. The tree builder would
+# put them on a macro tree of its own with the clock gates, clustered
+# across hundreds of microns. top_clock_balance.tcl hangs each one on the
+# trunk where it is clocked its insertion delay ahead of the registers.
+
+# The flow sources this file inside a procedure, so the values that the
+# procedures below read are declared global.
+global block trunk_cell repeater_pitch
+
+set block          [ord::get_db_block]
+set microns        [$block getDbUnitsPerMicron]
+set trunk_cell     [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set zone_size      [expr {round(60.0 * $microns)}]
+set repeater_pitch [expr {round(90.0 * $microns)}]
+
+# --------------------------------------------------------------- partitions
+set ::partition_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+  lappend ::partition_clock_pins [list $pin [[$pin getNet] getName]]
+  $pin disconnect
+}
+if {![llength $::partition_clock_pins]} {
+  error "top_pre_cts: no partition clock pins found"
+}
+
+# --------------------------------------------------------------- procs
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A buffer of the trunk, at a place that lies on a sink and so outside the
+# partitions, driving a net of its own. A trunk wire longer than the
+# repeater pitch gets repeaters along its path, first in x, then in y.
+proc trunk_buffer {name x y input} {
+  return [place_buffer $name $x $y [repeaters_to $name $x $y $input]]
+}
+
+# The net that reaches a point from the input net's driver, through
+# repeaters placed along the path where it is longer than the pitch
+proc repeaters_to {name x y input} {
+  global repeater_pitch
+  set driver ""
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq ""} { return $input }
+  set box [$driver getBBox]
+  set from_x [$box xMin]
+  set from_y [$box yMin]
+  set dx [expr {abs($x - $from_x)}]
+  set length [expr {$dx + abs($y - $from_y)}]
+  set count [expr {int($length / $repeater_pitch)}]
+  for {set i 1} {$i <= $count} {incr i} {
+    set along [expr {$i * $length / ($count + 1)}]
+    if {$along <= $dx} {
+      set at_x [expr {$from_x + ($x > $from_x ? $along : -$along)}]
+      set at_y $from_y
+    } else {
+      set at_x $x
+      set at_y [expr {$from_y + ($y > $from_y ? 1 : -1) * ($along - $dx)}]
+    }
+    set input [place_buffer ${name}_repeat_$i $at_x $at_y $input]
+  }
+  return $input
+}
+
+proc place_buffer {name x y input} {
+  global block trunk_cell
+  set inst [odb::dbInst_create $block $trunk_cell $name]
+  $inst setLocation [expr {$x - [$trunk_cell getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# The point of the list nearest to the points' centre
+proc medoid {points} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  set x [expr {$sum_x / [llength $points]}]
+  set y [expr {$sum_y / [llength $points]}]
+  set best [lindex $points 0]
+  foreach point $points {
+    if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) < \
+        abs([lindex $best 0] - $x) + abs([lindex $best 1] - $y)} {
+      set best $point
+    }
+  }
+  return $best
+}
+
+# Taps as {x y buffer}. Each call drives the taps from one net: two of
+# them directly, more through a buffer at the middle of each half, split
+# across the wider extent.
+proc bisect {prefix taps input} {
+  if {[llength $taps] <= 2} {
+    foreach tap $taps {
+      lassign $tap x y buffer
+      set net [repeaters_to [$buffer getName] $x $y $input]
+      set pin [$buffer findITerm A]
+      $pin disconnect
+      $pin connect $net
+    }
+    return
+  }
+  set xs [lmap tap $taps {lindex $tap 0}]
+  set ys [lmap tap $taps {lindex $tap 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set taps [lsort -integer -index $axis $taps]
+  set half [expr {[llength $taps] / 2}]
+  foreach side {0 1} part [list [lrange $taps 0 [expr {$half - 1}]] [lrange $taps $half end]] {
+    lassign [medoid $part] x y
+    set net [trunk_buffer ${prefix}_$side $x $y $input]
+    bisect ${prefix}_$side $part $net
+  }
+}
+
+# --------------------------------------------------------------- zones and trunks
+set ::clock_zones {}
+set gated_nets {}
+set trunk_nets {}
+foreach clock {clk_core clk_fab} {
+  set root [[$block findBTerm $clock] getNet]
+
+  # Repeaters that placement repair put on the clock net are taken out,
+  # and their loads go back onto the pin's net.
+  set removed 0
+  for {set found 1} {$found} {} {
+    set found 0
+    foreach iterm [$root getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal]} {
+          $load disconnect
+          $load connect $root
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      set found 1
+    }
+  }
+  set sink_count [expr {[llength [$root getITerms]]}]
+
+  # Sinks by zone, in squares of zone_size
+  set core [$block getCoreArea]
+  set zones [dict create]
+  foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [pin_point $iterm] x y
+    set key [list [expr {($x - [$core xMin]) / $zone_size}] [expr {($y - [$core yMin]) / $zone_size}]]
+    dict lappend zones $key [list $x $y $iterm]
+    set gclk [[$iterm getInst] findITerm GCLK]
+    if {$gclk ne "NULL" && [$gclk getNet] ne "NULL"} {
+      lappend gated_nets [[$gclk getNet] getName]
+    }
+  }
+
+  # A tap buffer at the middle of each zone's sinks
+  set taps {}
+  set index 0
+  dict for {key sinks} $zones {
+    lassign [medoid $sinks] x y
+    set name ${clock}_tap_$index
+    set net [trunk_buffer $name $x $y $root]
+    foreach sink $sinks {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend taps [list $x $y [$block findInst $name]]
+    lappend ::clock_zones [list $clock $name [llength $sinks]]
+    incr index
+  }
+
+  lappend trunk_nets [$root getName]
+  utl::info FLW 941 "$clock: $sink_count clock pins in [llength $taps] zones; $removed repair buffers taken off."
+}
+
+# --------------------------------------------------------------- tree builder nets
+# Only the zones and the gated nets below them are built
+set clock_nets $trunk_nets
+foreach zone $::clock_zones {
+  lappend clock_nets "[lindex $zone 1]_clk"
+}
+lappend clock_nets {*}[lsort -unique $gated_nets]
+# The tree builder splits its -clk_nets at spaces and looks each name up
+# in the database as it stands, brackets escaped.
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $clock_nets " "]]]
+utl::info FLW 942 "[llength $::partition_clock_pins] partition clock pins off their nets, [llength $clock_nets] nets for the tree builder."
