@@ -47,7 +47,7 @@ typical-only memory views and are estimates.
 | Partition scan | 8 chains, shift through every chain | 8 x 982 flops, passes on the routed netlist | `make partition-scan-sim` |
 | Top own cells | about 16,000 (limit 32,000 x 1.5) | 29,619 | top synthesis |
 | Top SLVT share | at most 25% | 15.7% of the synthesized netlist | `scripts/check_slvt.py` |
-| Top clk_core WNS at placement, SS | within about 5% (-55 ps) | -473.7 ps at commit 807c5aa: open | `make top-place` (runs/mvm_top_base_place.rst) |
+| Top clk_core WNS at placement, SS | within about 5% (-55 ps) | +24.9 ps after repair (clk_fab +153.6 ps), with views of an earlier partition placement | `make top-place`, commit b5b8246 |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, electrical (slew) open | `signoff run signoff/mvm_partition.toml --record`, RTL of commit b6085ad on the layout of 03104db |
 | Sign-off, top | SIGNOFF PASS | not run | |
 
@@ -65,10 +65,11 @@ the slew limit on the scan enable tree (runs/mvm_partition_base_route.rst,
 signoff/pending). Its views for the top (LEF and Liberty at three corners,
 one session each) are written by `make partition-views`.
 
-Open: the slew on the partition's scan enable, and the whole top below
-placement. The top misses clk_core at placement in its last recorded run
-(-473.7 ps, signoff/pending); its scan stitching, clock tree, routing, GDS
-and sign-off are not done, and neither is flat timing on final netlists
+Open: the slew on the partition's scan enable, and the top after
+placement. The top now meets both clocks at placement, with its pin
+registers and lane logic anchored next to their pins and its own six scan
+chains stitched, but its clock tree, routing, GDS and sign-off are not done
+(signoff/pending), and neither is flat timing on final netlists
 (`make flat-timing` exists and has run only on estimates). The IR split
 (`scripts/check_ir_split.py`) waits for the top's IR figure. The narrowed
 outline is not started. The RTL is not frozen. The design is not signed off.
