@@ -540,9 +540,11 @@ is checked by the project's own script.
 12 Cells and Threshold Voltages
 ===============================
 
-LVT is the default flavour and gives the flops and the clock buffers. SLVT
-is used only by timing repair, on at most 25% of the cells of each level,
-counted by the project's own script.
+LVT is the default flavour and gives the flops and the clock buffers. The
+partition uses LVT alone. The top's synthesis may also map SLVT cells for
+the long spine paths, and timing repair may use them at either level. SLVT
+cells make at most 25% of the cells of each level, counted by
+scripts/check_slvt.py on the netlist.
 
 13 Scan
 =======

@@ -72,7 +72,11 @@ chains stitched, but its clock tree, routing, GDS and sign-off are not done
 (signoff/pending), and neither is flat timing on final netlists
 (`make flat-timing` exists and has run only on estimates). The IR split
 (`scripts/check_ir_split.py`) waits for the top's IR figure. The narrowed
-outline is not started. The RTL is not frozen. The design is not signed off.
+outline is not started. The design is not signed off.
+
+RTL freeze: the RTL is frozen at commit b6085ad (rtl/ and models/ as of
+that commit). From then on an RTL change needs a reason from a report, a
+review or a failing test, written in its commit message.
 
 ## Known weaknesses
 
