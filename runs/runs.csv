@@ -29,3 +29,7 @@ date,commit,level,outline,stage,sdc,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area
 2026-12-23,03104db,mvm_partition,base,5_2_route,flow,,,,0,0,,,"detailed routing clean after 14 iterations (23,881 / 6,131 / 4,760 / 167 / 4 / 0), 75 min on 8 threads, 19 GB"
 2026-12-23,03104db,mvm_partition,base,6_final,func,26.3,0,3.6,0,0,6114,54.5,"whole sign-off (b6085ad): SIGNOFF OPEN, 26 passed, electrical open (95 SE pins over 320 ps slew at SS, worst 351.6 ps); hold +3.6 ps at FF; IR 0.40%; clock slew 35.3 ps; power 57.0 mW (estimate)"
 2026-12-23,03104db,mvm_partition,base,6_final,shift,3669.7,0,3.6,,,,,"same run, shift mode"
+2026-12-23,b5b8246,mvm_top,base,synth,,,,,,,,,"reset tree copies kept (top_synth_keep.tcl): 67 tree registers instead of 4 merged ones; 29,619 cells, 11,054 flops; scan outputs gated by scan_en"
+2026-12-23,b5b8246,mvm_top,base,3_place,func,-49.9,-49.9,-0.4,,,,,"west strip 28 um; pin registers and lane cells anchored before global placement (overflow 0.55), cells over partitions moved out before legalization; detailed placement 2 min (was 19 to 35); only miss scan_in[57] to P7 scan_in[1]; clk_fab +153.6"
+2026-12-23,b5b8246,mvm_top,base,3_6_repair,func,24.9,0,-0.1,,,8272,38.3,"clk_core +24.9 (scan_in[57] to P7 after one buffer removal), clk_fab +153.6; 6 top chains stitched (4 x 2,489 clk_core, 2 x 549 clk_fab); check_floorplan_top passes"
+2026-12-23,b5b8246,mvm_top,base,4_cts,func,-1252.2,,-558.1,,,,,"not kept: partition views from the bare placed clock net (1,716 fF clock pin, 0 to 325 ps insertion); leaf slew 1.55 ns and delay-buffer chains; views now carry a provisional tree"

@@ -106,7 +106,7 @@ and rumur (Debian package, for `make model` only).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: everything that CI runs (`bash .ci/run` calls it), about 40 minutes |
+| `make ci` | the test command: everything that CI runs (`bash .ci/run` calls it), about 30 minutes |
 | `make bench` | lock, design and bench checks of the top |
 | `make mutants` | mutant check of the top's testbench |
 | `make model` | both Murphi models and their failing variants |
