@@ -5,7 +5,7 @@
 # the SDC read. The zones that top_pre_cts.tcl made reach their registers
 # at different times, because the tree builder builds each one alone. Each
 # zone that is early gets delay buffers ahead of its tap until its mean
-# arrival meets the latest zone's. Each partition's clock pin then goes on
+# arrival meets the latest zone's as built. Each partition's clock pin then goes on
 # the trunk net that reaches it nearest its insertion delay (from its
 # slow-corner view) ahead of the registers' mean, through a buffer of its
 # own.
@@ -107,38 +107,51 @@ proc insert_before {pin master name} {
 if {![info exists ::clock_zones]} {
   error "top_clock_balance: top_pre_cts.tcl did not run in this session"
 }
+# Each round adds buffers over a few passes and then legalizes, because
+# the detailed placer spreads a new chain and lengthens its wires.
 set added 0
-for {set pass 0} {$pass < 6} {incr pass} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set means [dict create]
-  set latest [dict create]
-  foreach zone $::clock_zones {
-    lassign $zone clock name
-    set mean [zone_mean [$block findInst $name]]
-    if {$mean eq ""} continue
-    dict set means $name [list $clock $mean]
-    if {![dict exists $latest $clock] || $mean > [dict get $latest $clock]} {
-      dict set latest $clock $mean
+for {set round 0} {$round < 4} {incr round} {
+  for {set pass 0} {$pass < 2} {incr pass} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set means [dict create]
+    set latest [dict create]
+    foreach zone $::clock_zones {
+      lassign $zone clock name
+      set mean [zone_mean [$block findInst $name]]
+      if {$mean eq ""} continue
+      dict set means $name [list $clock $mean]
+      if {![dict exists $latest $clock] || $mean > [dict get $latest $clock]} {
+        dict set latest $clock $mean
+      }
     }
-  }
-  set changed 0
-  dict for {name entry} $means {
-    lassign $entry clock mean
-    set short [expr {[dict get $latest $clock] - $mean}]
-    if {$short < $tolerance} continue
+    # The target is the latest zone as the tree builder left it, so that
+    # a zone that the placer slows down does not raise it.
+    if {![info exists target_of]} {
+      set target_of $latest
+    }
+    set changed 0
+    dict for {name entry} $means {
+      lassign $entry clock mean
+      set short [expr {[dict get $target_of $clock] - $mean}]
+      if {$short < $tolerance} continue
 
-    # About 20 ps a buffer; a pass adds most of what is missing
-    set count [expr {max(1, int($short / 20e-12 * 0.9))}]
-    set pin [[$block findInst $name] findITerm A]
-    for {set i 0} {$i < $count} {incr i} {
-      set pin [[insert_before $pin $delay_cell ${name}_delay_$added] findITerm A]
-      incr added
+      # About 20 ps a buffer before legalization, more after it, so a
+      # pass adds a little over half of what is missing.
+      set count [expr {max(1, int($short / 20e-12 * 0.6))}]
+      set pin [[$block findInst $name] findITerm A]
+      for {set i 0} {$i < $count} {incr i} {
+        set pin [[insert_before $pin $delay_cell ${name}_delay_$added] findITerm A]
+        incr added
+      }
+      set changed 1
     }
-    set changed 1
+    if {!$changed} break
   }
-  if {!$changed} break
+  detailed_placement
 }
+estimate_parasitics -placement
+sta::worst_slack_cmd max
 dict for {name entry} $means {
   lassign $entry clock mean
   utl::info FLW 943 [format "%s %s: registers' mean arrival %.1f ps" $clock $name [expr {$mean * 1e12}]]

@@ -24,7 +24,7 @@ set block          [ord::get_db_block]
 set microns        [$block getDbUnitsPerMicron]
 set trunk_cell     [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set zone_size      [expr {round(60.0 * $microns)}]
-set repeater_pitch [expr {round(90.0 * $microns)}]
+set repeater_pitch [expr {round(150.0 * $microns)}]
 
 # --------------------------------------------------------------- partitions
 set ::partition_clock_pins {}
@@ -113,37 +113,10 @@ proc medoid {points} {
   return $best
 }
 
-# Taps as {x y buffer}. Each call drives the taps from one net: two of
-# them directly, more through a buffer at the middle of each half, split
-# across the wider extent.
-proc bisect {prefix taps input} {
-  if {[llength $taps] <= 2} {
-    foreach tap $taps {
-      lassign $tap x y buffer
-      set net [repeaters_to [$buffer getName] $x $y $input]
-      set pin [$buffer findITerm A]
-      $pin disconnect
-      $pin connect $net
-    }
-    return
-  }
-  set xs [lmap tap $taps {lindex $tap 0}]
-  set ys [lmap tap $taps {lindex $tap 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set taps [lsort -integer -index $axis $taps]
-  set half [expr {[llength $taps] / 2}]
-  foreach side {0 1} part [list [lrange $taps 0 [expr {$half - 1}]] [lrange $taps $half end]] {
-    lassign [medoid $part] x y
-    set net [trunk_buffer ${prefix}_$side $x $y $input]
-    bisect ${prefix}_$side $part $net
-  }
-}
-
 # --------------------------------------------------------------- zones and trunks
 set ::clock_zones {}
 set gated_nets {}
-set trunk_nets {}
+set zone_nets {}
 foreach clock {clk_core clk_fab} {
   set root [[$block findBTerm $clock] getNet]
 
@@ -171,13 +144,16 @@ foreach clock {clk_core clk_fab} {
   }
   set sink_count [expr {[llength [$root getITerms]]}]
 
-  # Sinks by zone, in squares of zone_size
+  # Sinks by zone, in squares of zone_size. The clock gates of a square
+  # get a tap apart from its registers, because the registers behind a
+  # gate are reached a gate and a tree later.
   set core [$block getCoreArea]
   set zones [dict create]
   foreach iterm [$root getITerms] {
     if {![$iterm isInputSignal]} continue
     lassign [pin_point $iterm] x y
-    set key [list [expr {($x - [$core xMin]) / $zone_size}] [expr {($y - [$core yMin]) / $zone_size}]]
+    set gate [string match ICG* [[[$iterm getInst] getMaster] getName]]
+    set key [list [expr {($x - [$core xMin]) / $zone_size}] [expr {($y - [$core yMin]) / $zone_size}] $gate]
     dict lappend zones $key [list $x $y $iterm]
     set gclk [[$iterm getInst] findITerm GCLK]
     if {$gclk ne "NULL" && [$gclk getNet] ne "NULL"} {
@@ -199,19 +175,68 @@ foreach clock {clk_core clk_fab} {
     }
     lappend taps [list $x $y [$block findInst $name]]
     lappend ::clock_zones [list $clock $name [llength $sinks]]
+
+    # A tap drives a few clock gates directly, a tree only for more
+    if {[lindex $key 2] == 0 || [llength $sinks] > 16} {
+      lappend zone_nets ${name}_clk
+    }
     incr index
   }
 
-  lappend trunk_nets [$root getName]
+  # The trunk runs along x at the height of the tap nearest the pin, from
+  # the pin's x out to the last tap on either side, with a repeater every
+  # pitch. Each tap hangs on the trunk repeater nearest it in x.
+  set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set pin_x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set start [lindex $taps 0]
+  foreach tap $taps {
+    if {abs([lindex $tap 0] - $pin_x) + abs([lindex $tap 1] - $pin_y) < \
+        abs([lindex $start 0] - $pin_x) + abs([lindex $start 1] - $pin_y)} {
+      set start $tap
+    }
+  }
+  set trunk_y [lindex $start 1]
+  set origin [place_buffer ${clock}_trunk $pin_x $trunk_y $root]
+  set nodes [list [list $pin_x $origin]]
+  foreach direction {1 -1} {
+    set reach $pin_x
+    foreach tap $taps {
+      set x [lindex $tap 0]
+      if {$direction > 0 ? $x > $reach : $x < $reach} { set reach $x }
+    }
+    set net $origin
+    set count [expr {abs($reach - $pin_x) / $repeater_pitch}]
+    for {set i 1} {$i <= $count} {incr i} {
+      set x [expr {$pin_x + $direction * $i * $repeater_pitch}]
+      set net [place_buffer ${clock}_trunk_[expr {$direction > 0 ? "east" : "west"}]_$i $x $trunk_y $net]
+      lappend nodes [list $x $net]
+    }
+  }
+  # The taps of a trunk repeater hang on a branch buffer beside it, so
+  # that the trunk itself drives only the next repeater and the branch.
+  set branches [dict create]
+  foreach tap $taps {
+    lassign $tap x y buffer
+    set best 0
+    for {set i 1} {$i < [llength $nodes]} {incr i} {
+      if {abs([lindex $nodes $i 0] - $x) < abs([lindex $nodes $best 0] - $x)} { set best $i }
+    }
+    if {![dict exists $branches $best]} {
+      lassign [lindex $nodes $best] node_x node_net
+      dict set branches $best [place_buffer ${clock}_branch_$best $node_x $trunk_y $node_net]
+    }
+    set net [repeaters_to [$buffer getName] $x $y [dict get $branches $best]]
+    set pin [$buffer findITerm A]
+    $pin disconnect
+    $pin connect $net
+  }
   utl::info FLW 941 "$clock: $sink_count clock pins in [llength $taps] zones; $removed repair buffers taken off."
 }
 
 # --------------------------------------------------------------- tree builder nets
 # Only the zones and the gated nets below them are built
-set clock_nets $trunk_nets
-foreach zone $::clock_zones {
-  lappend clock_nets "[lindex $zone 1]_clk"
-}
+set clock_nets $zone_nets
 lappend clock_nets {*}[lsort -unique $gated_nets]
 # The tree builder splits its -clk_nets at spaces and looks each name up
 # in the database as it stands, brackets escaped.
