@@ -18,6 +18,7 @@ module mvm_top_tb;
   localparam int STACK_MAX     = 256;
   localparam int SCRIPT_WORDS  = 8192;
   localparam int ERROR_LIMIT   = 40;
+  localparam int WALK_CONTEXTS = 16;
 
   localparam logic [39:0] TS_ONES = '1;
 
@@ -140,32 +141,41 @@ module mvm_top_tb;
   // ==========================================================================
 
   // Own generators keep the stimulus independent of the simulator's seed.
-  logic [63:0] stimulus_state = 64'h9E37_79B9_7F4A_7C15;
-  logic [63:0] fabric_state   = 64'hD1B5_4A32_D192_ED03;
-  logic [63:0] stall_state    = 64'h8CB9_2BA7_2F3D_8DD7;
+  // They are class methods, because Verilator copies a module function into
+  // every call site, and the generated model then grew past 100 MB of C++.
+  class random_source;
+    logic [63:0] state;
 
-  function automatic logic [63:0] mix(logic [63:0] state);
-    logic [63:0] value;
-    value = state;
-    value ^= value >> 12;
-    value ^= value << 25;
-    value ^= value >> 27;
-    return value;
-  endfunction
+    function new(logic [63:0] start);
+      state = start;
+    endfunction
+
+    function void reseed(logic [63:0] change);
+      state ^= change;
+    endfunction
+
+    function logic [63:0] next();
+      state ^= state >> 12;
+      state ^= state << 25;
+      state ^= state >> 27;
+      return state * 64'h2545_F491_4F6C_DD1D;
+    endfunction
+  endclass
+
+  random_source stimulus_source = new(64'h9E37_79B9_7F4A_7C15);
+  random_source fabric_source   = new(64'hD1B5_4A32_D192_ED03);
+  random_source stall_source    = new(64'h8CB9_2BA7_2F3D_8DD7);
 
   function automatic logic [63:0] random64();
-    stimulus_state = mix(stimulus_state);
-    return stimulus_state * 64'h2545_F491_4F6C_DD1D;
+    return stimulus_source.next();
   endfunction
 
   function automatic logic [63:0] fabric_random64();
-    fabric_state = mix(fabric_state);
-    return fabric_state * 64'h2545_F491_4F6C_DD1D;
+    return fabric_source.next();
   endfunction
 
   function automatic logic [63:0] stall_random64();
-    stall_state = mix(stall_state);
-    return stall_state * 64'h2545_F491_4F6C_DD1D;
+    return stall_source.next();
   endfunction
 
   function automatic int below(int limit);
@@ -1209,7 +1219,31 @@ module mvm_top_tb;
     stall_percent = 0;
     lane_enable   = '1;
     insert_enable = 1'b1;
+    single_beat_releases();
     wait_idle();
+  endtask
+
+  // Every lane is held back until its result queues fill, then res_tready
+  // rises for one cycle in every 24 while requests keep coming. Each queue
+  // between the walks and the pins is then full, and moves by one entry, at
+  // each of its positions in turn.
+  task automatic single_beat_releases();
+    result_ready = '0;
+    repeat (40) begin
+      feed_requests(4);
+      step();
+    end
+    for (int n = 0; n < 24; n++) begin
+      result_ready = '1;
+      feed_requests(4);
+      step();
+      result_ready = '0;
+      repeat (23) begin
+        feed_requests(4);
+        step();
+      end
+    end
+    result_ready = '1;
   endtask
 
   function automatic void valid_gaps();
@@ -1265,6 +1299,39 @@ module mvm_top_tb;
     stall_percent = 0;
     wait_idle();
     crowded_chain_ends();
+    waiting_for_context();
+  endtask
+
+  // Looped walks hold all contexts but one, which serves forty one-hit rows
+  // in turn, so requests stand in front of the walk engine and one leaves
+  // as the next arrives. Neighbouring requests name different rows, and
+  // each row hits a version of its own with a full byte mask.
+  localparam int WAITING_ROWS = 40;
+
+  task automatic waiting_for_context();
+    logic [31:0] loop_row  [LANES];
+    logic [31:0] short_row [LANES][WAITING_ROWS];
+    for (int p = 0; p < LANES; p++) begin
+      for (int b = 0; b < 4; b++)
+        send_version(p, 1000 + b, 40'd5000, 8'(random64()), random64(), 1000 + (b + 1) % 4, 1'b1);
+      loop_row[p] = row_for_index(8'hF0);
+      send_head(p, loop_row[p], 1000, 1'b1);
+      for (int r = 0; r < WAITING_ROWS; r++) begin
+        send_version(p, 2 * r + 1, 40'd10, 8'hFF, random64(), 0, 1'b0);
+        send_version(p, 2 * r, 40'd5000, 8'(random64()), random64(), 2 * r + 1, 1'b1);
+        short_row[p][r] = row_for_index(8'h10 + r);
+        send_head(p, short_row[p][r], 2 * r, 1'b1);
+      end
+    end
+    barrier_and_wait();
+    for (int k = 0; k < LANES; k++) begin
+      send_config(k, 40'd1000, STATUS_SNAPSHOT);
+      repeat (WALK_CONTEXTS - 1)
+        send_request(k, loop_row[k], random64());
+      for (int n = 0; n < 48; n++)
+        send_request(k, short_row[k][n % WAITING_ROWS], random64());
+    end
+    wait_idle();
   endtask
 
   // Twelve long walks hold most contexts while short chains end, one after
@@ -1350,6 +1417,9 @@ module mvm_top_tb;
   // After the case file, every context of every partition walks a chain of
   // 1,000 slots that hits at its last slot, or a loop over the four banks
   // that ends after 1,024 reads.
+  int long_chain  [LANES][$];
+  int spare_slots [LANES][$];
+
   task automatic run_chains();
     power_up();
     run_script("tests/cases/chains.hex");
@@ -1359,9 +1429,13 @@ module mvm_top_tb;
       logic [31:0] loop_row;
       int          chain [$];
       shuffle_slots(1'b0);
+      spare_slots[p].delete();
       foreach (slot_order[s])
         if (slot_order[s] < 1020 && chain.size() < 1000)
           chain.push_back(slot_order[s]);
+        else if (slot_order[s] < 1020)
+          spare_slots[p].push_back(slot_order[s]);
+      long_chain[p] = chain;
       for (int h = 999; h >= 0; h--)
         send_version(p, chain[h], h == 999 ? 40'd10 : 40'd900, 8'(random64()), random64(),
                      h == 999 ? 0 : chain[h + 1], h != 999);
@@ -1386,6 +1460,36 @@ module mvm_top_tb;
       for (int n = 0; n < 13; n++)
         send_request(k, row_list[k][0], random64());
     end
+    wait_idle(30000);
+    chain_of_every_slot();
+  endtask
+
+  // The spare slots and the loop are put in front of the 1,000-slot chain, so
+  // that one chain holds every slot and hits at its 1,024th read. Every
+  // context takes one of these walks at once, and each must return the hit,
+  // since a walk ends without a hit only after reading 1,024 slots.
+  task automatic chain_of_every_slot();
+    logic [31:0] full_row [LANES];
+    for (int p = 0; p < LANES; p++) begin
+      int prefix [$];
+      prefix = spare_slots[p];
+      for (int b = 0; b < 4; b++)
+        prefix.push_back(1020 + b);
+      if (prefix.size() + long_chain[p].size() != SLOTS)
+        fail($sformatf("chains: partition %0d chain holds %0d slots, not %0d", p,
+                       prefix.size() + long_chain[p].size(), SLOTS));
+      // a full byte mask, so that the hit differs from every base
+      send_version(p, long_chain[p][long_chain[p].size() - 1], 40'd10, 8'hFF, random64(), 0, 1'b0);
+      for (int h = prefix.size() - 1; h >= 0; h--)
+        send_version(p, prefix[h], 40'd900, 8'(random64()), random64(),
+                     h == prefix.size() - 1 ? long_chain[p][0] : prefix[h + 1], 1'b1);
+      full_row[p] = row_for_index(8'hD0 + p);
+      send_head(p, full_row[p], prefix[0], 1'b1);
+    end
+    barrier_and_wait();
+    for (int k = 0; k < LANES; k++)
+      repeat (WALK_CONTEXTS)
+        send_request(k, full_row[k], random64());
     wait_idle(30000);
   endtask
 
@@ -2108,9 +2212,9 @@ module mvm_top_tb;
 
   initial begin
     #0;
-    stimulus_state ^= 64'(seed) * 64'h1000_0000_0001;
-    fabric_state   ^= 64'(seed) << 7;
-    stall_state    ^= 64'(seed) << 3;
+    stimulus_source.reseed(64'(seed) * 64'h1000_0000_0001);
+    fabric_source.reseed(64'(seed) << 7);
+    stall_source.reseed(64'(seed) << 3);
     $display("run %s seed %0d, clk_core %0.3f ns, clk_fab %0.3f ns", test_name, seed,
              core_period_ns, fab_period_ns);
     case (test_name)
@@ -2118,8 +2222,8 @@ module mvm_top_tb;
       "workload_seq": begin watchdog_limit = 40000;  run_workload(1'b1); end
       "concurrent":   begin watchdog_limit = 40000;  run_concurrent(); end
       "stalls":       begin watchdog_limit = 30000;  run_stalls(); end
-      "config":       begin watchdog_limit = 20000;  run_config(); end
-      "chains":       begin watchdog_limit = 60000;  run_chains(); end
+      "config":       begin watchdog_limit = 30000;  run_config(); end
+      "chains":       begin watchdog_limit = 90000;  run_chains(); end
       "spacing":      begin watchdog_limit = 40000;  run_spacing(); end
       "reset_alone":  begin watchdog_limit = 30000;  run_reset_alone(); end
       "reset_min":    begin watchdog_limit = 60000;  run_reset_min(); end
