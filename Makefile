@@ -19,7 +19,7 @@ TOP_RESULTS       = build/flow_top/results/asap7/mvm_top/$(OUTLINE)
         check-floorplan check-floorplan-bad early-partition early-top \
         check-reset-x check-reset-x-bad check-slvt-synth check-slvt-final check-slvt-bad \
         check-ir-split check-ir-split-bad top-check-floorplan top-check-floorplan-bad coverage \
-        flat-timing flat-timing-estimate flat-timing-bad
+        flat-timing flat-timing-estimate flat-timing-bad check-scan-in-func check-scan-in-func-bad
 
 all: partition-finish top-finish
 
@@ -119,6 +119,14 @@ flat-timing-estimate:
 flat-timing-bad:
 	tests/cases/flat_timing/run_bad.sh --estimate
 
+check-scan-in-func: partition-finish
+	OUTLINE=$(OUTLINE) scripts/check_scan_in_func.sh
+
+check-scan-in-func-bad: partition-finish
+	if OUTLINE=$(OUTLINE) scripts/check_scan_in_func.sh --bad; then \
+	  echo "check_scan_in_func passed with test_mode as the enable"; exit 1; \
+	fi
+
 ci:
 	scripts/ci.sh
 
@@ -130,4 +138,4 @@ signoff-top: top-finish
 	signoff run signoff/mvm_top.toml -D outline=$(OUTLINE)
 
 signoff: signoff-partition signoff-top
-	$(MAKE) check-slvt-final check-ir-split top-check-floorplan check-reset-x flat-timing
+	$(MAKE) check-slvt-final check-ir-split top-check-floorplan check-reset-x check-scan-in-func flat-timing

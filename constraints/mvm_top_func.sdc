@@ -84,6 +84,14 @@ set_input_delay  {*}$fab  -min 0   $fab_scan_in
 set_output_delay {*}$fab  -max 500 $fab_scan_out
 set_output_delay {*}$fab  -min 0   $fab_scan_out
 
+# ---------------------------------------------------------------- partition scan inputs
+# A partition's scan_in pins reach only the SI pins of scan flops whose SE
+# comes from scan_en, which this mode holds at 0, so no value on them is
+# captured (scripts/check_scan_in_func.sh shows this on the partition
+# netlist). The partition's timing view cannot carry that condition and
+# would time them from the west scan pins across the core.
+set_false_path -to [get_pins {u_partition_*/scan_in[*]}]
+
 # ---------------------------------------------------------------- resets
 set_input_delay  {*}$core -max 550 [get_ports rst_core_n]
 set_input_delay  {*}$core -min 0   [get_ports rst_core_n]

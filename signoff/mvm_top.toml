@@ -38,5 +38,6 @@ model = ["models/fakeregfile_64x64.sv"]
 [[macro]]
 name  = "mvm_partition"
 lef   = "build/flow_top/partition/$outline/mvm_partition.lef"
+gds   = "build/flow/results/asap7/mvm_partition/$outline/6_final.gds"
 lib   = { slow = "build/flow_top/partition/$outline/mvm_partition_slow.lib", typical = "build/flow_top/partition/$outline/mvm_partition_typical.lib", fast = "build/flow_top/partition/$outline/mvm_partition_fast.lib" }
 model = ["rtl/mvm_partition.sv"]

@@ -76,9 +76,10 @@ export IO_PLACER_V          = M7
 # held while global placement puts the gates between them. The placer
 # still diverges (GPL-0305) below an overflow of about 0.5 in this core,
 # where the partitions leave 7% free in strips a few microns wide, so it
-# stops at 0.55. top_evacuate.tcl then moves the cells that still lie over a
-# partition out to its nearest edge, and the detailed placer legalizes. The port buffers are inserted by the hook, and
-# timing-driven mode is off because its first step would remove them.
+# stops at 0.55. top_evacuate.tcl then moves the cells that still lie over
+# a partition out to its nearest edge, and the detailed placer legalizes.
+# The port buffers are inserted by the hook, and timing-driven mode is off
+# because its first step would remove them.
 export PLACE_DENSITY          = 0.60
 export DONT_BUFFER_PORTS      = 1
 export GPL_TIMING_DRIVEN      = 0
@@ -110,6 +111,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/top_pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/top_post_cts.tcl
+
+# --------------------------------------------------------------- routing and finish
+export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/top_pre_grt.tcl
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
+export POST_FILLCELL_TCL     = $(FLOW_SCRIPTS)/connect_supplies.tcl
+export ADDITIONAL_GDS        = $(PARTITION_RESULTS)/6_final.gds
+export GDS_ALLOW_EMPTY       = fake.*
 
 # --------------------------------------------------------------- run
 export NUM_CORES = 6

@@ -17,6 +17,7 @@ global block corner
 set block       [ord::get_db_block]
 set microns     [$block getDbUnitsPerMicron]
 set delay_cell  [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set coarse_cell [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
 set feed_cell   [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set corner      slow
 set tolerance   8e-12
@@ -136,12 +137,16 @@ for {set round 0} {$round < 4} {incr round} {
       set short [expr {[dict get $target_of $clock] - $mean}]
       if {$short < $tolerance} continue
 
-      # About 20 ps a buffer before legalization, more after it, so a
-      # pass adds a little over half of what is missing.
-      set count [expr {max(1, int($short / 20e-12 * 0.6))}]
+      # A hold buffer HB4 gives about 100 ps, a BUFx2 about 20 ps before
+      # legalization. Few cells keep the chain short, which the placer
+      # would otherwise spread and slow down, and a pass adds a little over
+      # half of what is missing.
+      set coarse [expr {int($short / 100e-12 * 0.6)}]
+      set fine   [expr {$coarse ? 0 : max(1, int($short / 20e-12 * 0.6))}]
       set pin [[$block findInst $name] findITerm A]
-      for {set i 0} {$i < $count} {incr i} {
-        set pin [[insert_before $pin $delay_cell ${name}_delay_$added] findITerm A]
+      for {set i 0} {$i < $coarse + $fine} {incr i} {
+        set cell [expr {$i < $coarse ? $coarse_cell : $delay_cell}]
+        set pin [[insert_before $pin $cell ${name}_delay_$added] findITerm A]
         incr added
       }
       set changed 1

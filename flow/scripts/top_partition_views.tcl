@@ -37,17 +37,23 @@ set_clock_latency -source 0 [get_clocks clk_core]
 
 source [file join $::env(FLOW_SCRIPTS) partition_rc.tcl]
 
-# A partition from before its clock tree (a placed one) gets a provisional
-# tree in this session only, on the partition's own wire estimate. Without it the view carries the bare clock net, 1.7 pF on the clock pin
-# and an insertion delay that its arcs do not count, and the top's tree is
-# built against both. Figures at the top then rest on that tree until a
-# partition with its own tree replaces it.
+# A routed partition is read with its own parasitics. One from before its
+# clock tree (a placed one) gets a provisional tree in this session only,
+# on the partition's own wire estimate. Without it the view carries the
+# bare clock net, 1.7 pF on the clock pin and an insertion delay that its
+# arcs do not count, and the top's tree is built against both.
+set spef [file rootname $source].spef
 set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
-if {[llength [$clock_net getITerms]] > 64} {
-  clock_tree_synthesis -sink_clustering_enable -repair_clock_nets
-  puts "Provisional clock tree built for the view"
+if {[file exists $spef]} {
+  read_spef $spef
+  puts "Parasitics of [file tail $spef] read for the view"
+} else {
+  if {[llength [$clock_net getITerms]] > 64} {
+    clock_tree_synthesis -sink_clustering_enable -repair_clock_nets
+    puts "Provisional clock tree built for the view"
+  }
+  estimate_parasitics -placement
 }
-estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
 # --------------------------------------------------------------- views

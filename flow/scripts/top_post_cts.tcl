@@ -24,11 +24,35 @@ report_clock_latency
 # The tree step leaves slew and capacitance alone outside the clock nets
 repair_design_helper
 
-# Every shift path between neighbours on a chain needs hold buffers, more
-# than the stock limit of 20% of the instances.
+# Every input port needs hold delay, because its budget counts from the
+# registers' mean arrival, and the early and late derates on a 600 ps tree
+# put about 60 ps between that arrival and the port register. The kit's
+# two smaller hold buffers (barred from synthesis with the other xp cells)
+# give that delay in a third of the cells that plain buffers take. HB3 and
+# HB4 take 100 ps each at SS, which cost the insert inputs their setup.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
 repair_timing_helper -max_buffer_percent 40
+
+# The clock's cells stay where the balance measured them while the repair
+# buffers are legalized around them. The spine beside the middle
+# partitions is nearly full, and the stock search window of 27 um found no
+# site for the last cells there.
+set held {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+}
 source [file join $::env(FLOW_SCRIPTS) top_evacuate.tcl]
-detailed_placement
+detailed_placement -max_displacement {2000 200}
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -5,11 +5,11 @@
 # a 10 um spine and in an east strip. Built whole by the tree builder, the
 # clock reached the registers between 360 and 980 ps, because its long
 # branches were repaired with repeaters after balancing. Each clock is
-# therefore split here into zones of at most 110 um, each with a tap
-# buffer at its sinks, and the taps are fed from the clock pin by a trunk
-# that bisects them. The tree builder then builds only the zones and the
-# gated nets below them, and top_clock_balance.tcl evens out the zones
-# once the tree is built.
+# therefore split here into zones of 60 um, each with a tap buffer at its
+# sinks, and the taps hang on a trunk that runs along the spine both ways
+# from the middle of the zones, with a repeater every 150 um. The tree
+# builder then builds only the zones and the gated nets below them, and
+# top_clock_balance.tcl evens out the zones once the tree is built.
 #
 # The partitions' clock pins are taken off first. The tree builder would
 # put them on a macro tree of its own with the clock gates, clustered
@@ -45,25 +45,22 @@ proc pin_point {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# A buffer of the trunk, at a place that lies on a sink and so outside the
-# partitions, driving a net of its own. A trunk wire longer than the
-# repeater pitch gets repeaters along its path, first in x, then in y.
-proc trunk_buffer {name x y input} {
-  return [place_buffer $name $x $y [repeaters_to $name $x $y $input]]
-}
-
 # The net that reaches a point from the input net's driver, through
 # repeaters placed along the path where it is longer than the pitch
 proc repeaters_to {name x y input} {
-  global repeater_pitch
   set driver ""
   foreach iterm [$input getITerms] {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
   }
   if {$driver eq ""} { return $input }
   set box [$driver getBBox]
-  set from_x [$box xMin]
-  set from_y [$box yMin]
+  return [repeaters_along ${name}_repeat [$box xMin] [$box yMin] $x $y $input]
+}
+
+# Repeaters every pitch along a path from one point to another, first in
+# x, then in y. Returns the net at the far end.
+proc repeaters_along {name from_x from_y x y input} {
+  global repeater_pitch
   set dx [expr {abs($x - $from_x)}]
   set length [expr {$dx + abs($y - $from_y)}]
   set count [expr {int($length / $repeater_pitch)}]
@@ -76,11 +73,12 @@ proc repeaters_to {name x y input} {
       set at_x $x
       set at_y [expr {$from_y + ($y > $from_y ? 1 : -1) * ($along - $dx)}]
     }
-    set input [place_buffer ${name}_repeat_$i $at_x $at_y $input]
+    set input [place_buffer ${name}_$i $at_x $at_y $input]
   }
   return $input
 }
 
+# A clock buffer at a point, driving a net of its own
 proc place_buffer {name x y input} {
   global block trunk_cell
   set inst [odb::dbInst_create $block $trunk_cell $name]
@@ -167,7 +165,7 @@ foreach clock {clk_core clk_fab} {
   dict for {key sinks} $zones {
     lassign [medoid $sinks] x y
     set name ${clock}_tap_$index
-    set net [trunk_buffer $name $x $y $root]
+    set net [place_buffer $name $x $y $root]
     foreach sink $sinks {
       set iterm [lindex $sink 2]
       $iterm disconnect
@@ -183,21 +181,35 @@ foreach clock {clk_core clk_fab} {
     incr index
   }
 
-  # The trunk runs along x at the height of the tap nearest the pin, from
-  # the pin's x out to the last tap on either side, with a repeater every
-  # pitch. Each tap hangs on the trunk repeater nearest it in x.
+
+  # The trunk runs along the spine from the middle of the taps' span, so
+  # that the registers at its two ends, the lanes' in the west strip and
+  # the insert stream's in the east strip, are reached through the same
+  # wire and the same repeaters at every corner. Fed from one end, the far
+  # end's wire delay scaled less than the near end's delay buffers, and the
+  # east registers were 84 ps early at SS and 116 ps late at FF against the
+  # ports' mean. A pin further than a repeater pitch from the middle gets a
+# buffer beside it and repeaters of its own.
   set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
-  set pin_x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set start [lindex $taps 0]
+  set west_end [lindex $taps 0 0]
+  set east_end $west_end
   foreach tap $taps {
-    if {abs([lindex $tap 0] - $pin_x) + abs([lindex $tap 1] - $pin_y) < \
-        abs([lindex $start 0] - $pin_x) + abs([lindex $start 1] - $pin_y)} {
-      set start $tap
-    }
+    set west_end [expr {min($west_end, [lindex $tap 0])}]
+    set east_end [expr {max($east_end, [lindex $tap 0])}]
   }
-  set trunk_y [lindex $start 1]
-  set origin [place_buffer ${clock}_trunk $pin_x $trunk_y $root]
+  set middle_x [expr {($west_end + $east_end) / 2}]
+  set trunk_y  [expr {([$core yMin] + [$core yMax]) / 2}]
+  set feed $root
+  if {abs($middle_x - $pin_x) + abs($trunk_y - $pin_y) > $repeater_pitch} {
+    set pin_x [expr {min(max($pin_x, [$core xMin]), [$core xMax])}]
+    set pin_y [expr {min(max($pin_y, [$core yMin]), [$core yMax])}]
+    set feed [place_buffer ${clock}_input $pin_x $pin_y $root]
+  }
+  set feed [repeaters_along ${clock}_feed $pin_x $pin_y $middle_x $trunk_y $feed]
+  set origin [place_buffer ${clock}_trunk $middle_x $trunk_y $feed]
+  set pin_x $middle_x
   set nodes [list [list $pin_x $origin]]
   foreach direction {1 -1} {
     set reach $pin_x
@@ -213,6 +225,7 @@ foreach clock {clk_core clk_fab} {
       lappend nodes [list $x $net]
     }
   }
+
   # The taps of a trunk repeater hang on a branch buffer beside it, so
   # that the trunk itself drives only the next repeater and the branch.
   set branches [dict create]
