@@ -87,3 +87,39 @@ With the assertions armed by the first reset and the unread inputs listed
 (commit b6085ad), ``signoff run signoff/mvm_partition.toml --record`` ended
 with SIGNOFF OPEN: 26 checks passed, and electrical failed only under its
 pending row. runs/signoff.csv holds its figures.
+
+5 Route With a Slew Margin
+==========================
+
+The partition was routed again from its clock tree database, with
+repair_design at global route given a slew margin of 20% and a
+capacitance margin of 10% (partition_pre_grt.tcl). Earlier stages are
+unchanged. Eight threads, OR_SEED 7.
+
+A first attempt also raised the hold margin at global route from 15 to
+25 ps, so that flat timing, which reads a block's hold a few ps worse than
+the block alone, would keep some slack. Repair found 7,544 endpoints under
+that margin, took 47 minutes, and stacked up to six hold buffers on insert
+inputs::
+
+    u_request_intake.head_data_q ... ins_data[110] -> ins_data_q[110]
+    hold11072 hold7028 hold11073 input190 hold11074 hold7029
+    -62.59   slack (VIOLATED)
+
+Setup at global route fell from +38.7 to -62.6 ps, so that run was stopped
+in detailed routing and the hold margin stays at 15 ps.
+
+The following table compares the two routed partitions, from the flow's
+final reports.
+
+==============================  ==================  ==================
+Figure                          commit 03104db      commit e5c4e29
+==============================  ==================  ==================
+Slew repair at global route     203 nets, no margin 224 nets, 509 buffers
+Hold buffers at global route    1,015               940
+Detailed routing                75 min, 0 violations 70 min, 0 violations
+Setup WNS at SS (flow report)   +26.3 ps            +41.7 ps
+Slew violations (flow report)   95                  0
+==============================  ==================  ==================
+
+The whole sign-off run of this layout is recorded in runs/signoff.csv.

@@ -33,3 +33,9 @@ date,commit,level,outline,stage,sdc,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area
 2026-12-23,b5b8246,mvm_top,base,3_place,func,-49.9,-49.9,-0.4,,,,,"west strip 28 um; pin registers and lane cells anchored before global placement (overflow 0.55), cells over partitions moved out before legalization; detailed placement 2 min (was 19 to 35); only miss scan_in[57] to P7 scan_in[1]; clk_fab +153.6"
 2026-12-23,b5b8246,mvm_top,base,3_6_repair,func,24.9,0,-0.1,,,8272,38.3,"clk_core +24.9 (scan_in[57] to P7 after one buffer removal), clk_fab +153.6; 6 top chains stitched (4 x 2,489 clk_core, 2 x 549 clk_fab); check_floorplan_top passes"
 2026-12-23,b5b8246,mvm_top,base,4_cts,func,-1252.2,,-558.1,,,,,"not kept: partition views from the bare placed clock net (1,716 fF clock pin, 0 to 325 ps insertion); leaf slew 1.55 ns and delay-buffer chains; views now carry a provisional tree"
+2026-12-23,e5c4e29,mvm_top,base,4_cts,func,-92.6,,13.5,,,,,"run n (tree of 15f4222 with working-tree hooks): views of the routed partition 03104db, trunk fed from the west clock pin; insert registers 84 ps early at SS and 116 ps late at FF against the ports' mean; 2,400 hold buffers"
+2026-12-23,e5c4e29,mvm_top,base,4_cts,func,-166.0,,8.6,,,,,"run o: trunk from the middle of the zones, no buffer at the clock pin (184 ps slew on the feed); partitions 3 and 7 clocked 117 ps late; partition scan_in timed in func (-175.6 ps); 5,657 hold buffers"
+2026-12-23,e5c4e29,mvm_top,base,4_cts,func,1.0,0,11.8,,,,,"run p: clock pin buffer, false path to partition scan_in in func (check_scan_in_func.sh); every partition clock within 8.1 ps of its target; 3,283 hold buffers; tree step 5 min 44 s"
+2026-12-23,e5c4e29,mvm_top,base,5_1_grt,func,,,,,,,,"run p global routing stopped after 11 extra iterations (35 min): overflow along the spine's west half (horizontal) and just inside the partitions' spine-facing edges (vertical); see runs/mvm_top_base_route.rst"
+2026-12-23,e5c4e29,mvm_partition,base,5_1_grt,func,-62.6,-133.2,,0,,,57,"not kept: hold margin 25 ps at global route put up to six hold buffers on insert inputs (7,544 endpoints, 47 min); stopped in detailed routing"
+2026-12-23,e5c4e29,mvm_partition,base,6_final,func,41.7,0,1.1,0,0,6113,55,"slew margin 20% and capacitance margin 10% at global route (509 buffers on 224 nets), hold margin 15 ps (940 buffers); detailed routing clean in 70 min; whole sign-off: setup SS +41.7, hold FF +1.1, no slew miss"

@@ -1,0 +1,275 @@
+.. ==========================================================================
+.. mvm_top_base_route.rst  Top level from placement towards routing
+.. ==========================================================================
+
+==========================================
+Top Level, Base Outline, Placement to Tree
+==========================================
+
+1 Run
+=====
+
+The top was synthesized again from the RTL of commit fb07a43, with the
+partitions' scan outputs gated by scan_en. The partition views come from
+the pinned placement of the partition (partition_3_place.odb), each corner
+in a session of its own. Six threads, OR_SEED 7. The stage times of the
+last placement were 90 s for synthesis with the views, 73 s for the
+floorplan, 6 min 20 s for placement (global placement 96 s, resizing 60 s,
+detailed placement 2 min) and 79 s for the timing repair after it.
+
+2 Synthesis
+===========
+
+Synthesis had merged the reset distribution tree. The RTL gives every
+branch its own register (the wires ending in _t1_n, _t2_n and _t3_n), but
+the coarse optimization found them equal and kept one register per stage,
+so one fabric register (g_fab_reset[7].fab_t1_n) drove all 1,088
+pass-through flops, and one core register each stage of the whole core.
+This was the clk_fab miss of the previous placement (-33.7 ps, 700 ps of
+buffering from the tree register). The flow now sets the keep attribute on
+every register that drives such a wire before synthesis
+(top_synth_keep.tcl), and stops if the count of registers and branches
+differs::
+
+    top_synth_keep: 67 reset tree registers kept
+
+The top now has 29,619 cells, of which 11,054 are flops.
+
+3 Placement
+===========
+
+3.1 Cause
+---------
+
+The partitions cover 92% of the core. Global placement starts from the
+core centre and stops well before it converges (GPL-0305 below an
+overflow of about 0.35 in every earlier trial), so every cell that the
+wirelength pulls into a partition stays there. The lane logic sits on
+the straight line from its pins to its partition, which for lanes 1 to 3
+and 5 to 7 runs through the partitions along the spine. The detailed
+placer then carried each cell to the nearest free row, up to 150 um away,
+which took it 19 to 35 minutes and left the pin register of
+req_tready[7] about 400 um east of its pin.
+
+3.2 Fix
+-------
+
+The cells whose place the floorplan fixes are placed before global
+placement and held FIRM while it runs (top_anchors.tcl), in row segments
+next to their targets:
+
+- each register that a top pin or a partition pin reaches through at most
+  three gates on nets of four loads or fewer, with its port buffer, beside
+  the pin (north and south pins drop to the spine)
+- every other named cell of lane k, in the west strip level with the
+  lane's pins
+
+The port buffers are inserted by the hook for that reason, and
+timing-driven global placement is off, since its first step removes
+buffers. Global placement then places only the gates (1,312 um2) and
+stops at an overflow of 0.55, before it diverges. The cells left over a
+partition are moved out through its nearest edge before legalization
+(top_evacuate.tcl), which cut detailed placement from 21 minutes to 2
+(average displacement 2.1 um, at most 25.8 um). The west strip is 28 um
+wide (die 879.4 x 250.0 um, 3.52:1), because the lane logic fills 60% of
+a 20 um strip before repair. Repair estimates signal wires with the M6
+figures, since the long nets cross the partitions on M6 and M7.
+Placement repair left scan_en with one driver for 11,000 loads (a slew of
+115 us), because the functional SDC holds it constant; it is freed for
+that step (top_resize.tcl).
+
+3.3 Results
+-----------
+
+The following table gives the placement timing at SS with ideal clocks,
+5% derates and the functional SDC.
+
+=====================================  ============  ============  ===========
+Stage                                  clk_core WNS  clk_fab WNS   TNS
+=====================================  ============  ============  ===========
+previous run, after timing repair      -473.7 ps     -33.7 ps      -5,772 ps
+after detailed placement               -49.9 ps      +153.6 ps     -49.9 ps
+after timing repair                    +24.9 ps      +153.6 ps     0
+=====================================  ============  ============  ===========
+
+The one miss before repair ran from scan_in[57] to scan_in[1] of P7 under
+the 550 ps input budget. The paths of the previous misses now have
+slack::
+
+    g_lane[7].u_lane_stage.req_tready$_SDFF_PN0_/D     1042.92  876.38  166.54 (MET)
+    u_fab_pass.g_group[0].second_stage[0]$_SDFF_PN0_/D  938.11  425.96  512.15 (MET)
+
+The worst hold slack with ideal clocks is -0.1 ps. The top's cells take
+8,272 um2, 38.3% of the 21,600 um2 outside the partitions.
+check_floorplan_top.tcl passes on the placement.
+
+4 Scan
+======
+
+The top's own flops are stitched after global placement by
+top_scan_stitch.tcl: 4 chains of 2,489 flops on clk_core and 2 of 549 on
+clk_fab. The flops of each clock are cut into sectors of equal count
+around that clock's scan pins, and each chain runs out through one half of
+its sector and back through the other, keeping the flops of one clock net
+together. Every chain has odd length, so each ends in an inverter, then in
+an AND with scan_en in place of the tie of its scan_out port. Only the 6
+flops of the two mvm_reset_sync instances stay off the chains, and no
+chain starts or ends on a flop that samples a synchronizer.
+check_floorplan_top.tcl traces every chain from scan_in to scan_out
+through the buffers that repair adds, and fails on the unstitched
+floorplan (7 failures).
+
+5 Clock Tree
+============
+
+5.1 Partition Views
+-------------------
+
+The pinned partition had no clock tree, and its views carried the bare
+clock net (1,716 fF on the clock pin, 0 to 326 ps of insertion that the
+arcs did not count). The tree builder put that load on one leaf (1.55 ns
+of slew) and the first tree attempt read -1,252 ps. The views are now
+written from the routed partition of commit 03104db with its own SPEF,
+each corner in a session of its own (top_partition_views.tcl, from an
+SDC with no driving cell). They give 215 to 378 ps of insertion at SS and
+140 to 144 ps (minimum) at FF. A placed partition still gets a
+provisional tree in the view session only. The partition's routed pins
+lie up to 96 nm from the pinned placement's, so the top was run again
+from synthesis on these views (synthesis, floorplan and placement took
+15 minutes with six threads).
+
+5.2 Trunks
+----------
+
+The stock tree builder, run on the whole clock, spread the registers'
+arrivals over 560 to 690 ps in every setting tried (macro clustering of
+50 um, no insertion delay, no clock net repair, buffer distance 80 um).
+Each clock is therefore split into zones of 60 um with a tap buffer each,
+the clock gates of a zone apart from its registers, and the taps hang on
+a trunk along the spine with a repeater every 150 um (top_pre_cts.tcl).
+The tree builder builds only the zones and the gated nets. After the
+tree, top_clock_balance.tcl adds delay buffers ahead of each early zone
+until its mean arrival meets the latest zone's, and hangs each
+partition's clock pin on the trunk net that reaches it nearest its
+insertion delay ahead of the registers' mean.
+
+With the trunk fed from the clock pin on the west edge (run n), the
+insert stream's registers at the east end missed setup by up to 78.3 ps
+at SS. Their clock ran through five trunk repeaters and 750 um of wire,
+while the west zones were evened out with delay cells. The wire scales
+less between corners than the cells do::
+
+    u_insert_east.main_data[100]/CLK   557.9 ps at SS   443.0 ps at FF
+    g_lane[0].u_lane_stage.main_data[5]/CLK   651.6 ps at SS   369.7 ps at FF
+
+The east registers were thus 84 ps early against the ports' mean at SS
+and 116 ps late at FF, and hold repair at FF put up to seven hold buffers
+(about 430 ps at SS) on an insert input. Each trunk now starts at the
+middle of its zones' span on the spine and runs both ways, so the lanes'
+registers in the west strip and the insert registers in the east strip
+are reached through the same wire and repeaters. The clk_core pin, on the
+west edge, feeds the middle through a buffer beside it and two repeaters.
+A first version without that buffer (run o) left the clock pin driving
+28 fF at a slew of 184 ps, and the partitions at the two ends could not
+be reached early enough (partitions 3 and 7 were 117 ps late).
+
+5.3 Scan Inputs of the Partitions
+---------------------------------
+
+The partitions' timing views time scan_in as data, since a view cannot
+carry the condition scan_en = 1. In the functional SDC the chains' inputs
+of the east partitions were then timed from the west scan pins across the
+core (u_partition_7/scan_in[3] at -175.6 ps in run o). The functional SDC
+now sets a false path to the partitions' scan_in pins.
+scripts/check_scan_in_func.sh shows on the partition netlist that each
+scan_in port reaches only the SI pin of a scan flop whose SE is driven
+from scan_en through buffers alone, which the functional mode holds at 0.
+It passes on the routed netlist of commit 03104db (8 of 8 endpoints) and
+fails when asked for test_mode as the enable.
+
+5.4 Results
+-----------
+
+The following table gives the timing after the tree and the repair that
+follows it (functional SDC, placement parasitics, SS for setup, both
+corners for hold), from the flow's own report.
+
+=======================================  ==========  =========  ============
+Run                                      Setup WNS   Hold WNS   Hold buffers
+=======================================  ==========  =========  ============
+m: views of the pinned placement         -75.4 ps    +6.8 ps    2,293
+n: routed partition views, west feed     -92.6 ps    +13.5 ps   2,400
+o: trunk from the middle, no pin buffer  -166.0 ps   +8.6 ps    5,657
+p: pin buffer, scan_in false path        +1.0 ps     +11.8 ps   3,283
+=======================================  ==========  =========  ============
+
+In run p the registers' mean clock arrival is 672.7 ps at SS, every zone
+lies within 30 ps of the latest, and every partition's clock pin lies
+within 8.1 ps of its target of 393.6 ps (the mean less the view's
+insertion of 279.0 ps). The clock tree step took 5 min 44 s.
+
+6 Global Routing
+================
+
+Global routing of run p (top_pre_grt.tcl: a layer reserve of 0.15 on M2
+to M5 and 0.20 on M6 and M7, up to 100 congestion iterations) spent 6
+minutes in pin access and began its extra iterations at 12:37. It had run
+11 of them by 13:10, each slower than the last, and was stopped. Its
+congestion report after 10 iterations (capped at 20,000 entries) holds
+22,286 units of horizontal and 19,650 of vertical overflow, binned here by
+location::
+
+    horizontal, by y:  100-110 um 1,726   110-120 um 3,480   120-130 um 4,945
+                       130-140 um 3,162   140-150 um 1,823   elsewhere 7,150
+    horizontal, by x:  0-400 um 20,054    400-600 um 2,013   600-880 um 219
+    vertical, by y:    110-120 um 8,775   130-140 um 6,657   elsewhere 4,218
+    vertical, by x:    100-200 um 6,797   300-400 um 8,618   elsewhere 4,235
+
+The horizontal overflow lies along the spine (y 119.9 to 129.9 um) in its
+west half, where the lane buses run from the west strip to partitions 1
+to 3 and 5 to 7, and the vertical overflow lies in the gcell rows just
+inside the partitions' spine-facing edges, where their pins stand on M5.
+The spine is the only place below M6 between the rows, and the
+partitions' pins all face it.
+
+6.1 Cause
+---------
+
+Global routing was then run on copies of the database with
+``-allow_congestion -congestion_iterations 0`` (about 20 s each, without
+pin access) to count supply and demand. After resizing, 9,364 repair
+repeaters stood over the partitions on the straight paths of their nets,
+and top_evacuate.tcl moved each one to the nearest partition edge, mostly
+into the spine. 8,056 repeaters (about 1,550 um2, a fifth of the spine's
+area) stand there, about seven on each lane request or result net. Every
+segment between two of them begins and ends in the spine, so 1,176 such
+nets cross x = 150 um and 1,162 cross x = 300 um against about 434 free
+horizontal tracks in the spine. Over a partition the router counts only 4
+of the 9 M6 tracks in a gcell as free, for a reason not found, and M7 is
+12% used.
+
+The following table gives the router's total overflow after its first
+pass for each trial.
+
+============================================================  =========  ======
+Trial                                                         Overflow   Change
+============================================================  =========  ======
+flow settings (run p)                                         665,517
+no reserve on M6 and M7                                       513,158    -23%
+spine repeaters removed                                       478,676    -28%
+spine repeaters removed, no reserve on M6 and M7              309,082    -54%
+one BUFx6f for each channel crossed, no reserve on M6 and M7  275,391    -59%
+============================================================  =========  ======
+
+None of the trials was checked for timing, slew or legal placement, and
+none brings the overflow near zero. Repair repeaters must stand in the
+channels between partitions, one for each channel crossed, rather than be
+moved into the spine, and the lane nets must spread over the partition
+rows' M6 rather than stay in their 30 um pin bands. That change to the
+placement stage is the next run.
+
+7 Not Run
+=========
+
+The top has no detailed routing, GDS or sign-off run. Flat timing, the IR
+split and the top's port skew at the routed corners wait for them.

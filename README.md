@@ -15,7 +15,7 @@ result FIFOs, insert stream, pass-through and the eight partitions, 56 macros).
 
 ![Partition, base outline, routed](runs/mvm_partition_base_routed.png)
 
-*mvm_partition routed to GDS (commit 03104db): four delta banks along the
+*mvm_partition routed to GDS (floorplan of commit 03104db; the picture is of that layout): four delta banks along the
 north edge with their pins facing the context array, the reorder and base
 stashes in the south corners below the outer banks, and the head table
 over a channel without rows just east of the lane pins. Most of the
@@ -31,25 +31,27 @@ typical-only memory views and are estimates.
 |---|---|---|---|
 | Throughput, random slots | at least 7,920 rows per 1,000 cycles | 7,983.7 | `signoff --only design,bench`, bench run workload, commit b058c21 |
 | Throughput, slots in sequence | at least 7,920 | 8,000.0 | bench run workload_seq, same run |
-| Testbench | every run passes | 11 of 11 runs pass (15.4 s) | `signoff --only design,bench`, commit b6085ad |
-| Coverage | 90% of lines and branches | 100% (550 lines, 185 branches) | `signoff --only coverage`, commit b058c21 |
-| Mutants, top configuration | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | `signoff --only mutants`, commit b058c21 |
-| Mutants, partition configuration | same | pass, 3 survivors (see below) | whole partition run, RTL of commit b6085ad |
-| Partition cells | about 23,000 (limit 46,000 x 1.5) | 29,719 synthesized, 38,301 placed after the tree and repair | whole partition run |
-| Partition utilization | 51% at the floorplan | 50.0% after detailed placement, 54.5% routed | `make partition-place` and the whole run |
-| Partition setup, func | no negative slack at SS | +26.3 ps (SS), +203.9 ps (TT), +245.4 ps (FF) | whole partition run, routed, extracted |
-| Partition hold | no negative slack at SS and FF | +31.4 ps (SS), +3.6 ps (FF) | same run |
-| Partition clock slew | at most 60 ps at TT | 35.3 ps | same run |
-| Partition IR drop | 1% (the partition's share of 3%) | 0.40% VDD, 0.35% VSS | same run |
-| Partition slew limit | Liberty's 320 ps | 95 SE pins over at SS (351.6 ps worst): open | same run, signoff/pending |
+| Testbench | every run passes | 11 of 11 runs pass (13.5 s) | `signoff --only design,bench`, commit 288991a |
+| Coverage | 90% of lines and branches | 100% (562 lines, 191 branches) | `signoff --only coverage`, commit 288991a |
+| Mutants, top configuration | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | `signoff --only mutants`, commit 288991a |
+| Mutants, partition configuration | same | 100% (30 of 30), 100% (20 of 20) | `signoff --only mutants`, commit 288991a |
+| Partition cells | about 23,000 (limit 46,000 x 1.5) | 29,719 synthesized, 38,343 routed | whole partition run, commit e5c4e29 |
+| Partition utilization | 51% at the floorplan | 50.0% after detailed placement, 55% routed | `make partition-place` and the flow's final report |
+| Partition setup, func | no negative slack at SS | +41.7 ps (SS), +187.6 ps (TT), +242.5 ps (FF) | whole partition run, routed, extracted, commit e5c4e29 |
+| Partition hold | no negative slack at SS and FF | +32.5 ps (SS), +1.1 ps (FF) | same run |
+| Partition clock slew | at most 60 ps at TT | 35.9 ps | same run |
+| Partition IR drop | 1% (the partition's share of 3%) | 0.41% | same run |
+| Partition slew limit | Liberty's 320 ps | no pin over | same run (was 95 SE pins over at commit 03104db) |
 | Partition DRC, LVS | clean | clean | same run |
 | Partition SLVT share | at most 25% | 0% | `scripts/check_slvt.py` on the synthesized netlist |
-| Partition scan | 8 chains, shift through every chain | 8 x 982 flops, passes on the routed netlist | `make partition-scan-sim` |
+| Partition scan | 8 chains, shift through every chain | 8 x 982 flops, passes on the routed netlist of e5c4e29 | `make partition-scan-sim` |
 | Top own cells | about 16,000 (limit 32,000 x 1.5) | 29,619 | top synthesis |
 | Top SLVT share | at most 25% | 15.7% of the synthesized netlist | `scripts/check_slvt.py` |
 | Top clk_core WNS at placement, SS | within about 5% (-55 ps) | +24.9 ps after repair (clk_fab +153.6 ps), with views of an earlier partition placement | `make top-place`, commit b5b8246 |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, electrical (slew) open | `signoff run signoff/mvm_partition.toml --record`, RTL of commit b6085ad on the layout of 03104db |
-| Sign-off, top | SIGNOFF PASS | not run | |
+| Top timing after the clock tree | no negative slack | setup +1.0 ps, hold +11.8 ps (placement parasitics, flow report), partition clocks within 8.1 ps of target | top run p, commit e5c4e29 |
+| Top routing | M2 to M7, no overflow | global routing stopped unconverged (spine congestion) | runs/mvm_top_base_route.rst |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | `signoff run signoff/mvm_partition.toml --record`, layout of commit e5c4e29 |
+| Sign-off, top | SIGNOFF PASS | not run (the top is not routed) | signoff/pending |
 
 ## State
 
@@ -57,21 +59,23 @@ Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the
 design-review table (`doc/design_review.rst`), the Murphi protocol models
 (`make model`, `doc/protocol_models.rst`), the full-size RTL of both levels,
 the reference model and the top-level testbench, whose directed phases now
-catch every drawn mutant of the top configuration, and the partition from
-RTL to GDS. The partition's floorplan was reworked so that no memory stands
-where nets must cross it (runs/mvm_partition_base_macros.rst), and it
-routes with no violation. Its whole sign-off run passes every check except
-the slew limit on the scan enable tree (runs/mvm_partition_base_route.rst,
-signoff/pending). Its views for the top (LEF and Liberty at three corners,
-one session each) are written by `make partition-views`.
+catch every drawn mutant of both configurations, and the partition from RTL
+to GDS. The partition was routed again with a slew margin at global route
+(runs/mvm_partition_base_route.rst, section 5), which cleared the 95 scan
+enable pins over the slew limit. Its whole sign-off run (`signoff run signoff/mvm_partition.toml --record`, layout of commit e5c4e29) gives SIGNOFF PASS with 27 checks passed. Its views for the
+top (LEF and Liberty at three corners, one session each, from the routed
+database and its SPEF) are written by `make partition-views` and by the
+top's flow.
 
-Open: the slew on the partition's scan enable, and the top after
-placement. The top now meets both clocks at placement, with its pin
-registers and lane logic anchored next to their pins and its own six scan
-chains stitched, but its clock tree, routing, GDS and sign-off are not done
-(signoff/pending), and neither is flat timing on final netlists
-(`make flat-timing` exists and has run only on estimates). The IR split
-(`scripts/check_ir_split.py`) waits for the top's IR figure. The narrowed
+Open: the top after its clock tree. Its trunks now run from the middle of
+the spine, and after the tree and repair it meets setup and hold at
+placement parasitics, with every partition's clock within 8.1 ps of its
+target (runs/mvm_top_base_route.rst). Its global routing does not
+converge: the overflow lies along the spine's west half, where about 8,000
+repair repeaters that were moved off the partitions now stand, and in the
+partitions' edge rows beside it. Detailed routing, GDS, sign-off of the
+top, flat timing on final netlists and the IR split
+(`scripts/check_ir_split.py`) wait for it (signoff/pending). The narrowed
 outline is not started. The design is not signed off.
 
 RTL freeze: the RTL is frozen at commit b6085ad (rtl/ and models/ as of
@@ -80,10 +84,14 @@ review or a failing test, written in its commit message.
 
 ## Known weaknesses
 
-- The partition configuration's mutant draw leaves three survivors, all
-  above the bars: bit 1 of a context's hop counter inverted, and two clock
-  gate enables stuck at 1 (result return queue entry 1, intake slot 3).
-  None has a directed test yet.
+- The partition's hold slack at FF is +1.1 ps. Flat timing across the
+  hierarchy may read a block's hold a few ps worse than the block alone,
+  and it has not run on final netlists yet.
+- The top's functional SDC sets a false path to the partitions' scan_in
+  pins. `scripts/check_scan_in_func.sh` shows on the partition netlist that
+  those ports reach only SI pins selected by scan_en; that scan_en reaches
+  the partitions' scan_en pins through buffers alone at the top is not
+  checked by a script.
 - The assertions inside the partition's units still act from the first edge,
   before reset; only the top's units wait for the first reset. Gate-level
   runs are not affected, because the netlists carry no assertions.
@@ -121,5 +129,6 @@ and rumur (Debian package, for `make model` only).
 | `make check-ir-split`, `check-ir-split-bad` | partition and top IR drop added per rail, at most 3% |
 | `make top-check-floorplan`, `top-check-floorplan-bad` | floorplan targets of the placed top |
 | `make flat-timing`, `flat-timing-estimate`, `flat-timing-bad` | flat timing of both levels in sta |
+| `make check-scan-in-func`, `check-scan-in-func-bad` | partition scan inputs reach only SI pins selected by scan_en, and the same asked of test_mode (must fail) |
 
 The build folder is `build/`. Run records and layout pictures are in `runs/`.
