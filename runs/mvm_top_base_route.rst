@@ -268,6 +268,57 @@ moved into the spine, and the lane nets must spread over the partition
 rows' M6 rather than stay in their 30 um pin bands. That change to the
 placement stage is the next run.
 
+6.2 Second Cause: M6 over the Partitions
+----------------------------------------
+
+The router's congestion report gave a capacity of 4 to every overflowing
+gcell over a partition on M6, at any height between the power straps,
+while the spine's gcells had 14 to 31. Its resource table gave M6 2.55 M
+units against 5.33 M for M7, which has the same pitch. The placed top of
+section 6.3 was written to DEF and read again with the cell LEFs and
+three abstracts of the partition, and routed once without iterations
+(signal layers M2 to M7, no reserve on M6 and M7, 0.15 on M2 to M5, 3
+threads, about 30 s each):
+
+===============================================  ==========  ==========  ===================
+Partition abstract                               M5 units    M6 units    First-pass overflow
+===============================================  ==========  ==========  ===================
+as written (obstructions M1 to M5)               722,093     2,553,113   141,161
+no M5 obstruction                                3,002,130   5,276,777   not run (M5 open)
+no M5 obstruction, M5 routing obstruction at     726,253     5,276,777   3,615
+the top over the same rectangle
+===============================================  ==========  ==========  ===================
+
+The first row gives the same overflow as the same placement read from its
+database (141,161). In the last row the overflow is 1,282 units on M2,
+1,464 on M4, 474 on M6, 385 on M5 and 10 on M7, and M6 is 24% used.
+The global router thus keeps back about half of the layer just above a
+macro's topmost obstruction. The top's flow
+now reads a routing abstract (mvm_partition_route.lef, written beside the
+full one by top_partition_views.tcl), which is the full abstract less its
+M5 obstruction, and top_keepouts.tcl puts that obstruction back as a
+routing obstruction of the top over the same rectangle. M5 stays closed
+over the partitions for both routers. The full abstract is the one that
+sign-off and chip integration read. The M6/M7 reserve is now 0.10.
+
+6.3 Repeaters in the Channels
+-----------------------------
+
+After placement repair, its repeaters between the west and east strips
+(10,772 named wire*) are removed and each net that still crosses a
+channel between two partition columns gets one BUFx6f in each channel
+that it crosses (top_channel_repeaters.tcl, before detailed placement):
+3,336 repeaters on 1,841 nets. A lane's repeaters stand at the height of
+its west-strip end, scaled from its half of the core onto its partition
+row, so that no lane runs in the spine. The insert bus, whose loads stand
+in the spine, runs beside it over the rows, north and south in turn. One
+repeater every 210 um of M6 (2.5 kOhm, 37 fF) keeps the slew well inside
+the limit, and timing repair adds more where a path needs it. With the
+full abstract, the first pass of the router on this placement read
+141,161 units of overflow (run p's placement, same settings: 400,997), and the
+channel repeater nets still took 171,000 um of the spine, since with half
+of M6 over the partitions the spine was the cheaper way.
+
 7 Not Run
 =========
 

@@ -34,7 +34,9 @@ PARTITION_STAGES       = 6_final 5_route 4_cts 3_place 3_5_place_dp 3_4_place_re
 export PARTITION_ODB  ?= $(firstword $(wildcard $(foreach stage,$(PARTITION_STAGES),$(PARTITION_RESULTS)/$(stage).odb)))
 export PARTITION_VIEWS = $(abspath $(WORK_HOME))/partition/$(OUTLINE)
 
-export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/mvm_partition.lef
+# The top's database reads the routing abstract, whose M5 obstruction is
+# given as a routing obstruction of the top instead (top_keepouts.tcl).
+export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/mvm_partition_route.lef
 export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/mvm_partition_slow.lib
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/mvm_partition_slow.lib
@@ -76,8 +78,10 @@ export IO_PLACER_V          = M7
 # held while global placement puts the gates between them. The placer
 # still diverges (GPL-0305) below an overflow of about 0.5 in this core,
 # where the partitions leave 7% free in strips a few microns wide, so it
-# stops at 0.55. top_evacuate.tcl then moves the cells that still lie over
-# a partition out to its nearest edge, and the detailed placer legalizes.
+# stops at 0.55. top_channel_repeaters.tcl then puts the long nets'
+# repeaters in the channels, top_evacuate.tcl moves the cells that still
+# lie over a partition out to its nearest edge, and the detailed placer
+# legalizes (both from top_detail_place.tcl).
 # The port buffers are inserted by the hook, and timing-driven mode is off
 # because its first step would remove them.
 export PLACE_DENSITY          = 0.60
@@ -90,7 +94,7 @@ export PRE_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/top_anchors.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/top_global_place.tcl
 export PRE_RESIZE_TCL         = $(FLOW_SCRIPTS)/top_resize.tcl
 export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/connect_supplies.tcl
-export PRE_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/top_evacuate.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/top_detail_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/connect_supplies.tcl
 
 # --------------------------------------------------------------- scan
@@ -128,7 +132,7 @@ export OR_SEED   = 7
 # --------------------------------------------------------------- partition view rules
 # One openroad session for each corner, because a view written with
 # several corners loaded takes the slow clock-to-output.
-PARTITION_VIEW_FILES = $(addprefix $(PARTITION_VIEWS)/mvm_partition, .lef _slow.lib _typical.lib _fast.lib)
+PARTITION_VIEW_FILES = $(addprefix $(PARTITION_VIEWS)/mvm_partition, .lef _route.lef _slow.lib _typical.lib _fast.lib)
 
 $(PARTITION_VIEW_FILES) &: $(PARTITION_ODB) $(FLOW_SCRIPTS)/top_partition_views.tcl
 	@test -n "$(PARTITION_ODB)" || (echo "No database of mvm_partition under $(PARTITION_RESULTS)"; false)

@@ -16,43 +16,56 @@ foreach inst [$block getInsts] {
   odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
-# The abstract obstructs only the layers that the partition's database
-# used when it was written. The others from M1 to M5 are closed here, apart
-# from the band along the pin edge that the router needs to reach the pins.
+# The top reads the partition through its routing abstract
+# (mvm_partition_route.lef), which obstructs M1 to M4 only. The global
+# router keeps back about half of the layer just above a macro's topmost
+# obstruction (M6 over the partitions came to 2.55 M of 5.28 M resource
+# units with M5 obstructed in the abstract), although the detailed router
+# finds every M6 track free there. Any layer from M1 to M5 that the
+# abstract leaves open is therefore closed here by a routing obstruction of
+# the top over the same rectangle as the abstract's obstruction, which
+# blocks it for both routers as the full abstract does.
+set tech [ord::get_db_tech]
+set covered {}
+set outline ""
+foreach shape [$partition getObstructions] {
+  set name [[$shape getTechLayer] getName]
+  if {$name ni {M1 M2 M3 M4 M5}} continue
+  lappend covered $name
+  set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+  if {$outline ne "" && $rect ne $outline} {
+    error "top_keepouts: the abstract's obstructions differ between layers ($outline, $rect)"
+  }
+  set outline $rect
+}
+if {$outline eq ""} {
+  error "top_keepouts: the partition abstract has no obstruction on M1 to M5"
+}
 set open_layers {}
 foreach name {M1 M2 M3 M4 M5} {
-  set covered 0
-  foreach shape [$partition getObstructions] {
-    if {[[$shape getTechLayer] getName] eq $name} { set covered 1 }
-  }
-  if {!$covered} { lappend open_layers $name }
+  if {$name ni $covered} { lappend open_layers $name }
 }
-set clearance [expr {round(1.0 * $microns)}]
+lassign $outline ox1 oy1 ox2 oy2
+set height [$partition getHeight]
+set count 0
 foreach inst [$block getInsts] {
-  if {[$inst getMaster] ne $partition || ![llength $open_layers]} continue
+  if {[$inst getMaster] ne $partition} continue
   set box [$inst getBBox]
-  set pins_low  [$box yMax]
-  set pins_high [$box yMin]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND}} continue
-    set pin [$iterm getBBox]
-    set pins_low  [expr {min($pins_low,  [$pin yMin])}]
-    set pins_high [expr {max($pins_high, [$pin yMax])}]
-  }
-  if {[$inst getOrient] eq "R0"} {
-    set low  [expr {$pins_high + $clearance}]
-    set high [$box yMax]
-  } else {
-    set low  [$box yMin]
-    set high [expr {$pins_low - $clearance}]
+  switch [$inst getOrient] {
+    R0 {
+      set y1 [expr {[$box yMin] + $oy1}]
+      set y2 [expr {[$box yMin] + $oy2}]
+    }
+    MX {
+      set y1 [expr {[$box yMin] + $height - $oy2}]
+      set y2 [expr {[$box yMin] + $height - $oy1}]
+    }
+    default { error "top_keepouts: [$inst getName] has orientation [$inst getOrient]" }
   }
   foreach name $open_layers {
-    set layer [[ord::get_db_tech] findLayer $name]
-    odb::dbObstruction_create $block $layer [$box xMin] $low [$box xMax] $high
+    odb::dbObstruction_create $block [$tech findLayer $name] \
+      [expr {[$box xMin] + $ox1}] $y1 [expr {[$box xMin] + $ox2}] $y2
+    incr count
   }
 }
-if {[llength $open_layers]} {
-  puts "Top obstructions over the partitions on $open_layers"
-} else {
-  puts "The abstract obstructs M1 to M5 over the partitions"
-}
+utl::info FLW 942 "$count routing obstructions over the partitions on {$open_layers}."

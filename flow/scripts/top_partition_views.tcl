@@ -62,6 +62,43 @@ write_timing_model -library_name mvm_partition_$corner -cell_name mvm_partition 
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/mvm_partition.lef
+
+  # Routing abstract for the top's own database: the same, less its M5
+  # obstruction, which top_keepouts.tcl puts back as a routing obstruction
+  # of the top (see there for the reason). The M5 rectangle must equal one
+  # below it, which the top copies.
+  set in  [open $views/mvm_partition.lef]
+  set lef [read $in]
+  close $in
+  set out_lines {}
+  set in_obs 0
+  set layer ""
+  set rects {}
+  foreach line [split $lef "\n"] {
+    if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
+    if {$in_obs && [regexp {^\s*END\s*$} $line]} { set in_obs 0 }
+    if {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      if {$layer eq "M5"} continue
+    } elseif {$in_obs && [regexp {^\s*RECT\s+(.*);} $line -> rect]} {
+      dict lappend rects $layer [string trim $rect]
+      if {$layer eq "M5"} continue
+    }
+    lappend out_lines $line
+  }
+  if {[dict exists $rects M5]} {
+    set same 0
+    foreach layer {M1 M2 M3 M4} {
+      if {[dict exists $rects $layer] && [dict get $rects $layer] eq [dict get $rects M5]} { set same 1 }
+    }
+    if {!$same} {
+      error "top_partition_views: the M5 obstruction [dict get $rects M5] equals none below it"
+    }
+  } else {
+    puts "The abstract has no M5 obstruction; the routing abstract is the same"
+  }
+  set out [open $views/mvm_partition_route.lef w]
+  puts -nonewline $out [join $out_lines "\n"]
+  close $out
 }
 
 puts "Views of [file tail $source] written for the $corner corner"

@@ -15,7 +15,7 @@ result FIFOs, insert stream, pass-through and the eight partitions, 56 macros).
 
 ![Partition, base outline, routed](runs/mvm_partition_base_routed.png)
 
-*mvm_partition routed to GDS (floorplan of commit 03104db; the picture is of that layout): four delta banks along the
+*mvm_partition routed to GDS (layout of the flow of commit e5c4e29, signed off; picture by scripts/layout_png.py from its 6_final.gds): four delta banks along the
 north edge with their pins facing the context array, the reorder and base
 stashes in the south corners below the outer banks, and the head table
 over a channel without rows just east of the lane pins. Most of the
