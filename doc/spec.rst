@@ -411,12 +411,12 @@ The first synthesis and placement replaced these estimates. The partition
 holds 29,726 cells on a core of 203.904 x 116.640 um (die 206.064 x
 118.800 um) at 51%, and the top's own logic 27,525 cells. Placement showed
 that the lane logic needs about 2,300 cells per lane in the west strip,
-which a 20 um strip holds only at about 80% density. The die of the base
-outline is 871 x 250 um (3.5:1) with the 20 um strip, and the plan's sums
-above hold with these sizes in place of 188 and 107 um. A 36 um strip with
-the lane logic moved into it after global placement was tried and failed
-detailed placement (run record of the top's placement), so the strip width
-is still open.
+which a 20 um strip holds only at about 80% density. The west strip is
+therefore 36 um wide, and the die of the base outline is 887.4 x 250 um
+(3.55:1). The plan's sums above hold with these sizes in place of 20, 188
+and 107 um. After the clock tree and hold repair the top's cells take
+about 53% of the strip (run t)
+(run record of the top's routing, section 6.4).
 
 9.4 Pin Edges
 -------------

@@ -319,6 +319,44 @@ full abstract, the first pass of the router on this placement read
 channel repeater nets still took 171,000 um of the spine, since with half
 of M6 over the partitions the spine was the cheaper way.
 
+6.4 Runs r, s and t
+-------------------
+
+Run r was placed with both changes and its clock tree built (28 um west
+strip). Global routing began its extra iterations without overflow on M6
+and M7 but was stopped after 16 of them (37 min). After 10 it still held
+16,535 units, of which 14,456 lay in the west strip's rows, at x 8 to
+16 um. The strip's cells took 66% of its area (4,583 um2, 26,967 cells, of
+which 4,219 hold buffers), and the pin registers and lane cells had been
+packed shoulder to shoulder from the west edge by top_anchors.tcl.
+
+Run s widened the west strip to 36 um (die 887.4 x 250.0 um, 3.55:1),
+which brought the strip to 51%. The anchors still packed the west edge,
+and the router's first pass after the tree read 50,986 units (M2 25,147,
+M4 15,514, M6 9,569), again at x 8 to 16 um. It was stopped.
+
+Run t gives each anchor its width over a density of 0.55 in its row, so
+that the shelves leave room for repair and hold buffers and tracks for the
+strip's own wiring. The following table gives the router's first pass
+(no extra iterations, flow settings) for these runs.
+
+==========================================  =========  ==========  ==========
+Run and stage                               M2 and M4  M6          Total
+==========================================  =========  ==========  ==========
+p, after the tree (section 6.1)             421,832    241,888     665,517
+s, after the tree                           40,661     9,569       50,986
+t, after detailed placement                 4,414      1,507       7,175
+t, after the tree                           9,088      2,632       12,821
+==========================================  =========  ==========  ==========
+
+In run t the remaining first-pass overflow lies in the spine beside the
+lane pins of P0 and P4 (x 50 to 100 um) and in the south-west corner,
+where lane 7's result FIFO stands against the core's edge. After the tree
+and repair run t reads setup -87.4 ps and hold +13.8 ps at placement
+parasitics, with 8,678 hold buffers (run s: -38.8 ps, +11.3 ps, 3,862). The strip's
+cells take 53% of it (4,728 um2, 28,603 cells, of which 5,893 hold
+buffers).
+
 7 Not Run
 =========
 

@@ -4,7 +4,7 @@
 
 # --------------------------------------------------------------- strips (um)
 export TOP_EDGE_MARGIN  = 1.0
-export TOP_WEST_STRIP   = 28.0
+export TOP_WEST_STRIP   = 36.0
 export TOP_EAST_STRIP   = 10.0
 export TOP_CHANNEL      = 5.0
 export TOP_SPINE        = 10.0

@@ -25,6 +25,7 @@ set core    [$block getCoreArea]
 # for the port buffers and the partitions' row halo.
 set inset       [expr {round(1.5 * $microns)}]
 set reach       [expr {round(8.0 * $microns)}]
+set density     0.55
 set net_fanout  4
 
 # --------------------------------------------------------------- port buffers
@@ -286,7 +287,10 @@ foreach row [$block getRows] {
 
 # --------------------------------------------------------------- shelf placement
 # Anchors are taken in order of target x. Each goes into the row segment
-# near its target that costs the least distance, counted in x and y.
+# near its target that costs the least distance, counted in x and y. Each
+# takes its width over the density in its row, because packed shelves
+# left no room for the repair and hold buffers and no tracks for the
+# strip's own wiring (the west strip's rows overflowed at 8 to 16 um).
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 proc snap_down {x} {
   global core site_width
@@ -301,6 +305,7 @@ set anchored {}
 foreach item [lsort -integer -index 0 $order] {
   lassign [dict get $targets [lindex $item 1]] inst x y fill
   set width [[$inst getMaster] getWidth]
+  set pitch [expr {int(ceil($width / $density / $site_width)) * $site_width}]
   set home  [expr {($y - [$core yMin]) / $row_height}]
   set span  [expr {$reach / $row_height}]
   set best  ""
@@ -331,9 +336,9 @@ foreach item [lsort -integer -index 0 $order] {
   lassign $best cost index number at orient
   set segment [lindex [dict get $segments $index] $number]
   if {$fill eq "west"} {
-    lset segment 3 $at
+    lset segment 3 [expr {$at + $width - $pitch}]
   } else {
-    lset segment 2 [expr {$at + $width}]
+    lset segment 2 [expr {$at + $pitch}]
   }
   dict set segments $index [lreplace [dict get $segments $index] $number $number $segment]
 
