@@ -39,3 +39,9 @@ date,commit,level,outline,stage,sdc,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area
 2026-12-23,e5c4e29,mvm_top,base,5_1_grt,func,,,,,,,,"run p global routing stopped after 11 extra iterations (35 min): overflow along the spine's west half (horizontal) and just inside the partitions' spine-facing edges (vertical); see runs/mvm_top_base_route.rst"
 2026-12-23,e5c4e29,mvm_partition,base,5_1_grt,func,-62.6,-133.2,,0,,,57,"not kept: hold margin 25 ps at global route put up to six hold buffers on insert inputs (7,544 endpoints, 47 min); stopped in detailed routing"
 2026-12-23,e5c4e29,mvm_partition,base,6_final,func,41.7,0,1.1,0,0,6113,55,"slew margin 20% and capacitance margin 10% at global route (509 buffers on 224 nets), hold margin 15 ps (940 buffers); detailed routing clean in 70 min; whole sign-off: setup SS +41.7, hold FF +1.1, no slew miss"
+2026-12-23,618d1e0,mvm_top,base,4_cts,func,-57.4,,8.1,,,,,"run r: repair repeaters replaced by 3,336 channel repeaters on 1,841 nets; routing abstract with M5 as a top obstruction; 28 um west strip; 3,788 hold buffers"
+2026-12-23,618d1e0,mvm_top,base,5_1_grt,func,,,,16535,,,,"run r: overflow at iteration 10, 14,456 units in the west strip's rows (66% full, anchors packed from the west edge); stopped after 16 iterations (37 min)"
+2026-12-23,618d1e0,mvm_top,base,4_cts,func,-38.8,,11.3,50986,,,,"run s: west strip 36 um (die 887.4 x 250 um), anchors still packed; 3,862 hold buffers; overflow is the router's first pass; stopped"
+2026-12-23,1aa2966,mvm_top,base,3_5_place_dp,func,,,,7175,,,,"run t: anchors at a density of 0.55; overflow is the router's first pass"
+2026-12-23,1aa2966,mvm_top,base,4_cts,func,-87.4,,13.8,12821,,4728,53,"run t: 8,678 hold buffers; overflow is the router's first pass; area and utilization of the west strip"
+2026-12-23,1aa2966,mvm_top,base,5_1_grt,func,,,,1006,,,,"run t: 1,223 units at iteration 10 and 1,006 at 20 (2.7 min an iteration), in the south-west corner beside lane 7's result FIFO; stopped"

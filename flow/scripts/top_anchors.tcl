@@ -25,7 +25,7 @@ set core    [$block getCoreArea]
 # for the port buffers and the partitions' row halo.
 set inset       [expr {round(1.5 * $microns)}]
 set reach       [expr {round(8.0 * $microns)}]
-set density     0.55
+set density     0.37
 set net_fanout  4
 
 # --------------------------------------------------------------- port buffers
@@ -290,7 +290,8 @@ foreach row [$block getRows] {
 # near its target that costs the least distance, counted in x and y. Each
 # takes its width over the density in its row, because packed shelves
 # left no room for the repair and hold buffers and no tracks for the
-# strip's own wiring (the west strip's rows overflowed at 8 to 16 um).
+# strip's own wiring. The density spreads the anchors over most of the
+# west strip's width, since the buffers added later fill the gaps.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 proc snap_down {x} {
   global core site_width
