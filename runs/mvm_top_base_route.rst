@@ -347,6 +347,7 @@ p, after the tree (section 6.1)             421,832    241,888     665,517
 s, after the tree                           40,661     9,569       50,986
 t, after detailed placement                 4,414      1,507       7,175
 t, after the tree                           9,088      2,632       12,821
+u, after the tree                           6,270      2,250       9,755
 ==========================================  =========  ==========  ==========
 
 In run t the remaining first-pass overflow lies in the spine beside the
@@ -356,6 +357,24 @@ and repair run t reads setup -87.4 ps and hold +13.8 ps at placement
 parasitics, with 8,678 hold buffers (run s: -38.8 ps, +11.3 ps, 3,862). The strip's
 cells take 53% of it (4,728 um2, 28,603 cells, of which 5,893 hold
 buffers).
+
+A density map of run t after the tree (6 x 10 um bins) showed the
+strip's columns from x 0 to 24 um at 80% to 98% and those beyond 24 um
+nearly empty, since the repair and hold buffers had filled the gaps left
+between the anchors. Global routing of run t kept 1,223 units after 10
+extra iterations and 1,006 after 20 (2.7 min each), all in the south-west
+corner, and was stopped. A second global routing of the same tree with
+``-allow_congestion`` and 20 iterations reached its 19th iteration, began
+a second round with the clock nets' rules disabled, and was stopped too.
+
+Run u spaces the anchors at a density of 0.37, which spreads them over
+most of the strip's width. After the tree and repair it reads setup
+-48.2 ps and hold +6.0 ps at placement parasitics, with 8,014 hold
+buffers. Its global routing (flow settings, six threads) read 182 units of
+overflow after 10 extra iterations and 30 after 20, beside the lane pins
+of P0 and P4, at 1.3 to 3.5 min an iteration. It was still running when
+this record was written. runs/mvm_top_base_placed.png is run u after the
+tree (scripts/layout_png.py on its DEF with the full partition abstract).
 
 7 Not Run
 =========

@@ -48,8 +48,8 @@ typical-only memory views and are estimates.
 | Top own cells | about 16,000 (limit 32,000 x 1.5) | 29,619 | top synthesis |
 | Top SLVT share | at most 25% | 15.7% of the synthesized netlist | `scripts/check_slvt.py` |
 | Top clk_core WNS at placement, SS | within about 5% (-55 ps) | +24.9 ps after repair (clk_fab +153.6 ps), with views of an earlier partition placement | `make top-place`, commit b5b8246 |
-| Top timing after the clock tree | no negative slack | setup +1.0 ps, hold +11.8 ps (placement parasitics, flow report), partition clocks within 8.1 ps of target | top run p, commit e5c4e29 |
-| Top routing | M2 to M7, no overflow | global routing stopped unconverged (spine congestion) | runs/mvm_top_base_route.rst |
+| Top timing after the clock tree | no negative slack | setup -48.2 ps, hold +6.0 ps after repair and legalization (placement parasitics, flow log), 8,014 hold buffers; run p before the floorplan changes: +1.0 ps, +11.8 ps | top run u, commit 98d312a |
+| Top routing | M2 to M7, no overflow | global routing converging: 9,755 units at the first pass, 182 after 10 extra iterations, 30 after 20 (run p: 665,517 at the first pass, never converged); no detailed routing yet | top run u, commit 98d312a, runs/mvm_top_base_route.rst section 6 |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | `signoff run signoff/mvm_partition.toml --record`, layout of commit e5c4e29 |
 | Sign-off, top | SIGNOFF PASS | not run (the top is not routed) | signoff/pending |
 
@@ -67,13 +67,19 @@ top (LEF and Liberty at three corners, one session each, from the routed
 database and its SPEF) are written by `make partition-views` and by the
 top's flow.
 
-Open: the top after its clock tree. Its trunks now run from the middle of
-the spine, and after the tree and repair it meets setup and hold at
-placement parasitics, with every partition's clock within 8.1 ps of its
-target (runs/mvm_top_base_route.rst). Its global routing does not
-converge: the overflow lies along the spine's west half, where about 8,000
-repair repeaters that were moved off the partitions now stand, and in the
-partitions' edge rows beside it. Detailed routing, GDS, sign-off of the
+Open: the top's routing. Two causes kept its global routing from
+converging (runs/mvm_top_base_route.rst, section 6). The router keeps back
+about half of the layer above a macro's topmost obstruction, so M6 over the
+partitions had half its tracks. The top's database therefore reads a
+routing abstract of the partition without its M5 obstruction and puts that
+obstruction back as a routing obstruction of the top over the same
+rectangle. Sign-off and integration read the full abstract. Placement
+repair's repeaters, which had been moved into the spine, are replaced by
+one repeater in each channel that a net crosses, so the lanes run over the
+partition rows on M6. The west strip is now 36 um (die 887.4 x 250 um) and
+its anchored cells are spread over its width. Global routing of run u was
+converging when this commit was made (30 units of overflow after 20 extra
+iterations, at about 3 min each). Detailed routing, GDS, sign-off of the
 top, flat timing on final netlists and the IR split
 (`scripts/check_ir_split.py`) wait for it (signoff/pending). The narrowed
 outline is not started. The design is not signed off.
@@ -83,6 +89,15 @@ that commit). From then on an RTL change needs a reason from a report, a
 review or a failing test, written in its commit message.
 
 ## Known weaknesses
+
+- The top's database reads a routing abstract of the partition whose M5
+  obstruction is a routing obstruction of the top instead. The flow's final
+  report deletes the top's routing obstructions before it writes the DEF,
+  so the final DEF does not show that M5 is closed over the partitions.
+- After the top's clock tree, hold repair adds about 8,000 buffers, about
+  two thirds of them in the west strip (run t: 5,893 of 8,678). Each
+  request input gets two, because the lane registers are clocked about
+  50 ps after the registers' mean, against which the port budgets count.
 
 - The partition's hold slack at FF is +1.1 ps. Flat timing across the
   hierarchy may read a block's hold a few ps worse than the block alone,
