@@ -371,8 +371,8 @@ Run u spaces the anchors at a density of 0.37, which spreads them over
 most of the strip's width. After the tree and repair it reads setup
 -48.2 ps and hold +6.0 ps at placement parasitics, with 8,014 hold
 buffers. Its global routing (flow settings, six threads) read 182 units of
-overflow after 10 extra iterations and 30 after 20, beside the lane pins
-of P0 and P4, at 1.3 to 3.5 min an iteration. It was still running when
+overflow after 10 extra iterations, 30 after 20 and 8 after 30, beside
+the lane pins of P0 and P4, at 1.3 to 4.5 min an iteration. It was still running when
 this record was written. runs/mvm_top_base_placed.png is run u after the
 tree (scripts/layout_png.py on its DEF with the full partition abstract).
 

@@ -45,3 +45,5 @@ date,commit,level,outline,stage,sdc,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area
 2026-12-23,1aa2966,mvm_top,base,3_5_place_dp,func,,,,7175,,,,"run t: anchors at a density of 0.55; overflow is the router's first pass"
 2026-12-23,1aa2966,mvm_top,base,4_cts,func,-87.4,,13.8,12821,,4728,53,"run t: 8,678 hold buffers; overflow is the router's first pass; area and utilization of the west strip"
 2026-12-23,1aa2966,mvm_top,base,5_1_grt,func,,,,1006,,,,"run t: 1,223 units at iteration 10 and 1,006 at 20 (2.7 min an iteration), in the south-west corner beside lane 7's result FIFO; stopped"
+2026-12-23,98d312a,mvm_top,base,4_cts,func,-48.2,,6.0,9755,,,,"run u: anchors at a density of 0.37; 8,014 hold buffers; overflow is the router's first pass"
+2026-12-23,98d312a,mvm_top,base,5_1_grt,func,,,,8,,,,"run u: 182 units at iteration 10, 30 at 20, 8 at 30 (about 4 min an iteration), beside the lane pins of P0 and P4; still iterating when recorded"

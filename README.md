@@ -49,7 +49,7 @@ typical-only memory views and are estimates.
 | Top SLVT share | at most 25% | 15.7% of the synthesized netlist | `scripts/check_slvt.py` |
 | Top clk_core WNS at placement, SS | within about 5% (-55 ps) | +24.9 ps after repair (clk_fab +153.6 ps), with views of an earlier partition placement | `make top-place`, commit b5b8246 |
 | Top timing after the clock tree | no negative slack | setup -48.2 ps, hold +6.0 ps after repair and legalization (placement parasitics, flow log), 8,014 hold buffers; run p before the floorplan changes: +1.0 ps, +11.8 ps | top run u, commit 98d312a |
-| Top routing | M2 to M7, no overflow | global routing converging: 9,755 units at the first pass, 182 after 10 extra iterations, 30 after 20 (run p: 665,517 at the first pass, never converged); no detailed routing yet | top run u, commit 98d312a, runs/mvm_top_base_route.rst section 6 |
+| Top routing | M2 to M7, no overflow | global routing converging: 9,755 units at the first pass, 182 after 10 extra iterations, 30 after 20, 8 after 30 (run p: 665,517 at the first pass, never converged); no detailed routing yet | top run u, commit 98d312a, runs/mvm_top_base_route.rst section 6 |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | `signoff run signoff/mvm_partition.toml --record`, layout of commit e5c4e29 |
 | Sign-off, top | SIGNOFF PASS | not run (the top is not routed) | signoff/pending |
 
@@ -78,8 +78,8 @@ repair's repeaters, which had been moved into the spine, are replaced by
 one repeater in each channel that a net crosses, so the lanes run over the
 partition rows on M6. The west strip is now 36 um (die 887.4 x 250 um) and
 its anchored cells are spread over its width. Global routing of run u was
-converging when this commit was made (30 units of overflow after 20 extra
-iterations, at about 3 min each). Detailed routing, GDS, sign-off of the
+converging when this commit was made (8 units of overflow after 30 extra
+iterations, at about 4 min each). Detailed routing, GDS, sign-off of the
 top, flat timing on final netlists and the IR split
 (`scripts/check_ir_split.py`) wait for it (signoff/pending). The narrowed
 outline is not started. The design is not signed off.
