@@ -19,7 +19,8 @@ TOP_RESULTS       = build/flow_top/results/asap7/mvm_top/$(OUTLINE)
         check-floorplan check-floorplan-bad early-partition early-top \
         check-reset-x check-reset-x-bad check-slvt-synth check-slvt-final check-slvt-bad \
         check-ir-split check-ir-split-bad top-check-floorplan top-check-floorplan-bad coverage \
-        flat-timing flat-timing-estimate flat-timing-bad check-scan-in-func check-scan-in-func-bad
+        flat-timing flat-timing-estimate flat-timing-bad check-scan-in-func check-scan-in-func-bad \
+        compare-pins compare-pins-bad
 
 all: partition-finish top-finish
 
@@ -126,6 +127,18 @@ check-scan-in-func-bad: partition-finish
 	if OUTLINE=$(OUTLINE) scripts/check_scan_in_func.sh --bad; then \
 	  echo "check_scan_in_func passed with test_mode as the enable"; exit 1; \
 	fi
+
+# Newest database of each outline's top, whatever OUTLINE is
+BASE_TOP_RESULTS   ?= build/flow_top/results/asap7/mvm_top/base
+NARROW_TOP_RESULTS ?= build/flow_top/results/asap7/mvm_top/narrow
+TOP_STAGES          = 6_final 5_route 4_cts 3_place 2_floorplan
+newest_top          = $(or $(firstword $(wildcard $(foreach stage,$(TOP_STAGES),$(1)/$(stage).odb))),$(1)/2_floorplan.odb)
+
+compare-pins:
+	scripts/compare_pins.py $(call newest_top,$(BASE_TOP_RESULTS)) $(call newest_top,$(NARROW_TOP_RESULTS))
+
+compare-pins-bad:
+	tests/cases/compare_pins/run_bad.sh
 
 ci:
 	scripts/ci.sh

@@ -439,10 +439,12 @@ partition pins                       south (spine side)        lane pins at the 
 ===================================  ========================  =====================================================
 
 The west edge carries 1,588 pins over 224 um, about one pin per three M4
-tracks. The middle half of the narrowed outline spans x = 188 to 563 um,
-which holds the 544 pass-through bits at about 0.7 um pitch on each of the
-north and south edges. The lanes run over the partition rows on M6 and come
-down in the spine at their partition. The pass-through runs on M7 over the
+tracks. The middle half of the narrowed outline spans x = 208.522 to
+625.566 um (a quarter and three quarters of 0.94 x 887.328 um). It holds
+the 544 pass-through bits and the six clk_fab pins of the north edge at
+about 0.76 um pitch, on the M7 tracks that the supply straps leave free.
+The lanes run over the partition rows on M6 and come down in the spine at
+their partition. The pass-through runs on M7 over the
 middle partitions to its two stages in the spine.
 
 10 Layers and Power
@@ -573,32 +575,43 @@ of every chain is checked in mode ``shift``.
 
 Once the base outline closes, the transaction engine east of the block may
 take a strip of 6% of the width off the east edge, which is
-0.06 x 799 = 48 um. Both outlines are built from the same frozen RTL, and
-every target of this specification holds in both. The partitions keep their
-height of 107 um and narrow to 178 um, which puts them at
-10,223 / (178 x 107) = 54% (estimate). The following table gives the new
-widths.
+0.06 x 887.328 = 53.2 um. Both outlines are built from the same frozen RTL,
+and every target of this specification holds in both.
 
-============  ============  ==============  ===========
-Region        Base (um)     Narrowed (um)   Given up
-============  ============  ==============  ===========
-partitions    4 x 188       4 x 178         40
-channels      3 x 5         3 x 4           3
-east strip    10            5               5
-west strip    20            20              0
-margins       2 x 1         2 x 1           0
-die width     799           751             48
-============  ============  ==============  ===========
+The partitions keep their height of 116.640 um (core) and narrow so that
+the 12,108 um2 of cells and macros of the first synthesis start at 54%.
 
-The die is 751 x 226 um (169,726 um2, 3.3:1). The east strip still holds the
-skid buffer, the partition select and the credit counters (about 600 flops,
-estimate) in 5 x 224 um. In the narrowed
-partition the context array keeps about 85 um between the inner banks.
+    12,108 / 0.54 = 22,422 um2, and 22,422 / 116.640 = 192.23 um
 
-North, south and west pins keep their coordinates, which is why the
-pass-through pins lie within the middle half of the narrowed outline from
-the start. East pins keep their order and move 48 um west with the edge. A
-pin comparison between the two outlines checks both rules.
+The core width is rounded to 445 steps of 0.432 um, so the core is
+192.240 x 116.640 um (54.0%) and the die 194.400 x 118.800 um. The context
+array keeps 101.3 um between the inner banks, against 113.0 um in the base
+outline. The channels and the east strip give up the rest of the 53.2 um,
+as the following table gives.
+
+============  ============  ==============  ==============
+Region        Base (um)     Narrowed (um)   Given up (um)
+============  ============  ==============  ==============
+partitions    4 x 206.064   4 x 194.400     46.656
+channels      3 x 5         3 x 4           3.000
+east strip    10            6.4             3.600
+west strip    36            36              0
+margins       2 x 1.026     2 x 1.026       0
+site grid     0.020         0.032           -0.012
+die width     887.328       834.084         53.244
+============  ============  ==============  ==============
+
+The die is 834.084 x 250.020 um (6.0% narrower, 3.34:1). The east strip
+still holds the skid buffer, the partition select and the credit counters
+in 6.4 x 247.9 um.
+
+North, south and west pins keep their coordinates. The pass-through window
+of section 9.4 is therefore given to the narrowed top as a fixed range.
+The narrowed die is not exactly 94% of the base die, and a window taken
+from it could hold a different set of M7 tracks, which would move every
+north and south pin. East pins keep their order and move 53.2 um west
+with the edge. scripts/compare_pins.py checks both rules on the two top
+databases (make compare-pins).
 
 15 Verification and Sign-Off
 ============================

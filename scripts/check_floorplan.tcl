@@ -8,10 +8,15 @@
 set odb_file [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(RESULTS_DIR)/3_place.odb"}]
 
 # --------------------------------------------------------------- targets
-# Cells, taps and macros over the core: 51% at the floorplan, plus up to 6
-# points of buffers and resizing from the repairs of the placement stage.
-set utilization_min   48.0
-set utilization_max   57.0
+# Cells, taps and macros over the core: the outline's utilization at the
+# floorplan (51% base, 54% narrow), 3 points below it to 6 points above it
+# for buffers and resizing from the repairs of the placement stage.
+if {![info exists ::env(FLOORPLAN_UTILIZATION)]} {
+  puts "FAIL: FLOORPLAN_UTILIZATION is not set by the outline"
+  exit 1
+}
+set utilization_min   [expr {$::env(FLOORPLAN_UTILIZATION) - 3.0}]
+set utilization_max   [expr {$::env(FLOORPLAN_UTILIZATION) + 6.0}]
 set macro_halo        [expr {[info exists ::env(MACRO_HALO)] ? $::env(MACRO_HALO) : 1.0}]
 set macro_orients     {R0 MY}
 set pin_edge          bottom

@@ -9,3 +9,5 @@
 
 export CORE_AREA = 1.080 1.080 204.984 117.720
 export DIE_AREA  = 0     0     206.064 118.800
+
+export FLOORPLAN_UTILIZATION = 51
