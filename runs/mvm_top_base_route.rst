@@ -376,6 +376,54 @@ the lane pins of P0 and P4, at 1.3 to 4.5 min an iteration. It was still running
 this record was written. runs/mvm_top_base_placed.png is run u after the
 tree (scripts/layout_png.py on its DEF with the full partition abstract).
 
+6.5 Trial Top on Views of the Partition's Tree Database
+-------------------------------------------------------
+
+The build folder was empty at the start of this run, so every result was
+built again from the committed files (commit 1cd8fbd, then 96304f9, whose
+changes touch the narrowed outline only). While the partition was being
+routed, a trial top was built in a folder of its own with views written
+from the partition's 4_cts.odb (four threads), to study global routing.
+Its figures are not the base outline's, because the views of the routed
+partition differ in clock latency and timing.
+
+After the tree and repair the trial reads setup -53.3 ps and hold +5.4 ps
+at placement parasitics (flow log), with 8,242 hold buffers. The registers' mean
+clock arrival is 683.7 ps at SS, and the partitions' clock pins hang on
+the trunk at 501 ps. The worst setup paths end at clock gate enables of
+the insert stream and of two result FIFOs (-52.6, -35.2 and -2.1 ps) and
+at ins_ready (-33.4 ps). A gate is clocked about 87 ps before the
+registers behind it, and its enable comes from ins_valid, whose budget
+leaves 561 ps after the port.
+
+Global routing with the flow's settings read 10,950 units of overflow at
+its first pass (trial script, same settings), then 242 after 10 extra
+iterations, 54 after 20 and 27 after 30, at about 4.5 min an iteration
+(run u: 182, 30 and 8). The rest lies in the spine beside the lane pins of
+P0 and P4 (x 50 to 125 um), by then more vertical than horizontal.
+
+The first-pass overflow in the spine's west end was traced by net. Of the
+nets there, the request and result buses of the eastern lanes (results of
+lanes 1, 3, 5 and 7 above all) pass through it, because the inverters
+after their side registers and the repair buffers that follow are placed
+in the spine on their way to the west strip. Two placement changes were
+tried on the trial and not kept:
+
+- Evacuating every cell that lies over a partition and has a pin in the
+  west strip to the strip's edge (1,719 of 5,022 cells) raised the
+  first-pass overflow after detailed placement from 6,982 to 211,831
+  units, because the moved cells drew their other nets across the rows.
+- Anchoring the side registers of P0 and P4 in the west strip instead of
+  the spine found no room within 8 um of the spine (top_anchors: no room
+  near g_side[0].req_data[11]), since the lane anchors already take the
+  strip's rows at a density of 0.37.
+
+Two routing trials on the trial's tree database were run to 40 extra
+iterations: the spine's reserve on M2 to M5 lowered from 0.15 to 0.05, and
+the reserve lowered to 0.10 on M2 to M5 and 0.05 on M6 and M7 over the
+whole core. They ran at 3 to 5 min an iteration, no faster than the flow's
+settings.
+
 7 Not Run
 =========
 

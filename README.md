@@ -37,6 +37,8 @@ typical-only memory views and are estimates.
 | Mutants, partition configuration | same | 100% (30 of 30), 100% (20 of 20) | `signoff --only mutants`, commit 288991a |
 | Partition cells | about 23,000 (limit 46,000 x 1.5) | 29,719 synthesized, 38,343 routed | whole partition run, commit e5c4e29 |
 | Partition utilization | 51% at the floorplan | 50.0% after detailed placement, 55% routed | `make partition-place` and the flow's final report |
+| Narrowed partition utilization | near 54% at the floorplan | 53% (core 192.240 x 116.640 um), global routing without overflow; not yet routed | `make partition-finish OUTLINE=narrow` to global routing, commit 96304f9, runs/mvm_narrow_outline.rst |
+| Pin comparison of the outlines | north, south and west pins kept, east pins in order | pass on trial floorplans of both tops; the broken cases fail | `scripts/compare_pins.py`, runs/mvm_narrow_outline.rst section 3 |
 | Partition setup, func | no negative slack at SS | +41.7 ps (SS), +187.6 ps (TT), +242.5 ps (FF) | whole partition run, routed, extracted, commit e5c4e29 |
 | Partition hold | no negative slack at SS and FF | +32.5 ps (SS), +1.1 ps (FF) | same run |
 | Partition clock slew | at most 60 ps at TT | 35.9 ps | same run |
@@ -50,7 +52,8 @@ typical-only memory views and are estimates.
 | Top clk_core WNS at placement, SS | within about 5% (-55 ps) | +24.9 ps after repair (clk_fab +153.6 ps), with views of an earlier partition placement | `make top-place`, commit b5b8246 |
 | Top timing after the clock tree | no negative slack | setup -48.2 ps, hold +6.0 ps after repair and legalization (placement parasitics, flow log), 8,014 hold buffers; run p before the floorplan changes: +1.0 ps, +11.8 ps | top run u, commit 98d312a |
 | Top routing | M2 to M7, no overflow | global routing converging: 9,755 units at the first pass, 182 after 10 extra iterations, 30 after 20, 8 after 30 (run p: 665,517 at the first pass, never converged); no detailed routing yet | top run u, commit 98d312a, runs/mvm_top_base_route.rst section 6 |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | `signoff run signoff/mvm_partition.toml --record`, layout of commit e5c4e29 |
+| Top routing, trial on views of the partition's tree database | M2 to M7, no overflow | 10,950 units at the first pass, 242 after 10 extra iterations, 54 after 20, 27 after 30 (about 4.5 min an iteration); setup -53.3 ps, hold +5.4 ps after the tree, 8,242 hold buffers | trial top, commit 96304f9, runs/mvm_top_base_route.rst section 6.5 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, on the layout of commit e5c4e29; the layout that `make` builds now differs and has had no sign-off run (signoff/pending) | `signoff run signoff/mvm_partition.toml --record`, layout of commit e5c4e29 |
 | Sign-off, top | SIGNOFF PASS | not run (the top is not routed) | signoff/pending |
 
 ## State
@@ -79,10 +82,31 @@ one repeater in each channel that a net crosses, so the lanes run over the
 partition rows on M6. The west strip is now 36 um (die 887.4 x 250 um) and
 its anchored cells are spread over its width. Global routing of run u was
 converging when this commit was made (8 units of overflow after 30 extra
-iterations, at about 4 min each). Detailed routing, GDS, sign-off of the
-top, flat timing on final netlists and the IR split
-(`scripts/check_ir_split.py`) wait for it (signoff/pending). The narrowed
-outline is not started. The design is not signed off.
+iterations, at about 4 min each), but that run was lost before it ended.
+Detailed routing, GDS, sign-off of the top, flat timing on final netlists
+and the IR split (`scripts/check_ir_split.py`) wait for it
+(signoff/pending). The design is not signed off.
+
+Rebuild: every result was built again from the committed files on an
+empty build folder. The partition that `make` now builds is not the
+layout of commit e5c4e29, whose sign-off passed. After the tree it has
+5,884 hold buffers (setup +135.2 ps, hold +7.4 ps, flow log) and at
+global route 464 slew buffers on 195 nets and 21 hold buffers, against
+940 hold buffers in the e5c4e29 run, which was routed from an earlier
+clock-tree database. Whether that database or the tool build on this
+machine accounts for the difference was not established. Its detailed
+routing took over three hours beside other runs (24,326 violations in
+the first iteration, 96 after the seventh) and was still running when
+this commit was made, so the rebuilt partition has had no sign-off run.
+A trial top on views of the partition's tree database
+(runs/mvm_top_base_route.rst, section 6.5) repeated run u's global
+routing (27 units after 30 extra iterations) and was used to test two
+placement changes for the spine beside P0 and P4, neither kept.
+
+Narrowed outline: the outline files of both levels, the pin comparison
+(`make compare-pins`, `compare-pins-bad`) and the narrowed partition to
+global routing (53%, no overflow) are done (runs/mvm_narrow_outline.rst).
+Its detailed routing, sign-off and the narrowed top are not.
 
 RTL freeze: the RTL is frozen at commit b6085ad (rtl/ and models/ as of
 that commit). From then on an RTL change needs a reason from a report, a
@@ -145,5 +169,7 @@ and rumur (Debian package, for `make model` only).
 | `make top-check-floorplan`, `top-check-floorplan-bad` | floorplan targets of the placed top |
 | `make flat-timing`, `flat-timing-estimate`, `flat-timing-bad` | flat timing of both levels in sta |
 | `make check-scan-in-func`, `check-scan-in-func-bad` | partition scan inputs reach only SI pins selected by scan_en, and the same asked of test_mode (must fail) |
+| `make compare-pins`, `compare-pins-bad` | kept pins of the base and narrowed tops compared, and the same on broken cases (must fail) |
+| `OUTLINE=narrow` | on any flow or sign-off target, the narrowed outline |
 
 The build folder is `build/`. Run records and layout pictures are in `runs/`.
