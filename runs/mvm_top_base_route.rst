@@ -418,11 +418,13 @@ tried on the trial and not kept:
   near g_side[0].req_data[11]), since the lane anchors already take the
   strip's rows at a density of 0.37.
 
-Two routing trials on the trial's tree database were run to 40 extra
-iterations: the spine's reserve on M2 to M5 lowered from 0.15 to 0.05, and
-the reserve lowered to 0.10 on M2 to M5 and 0.05 on M6 and M7 over the
-whole core. They ran at 3 to 5 min an iteration, no faster than the flow's
-settings.
+Two routing trials on the trial's tree database were started with 40
+extra iterations and no report between them: the spine's reserve on M2 to
+M5 lowered from 0.15 to 0.05, and the reserve lowered to 0.10 on M2 to M5
+and 0.05 on M6 and M7 over the whole core. Neither stopped early for lack
+of overflow. After 4 h 20 min they were in their 37th and 40th iterations,
+at 3 to 5 min an iteration, no faster than the flow's settings, and their
+final overflow was not read before this record was written.
 
 7 Not Run
 =========

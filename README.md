@@ -96,7 +96,7 @@ global route 464 slew buffers on 195 nets and 21 hold buffers, against
 clock-tree database. Whether that database or the tool build on this
 machine accounts for the difference was not established. Its detailed
 routing took over three hours beside other runs (24,326 violations in
-the first iteration, 96 after the seventh) and was still running when
+the first iteration, 84 after the tenth) and was still running when
 this commit was made, so the rebuilt partition has had no sign-off run.
 A trial top on views of the partition's tree database
 (runs/mvm_top_base_route.rst, section 6.5) repeated run u's global
