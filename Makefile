@@ -53,23 +53,27 @@ partition-finish:
 	$(PARTITION) finish
 
 # ---------------------------------------------------------------- top flow
-top-synth:
+# The top reads the partition's early views (from its clock-tree database)
+# up to its own clock tree and the final views (from the routed partition)
+# from global routing on (flow/mvm_top/config.mk). Once `make partition-cts`
+# has run, `make partition-finish` and `make top-cts` can run side by side.
+top-synth: partition-cts
 	$(TOP) synth
 
-top-floorplan:
+top-floorplan: partition-cts
 	$(TOP) floorplan
 
-top-place:
+top-place: partition-cts
 	$(TOP) place
 	$(TOP) place_repair_timing
 
-top-cts:
+top-cts: partition-cts
 	$(TOP) cts
 
-top-route:
+top-route: partition-finish
 	$(TOP) route
 
-top-finish:
+top-finish: partition-finish
 	$(TOP) finish
 
 # ---------------------------------------------------------------- own checks

@@ -27,16 +27,42 @@ export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
 export SDC_FILE      = $(PROJECT_ROOT)/constraints/mvm_top_func.sdc
 
 # --------------------------------------------------------------- partition views
-# Abstract and per-corner timing views of the partition, written from the
-# newest database of the partition's own run.
+# Two sets of abstract and per-corner timing views of the partition:
+# - early views, written from the partition's clock-tree database
+#   (4_cts.odb, on placement parasitics), which the top reads from
+#   synthesis to its clock tree, so that the top is built while the
+#   partition is routed;
+# - final views, written from the routed partition (6_final.odb with its
+#   SPEF), which the top reads from global routing on and which sign-off
+#   reads. The repair after global routing therefore works on the final
+#   views and takes up the early views' error in clock latency.
+# The pins and obstructions of the two abstracts must be the same, since
+# the top is placed on the early one; the rule of the final views stops
+# if they differ.
 PARTITION_RESULTS     ?= $(PROJECT_ROOT)/build/flow/results/asap7/mvm_partition/$(OUTLINE)
-PARTITION_STAGES       = 6_final 5_route 4_cts 3_place 3_5_place_dp 3_4_place_resized 3_3_place_gp 3_2_place_iop
-export PARTITION_ODB  ?= $(firstword $(wildcard $(foreach stage,$(PARTITION_STAGES),$(PARTITION_RESULTS)/$(stage).odb)))
-export PARTITION_VIEWS = $(abspath $(WORK_HOME))/partition/$(OUTLINE)
+PARTITION_EARLY_ODB    = $(PARTITION_RESULTS)/4_cts.odb
+PARTITION_FINAL_ODB    = $(PARTITION_RESULTS)/6_final.odb
+PARTITION_FINAL_VIEWS  = $(abspath $(WORK_HOME))/partition/$(OUTLINE)
+PARTITION_EARLY_VIEWS  = $(PARTITION_FINAL_VIEWS)/early
+
+# The stages from global routing on read the final views. Their recipes
+# run as do-* goals, whose rules check no prerequisites, so the stages
+# before them keep the early views as prerequisites in every invocation.
+TOP_LATE_GOALS = do-5_% do-6_% do-gds do-gds-merged do-finish do-final
+ifneq ($(filter $(TOP_LATE_GOALS),$(MAKECMDGOALS)),)
+TOP_VIEW_SET ?= final
+endif
+TOP_VIEW_SET ?= early
+ifeq ($(TOP_VIEW_SET),final)
+export PARTITION_VIEWS = $(PARTITION_FINAL_VIEWS)
+else
+export PARTITION_VIEWS = $(PARTITION_EARLY_VIEWS)
+endif
 
 # The top's database reads the routing abstract, whose M5 obstruction is
 # given as a routing obstruction of the top instead (top_keepouts.tcl).
-export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/mvm_partition_route.lef
+# It is the early one in every stage (see above).
+export ADDITIONAL_LEFS = $(PARTITION_EARLY_VIEWS)/mvm_partition_route.lef
 export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/mvm_partition_slow.lib
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/mvm_partition_slow.lib
@@ -132,13 +158,31 @@ export OR_SEED   = 7
 # --------------------------------------------------------------- partition view rules
 # One openroad session for each corner, because a view written with
 # several corners loaded takes the slow clock-to-output.
-PARTITION_VIEW_FILES = $(addprefix $(PARTITION_VIEWS)/mvm_partition, .lef _route.lef _slow.lib _typical.lib _fast.lib)
+VIEW_NAMES               = .lef _route.lef _slow.lib _typical.lib _fast.lib
+PARTITION_EARLY_VIEW_FILES = $(addprefix $(PARTITION_EARLY_VIEWS)/mvm_partition,$(VIEW_NAMES))
+PARTITION_FINAL_VIEW_FILES = $(addprefix $(PARTITION_FINAL_VIEWS)/mvm_partition,$(VIEW_NAMES))
 
-$(PARTITION_VIEW_FILES) &: $(PARTITION_ODB) $(FLOW_SCRIPTS)/top_partition_views.tcl
-	@test -n "$(PARTITION_ODB)" || (echo "No database of mvm_partition under $(PARTITION_RESULTS)"; false)
-	mkdir -p $(PARTITION_VIEWS)
+# $(1) database, $(2) folder
+define write_partition_views
+	@test -f $(1) || (echo "No database of mvm_partition at $(1)"; false)
+	mkdir -p $(2)
 	for corner in slow typical fast; do \
-	  VIEW_CORNER=$$corner $(OPENROAD_CMD) $(FLOW_SCRIPTS)/top_partition_views.tcl \
-	    > $(PARTITION_VIEWS)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(PARTITION_VIEWS)/views_$$corner.log; exit 1; }; \
+	  VIEW_CORNER=$$corner PARTITION_ODB=$(1) PARTITION_VIEWS=$(2) \
+	    $(OPENROAD_CMD) $(FLOW_SCRIPTS)/top_partition_views.tcl \
+	    > $(2)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(2)/views_$$corner.log; exit 1; }; \
 	done
+endef
+
+$(PARTITION_EARLY_VIEW_FILES) &: $(PARTITION_EARLY_ODB) $(FLOW_SCRIPTS)/top_partition_views.tcl
+	$(call write_partition_views,$(PARTITION_EARLY_ODB),$(PARTITION_EARLY_VIEWS))
+
+$(PARTITION_FINAL_VIEW_FILES) &: $(PARTITION_FINAL_ODB) $(FLOW_SCRIPTS)/top_partition_views.tcl $(PARTITION_EARLY_VIEW_FILES)
+	$(call write_partition_views,$(PARTITION_FINAL_ODB),$(PARTITION_FINAL_VIEWS))
+	for view in .lef _route.lef; do \
+	  cmp $(PARTITION_EARLY_VIEWS)/mvm_partition$$view $(PARTITION_FINAL_VIEWS)/mvm_partition$$view \
+	    || { echo "The final abstract mvm_partition$$view differs from the early one"; exit 1; }; \
+	done
+
+# Global routing is the first stage that reads the final views.
+$(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/5_1_grt.odb: $(PARTITION_FINAL_VIEW_FILES)

@@ -274,6 +274,37 @@ foreach inst [$block getInsts] {
   incr lane_cells
 }
 
+# --------------------------------------------------------------- insert stage
+# The insert stage's control (its valid flags, the partitions' credit
+# counters and its two clock gates) talks to every partition, and global
+# placement put it in the middle of the spine, about 260 um west of the
+# insert pins. The path from ins_valid to the stage's clock gates then ran
+# there and back (-53 ps after the tree). Its named cells that are not
+# anchored yet go beside the insert pins in the east strip, as the lane
+# logic goes into the west strip; the wires to the partitions are the
+# long ones instead, as the insert data's are.
+set insert_low  ""
+set insert_high ""
+foreach bterm [$block getBTerms] {
+  if {![regexp {^ins_} [$bterm getName]]} continue
+  lassign [center [[lindex [$bterm getBPins] 0] getBBox]] x y
+  if {$x < [$core xMax]} {
+    error "top_anchors: insert pin [$bterm getName] is not on the east edge"
+  }
+  set insert_low  [expr {$insert_low eq "" ? $y : min($insert_low, $y)}]
+  set insert_high [expr {$insert_high eq "" ? $y : max($insert_high, $y)}]
+}
+if {$insert_low eq ""} {
+  error "top_anchors: no insert pins"
+}
+set insert_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match u_insert_east.* $name] || [dict exists $targets $name]} continue
+  add_target $inst [expr {[$core xMax] - $inset}] [expr {($insert_low + $insert_high) / 2}] west
+  incr insert_cells
+}
+
 # --------------------------------------------------------------- rows
 # Free segments of each row. The floorplan cuts the rows at the partitions.
 set row_height 0
@@ -350,4 +381,4 @@ foreach item [lsort -integer -index 0 $order] {
 }
 
 set ::top_anchored $anchored
-utl::info FLW 930 "Top anchors: [llength $anchored] cells held for global placement, $lane_cells of them lane cells."
+utl::info FLW 930 "Top anchors: [llength $anchored] cells held for global placement, $lane_cells of them lane cells, $insert_cells insert-stage cells."
