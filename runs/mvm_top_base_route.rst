@@ -426,6 +426,57 @@ of overflow. After 4 h 20 min they were in their 37th and 40th iterations,
 at 3 to 5 min an iteration, no faster than the flow's settings, and their
 final overflow was not read before this record was written.
 
+6.6 Run v: Insert Stage Anchored, Evacuation by Added Wire
+---------------------------------------------------------
+
+The build folder was empty again at the start of this run. The top now
+reads early views of the partition (written from its 4_cts.odb) up to its
+clock tree and the final views (from the routed partition) from global
+routing on (flow/mvm_top/config.mk), so it was built beside the
+partition's detailed routing. Runs v0 to v2 are all on the early views,
+with six threads. The first of them repeated the trial of section 6.5
+exactly (setup -53.28 ps, hold +5.41 ps, 8,242 hold buffers).
+
+The worst setup path of v0 ran from ins_valid at the east edge
+(x 887 um) through a NAND2 and an AO21 at x 782 to 788 um, an AOI21 at
+x 676 um and a repeater at x 717 um back to the insert stage's clock gate
+at x 875 um. The AOI21 also reads main_valid, which global placement had
+put at x 620 um with the credit counters of the eight partitions, the
+other valid flag and the gates themselves, since those cells talk to
+every partition. v1 anchors the insert stage's named cells that are not
+anchored yet (38) beside the insert pins (top_anchors.tcl).
+
+The spine's overflow was traced to the repeaters that the repair after the
+tree puts on the lanes over P0 and P4. Of the 727 repeaters named wire*
+that stood in the spine west of x 200 um after the tree in v0, the first
+twelve listed each sat on a net from the west strip (x 34 um, y 162 to
+184 um) to a channel buffer (x 245 um, y 162 to 165 um): placed at the
+middle of the net over P0, each had been moved to the nearest edge of the
+partition, the spine, 35 to 55 um away, and drew its lane down through
+the spine and back. v2 moves a cell that lies over a partition to the
+edge that adds the least wire to its nets (half perimeter, the other
+pins where they stand), and to the nearest of those on a tie
+(top_evacuate.tcl). After detailed placement it moved 4,254 cells (west
+540, east 493, south 1,564, north 1,657), after the tree 5,113.
+
+======================================  ==========  ==========  ==========
+Figure (flow log; first pass by the     v0          v1          v2
+trial script, flow settings)
+======================================  ==========  ==========  ==========
+Setup after the tree and repair         -53.28 ps   -14.23 ps   -0.52 ps
+Hold after the tree and repair          +5.41 ps    +5.91 ps    +10.33 ps
+Hold buffers after the tree             8,242       7,839       5,860
+Global routing, first pass              10,950      10,609      not read
+Global routing, after 10 iterations     242         not run     0 (after 9)
+======================================  ==========  ==========  ==========
+
+v2's global routing (trial script, 100 iterations allowed, four threads)
+reached no overflow after 9 extra iterations in 9 min 20 s, with M4 at
+35.6% and M6 at 28.0% of their capacity. v1's worst paths after the tree
+ended at the result FIFO gates of lane 6 (-14.2 ps), whose enable comes
+from res_tready[6] through four hold buffers that the repair put on the
+port's net ahead of its fan-out to the gate and to the FIFO's registers.
+
 7 Not Run
 =========
 

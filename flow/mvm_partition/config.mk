@@ -94,7 +94,13 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/partition_post_cts.tcl
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/partition_pre_grt.tcl
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
-export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
+# Detailed routing of this floorplan stops improving after about ten
+# iterations (153 violations after the 5th, 96 after the 6th, 84 after
+# the 10th, in two crowded spots), and its later iterations took 4 to
+# 8 minutes each. It stops at the 10th, and post_detail_route.tcl rips
+# up and routes again what is left (drc_repair.tcl).
+export DETAILED_ROUTE_END_ITERATION = 10
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_detail_route.tcl
 export POST_FILLCELL_TCL     = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export GDS_ALLOW_EMPTY       = fake.*
 

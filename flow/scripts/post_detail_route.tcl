@@ -1,0 +1,6 @@
+# ==========================================================================
+# post_detail_route.tcl  After detailed routing: supplies, then violations
+# ==========================================================================
+
+source [file join $::env(FLOW_SCRIPTS) connect_supplies.tcl]
+source [file join $::env(FLOW_SCRIPTS) drc_repair.tcl]
