@@ -62,8 +62,49 @@ partition databases, so trial views), it reported::
 (a north pin moved by one track, two east pins swapped, a missing file) and
 passes only when each is rejected. It runs in CI.
 
-4 Not Run
+4 Partition Routed and Signed Off
+=================================
+
+The narrow partition was routed in the next run, from global routing on
+(``make partition-finish OUTLINE=narrow``, commit 4d80bd1, whose flow files
+equal those of 96304f9 for the partition; eight threads, run niced beside
+other runs). Its detailed routing went 6,404 violations after the second
+iteration, 672 after the fourth, 63 after the fifth, 24 after the sixth,
+1 from the seventh to the 43rd, and none at the end of the flow's 64
+iterations (2 h 27 min, 17.8 GB). The flow's final report reads setup
++99.0 ps and 23 pins over the slew limit.
+
+``signoff run signoff/mvm_partition.toml -D outline=narrow --record -j 4``
+(25 min) gave SIGNOFF FAIL with 26 checks passed and one failed:
+
+- electrical: slew, 23 pins over 320 ps at SS (worst
+  u_walk_engine.result_value[3][10]$_DFF_P_/D at 343.4 ps), 22 at TT
+  and 26 at FF (worst _27332_/A at 354.5 ps), in both modes.
+
+Every other check passed: drc (48 of 240 windows, as the command draws
+them), lvs, slack (setup +103.0 ps, hold +9.8 ps), ir, power (57.1 mW),
+gatesim, bench, coverage, mutants among them. The slew repair at global
+routing keeps a margin of 20%, and the routed wires of these nets came
+out slower still. Section 5 gives a repair on the routed design that was
+tried.
+
+5 Routed Repair of Slew, Tried
+==============================
+
+flow/scripts/eco_slew.tcl was run once, in a session of its own on a copy
+of the narrow partition's 5_2_route.odb (four threads): extraction with
+the platform's RCX rules, repair_design with a 10% margin between
+``global_route -start_incremental`` and ``-end_incremental``, detailed
+placement, the changed cells' nets taken off, and detailed routing. It
+found 51 slew violations, inserted 12 buffers, changed or moved 175 cells
+and took the wires off 298 nets. Detailed routing in that session then
+read 843,189 violations by 30% of its first iteration, against 24,326 in
+the first iteration of the whole partition's routing, and was stopped.
+Why the router saw the routed design so was not found. The script is not
+part of the flow; the fix of the 23 pins stays open (signoff/pending).
+
+6 Not Run
 =========
 
-The narrow partition's detailed routing and sign-off, and every stage of
-the narrowed top after its floorplan, have not been run.
+Every stage of the narrowed top after its floorplan has not been run, and
+the narrow partition has no passing sign-off run.

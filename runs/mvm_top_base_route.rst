@@ -477,8 +477,53 @@ ended at the result FIFO gates of lane 6 (-14.2 ps), whose enable comes
 from res_tready[6] through four hold buffers that the repair put on the
 port's net ahead of its fan-out to the gate and to the FIFO's registers.
 
+6.7 The Clock at Global Routing
+-------------------------------
+
+v2's tree database was taken through the flow's global routing stage in
+a folder of its own, on the early views (trial; six threads). Its repair
+at global routing read setup -204.2 ps before and -122.5 ps after the
+setup repair (223 endpoints, worst g_side[7].req_data[87]), then 4,174
+endpoints with hold violations, worst -144.6 ps and total -113.0 ns
+(g_lane[7].u_result_fifo.skid_data[71], scan input). Hold repair had
+brought the total to -49.7 ns when the run was stopped.
+
+A session of its own (four threads) measured each zone's mean clock
+arrival at SS on v2, first with the placement estimate that the tree and
+top_clock_balance.tcl use, then after global routing (flow settings) with
+its parasitics:
+
+==============================  ===================  ===================
+Zones                           Placement estimate   Global routing
+==============================  ===================  ===================
+clk_core, 35 zones              673.0 to 695.7 ps    876.6 to 1,099.7 ps
+clk_core, west strip (10)       673.9 to 695.7 ps    1,074.2 to 1,099.7 ps
+clk_core, spine x 380 to 490    676.5 to 686.2 ps    876.6 to 883.0 ps
+clk_fab, 10 zones               356.2 to 374.6 ps    365.1 to 391.0 ps
+==============================  ===================  ===================
+
+So clk_core arrives 190 to 415 ps later once its wires are routed, and
+its zones spread over 223 ps instead of 23. The path to a west-strip
+register shows where: each feed and trunk repeater (BUFx24, about 150 um
+apart) takes 109 to 145 ps with output slews of 30 to 50 ps, where the
+placement estimate of v1's tree gave 56 to 69 ps for the same stages, and
+the repeater from the branch to a west-strip tap takes 187 ps. The trunk nets' wire capacitance is
+1.6 to 2.1 times the estimate (clk_core_trunk 72.6 fF against 44.2 fF,
+clk_core_branch_4 69.6 fF against 32.4 fF), so the routed trunk is longer
+than its Steiner estimate and lies on layers with more resistance than M7.
+The balance, built on the estimate, is then wrong by up to 223 ps, which
+is the hold and setup damage above. The top's tree needs its trunk on M6
+and M7 (or a wider rule) and its balance measured on routed clock wires;
+neither is done yet.
+
+A first try read the trial's guides into a new session (read_guides) for
+the same measure. It gave every clock net no wire capacitance, and so
+clock arrivals 150 to 330 ps earlier than the estimate; those figures are
+void and were not used.
+
 7 Not Run
 =========
 
-The top has no detailed routing, GDS or sign-off run. Flat timing, the IR
-split and the top's port skew at the routed corners wait for them.
+The top has no detailed routing, GDS or sign-off run, and its global
+routing has not run on the final views. Flat timing, the IR split and the
+top's port skew at the routed corners wait for them.

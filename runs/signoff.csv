@@ -15,3 +15,19 @@ mvm_partition-base,setup_slack_ns,0.041691
 mvm_partition-base,synth_cells,29719
 mvm_partition-base,timed_endpoints,33222
 mvm_partition-base,wire_length_um,401234
+mvm_partition-narrow,bench_cycles,16550
+mvm_partition-narrow,bench_rows_per_kcycle,7983.7
+mvm_partition-narrow,bench_window_end_ns,18327.1
+mvm_partition-narrow,bench_window_start_ns,7217.1
+mvm_partition-narrow,cell_area_um2,6031.28
+mvm_partition-narrow,core_area_um2,22422.9
+mvm_partition-narrow,die_area_um2,23094.7
+mvm_partition-narrow,excepted_endpoints,0
+mvm_partition-narrow,exceptions,1
+mvm_partition-narrow,hold_slack_ns,0.009822
+mvm_partition-narrow,period_ns,1.111
+mvm_partition-narrow,power_mw,57.1339
+mvm_partition-narrow,setup_slack_ns,0.103043
+mvm_partition-narrow,synth_cells,29719
+mvm_partition-narrow,timed_endpoints,33222
+mvm_partition-narrow,wire_length_um,397659

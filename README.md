@@ -37,7 +37,8 @@ typical-only memory views and are estimates.
 | Mutants, partition configuration | same | 100% (30 of 30), 100% (20 of 20) | `signoff --only mutants`, commit 288991a |
 | Partition cells | about 23,000 (limit 46,000 x 1.5) | 29,719 synthesized, 38,343 routed | whole partition run, commit e5c4e29 |
 | Partition utilization | 51% at the floorplan | 50.0% after detailed placement, 55% routed | `make partition-place` and the flow's final report |
-| Narrowed partition utilization | near 54% at the floorplan | 53% (core 192.240 x 116.640 um), global routing without overflow; not yet routed | `make partition-finish OUTLINE=narrow` to global routing, commit 96304f9, runs/mvm_narrow_outline.rst |
+| Narrowed partition utilization | near 54% at the floorplan | 53% (core 192.240 x 116.640 um) | `make partition-finish OUTLINE=narrow`, commit 96304f9, runs/mvm_narrow_outline.rst |
+| Sign-off, narrowed partition | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, electrical fails on slew (23 pins over 320 ps at SS, worst 343.4 ps; 26 at FF, worst 354.5 ps); drc, lvs, setup +103.0 ps and hold +9.8 ps pass (signoff/pending) | `signoff run signoff/mvm_partition.toml -D outline=narrow --record`, layout built with the partition flow of commit 4d80bd1, runs/mvm_narrow_outline.rst section 4 |
 | Pin comparison of the outlines | north, south and west pins kept, east pins in order | pass on trial floorplans of both tops; the broken cases fail | `scripts/compare_pins.py`, runs/mvm_narrow_outline.rst section 3 |
 | Partition setup, func | no negative slack at SS | +41.7 ps (SS), +187.6 ps (TT), +242.5 ps (FF) | whole partition run, routed, extracted, commit e5c4e29 |
 | Partition hold | no negative slack at SS and FF | +32.5 ps (SS), +1.1 ps (FF) | same run |
@@ -50,9 +51,8 @@ typical-only memory views and are estimates.
 | Top own cells | about 16,000 (limit 32,000 x 1.5) | 29,619 | top synthesis |
 | Top SLVT share | at most 25% | 15.7% of the synthesized netlist | `scripts/check_slvt.py` |
 | Top clk_core WNS at placement, SS | within about 5% (-55 ps) | +24.9 ps after repair (clk_fab +153.6 ps), with views of an earlier partition placement | `make top-place`, commit b5b8246 |
-| Top timing after the clock tree | no negative slack | setup -48.2 ps, hold +6.0 ps after repair and legalization (placement parasitics, flow log), 8,014 hold buffers; run p before the floorplan changes: +1.0 ps, +11.8 ps | top run u, commit 98d312a |
-| Top routing | M2 to M7, no overflow | global routing converging: 9,755 units at the first pass, 182 after 10 extra iterations, 30 after 20, 8 after 30 (run p: 665,517 at the first pass, never converged); no detailed routing yet | top run u, commit 98d312a, runs/mvm_top_base_route.rst section 6 |
-| Top routing, trial on views of the partition's tree database | M2 to M7, no overflow | 10,950 units at the first pass, 242 after 10 extra iterations, 54 after 20, 27 after 30 (about 4.5 min an iteration); setup -53.3 ps, hold +5.4 ps after the tree, 8,242 hold buffers | trial top, commit 96304f9, runs/mvm_top_base_route.rst section 6.5 |
+| Top timing after the clock tree | no negative slack | setup -0.5 ps, hold +10.3 ps after repair (placement parasitics, early partition views, flow log), 5,860 hold buffers; at global-routing parasitics the clock arrives 190 to 415 ps later than estimated and its zones spread over 223 ps, so the tree is not balanced yet | top run v2, commit d0e382a, runs/mvm_top_base_route.rst sections 6.6 and 6.7 |
+| Top routing | M2 to M7, no overflow | global routing without overflow after 9 extra iterations (9 min 20 s, trial script, flow settings, early views); no detailed routing yet | top run v2, commit d0e382a, runs/mvm_top_base_route.rst section 6.6 |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, on the layout of commit e5c4e29; the layout that `make` builds now differs and has had no sign-off run (signoff/pending) | `signoff run signoff/mvm_partition.toml --record`, layout of commit e5c4e29 |
 | Sign-off, top | SIGNOFF PASS | not run (the top is not routed) | signoff/pending |
 
@@ -62,51 +62,57 @@ Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the
 design-review table (`doc/design_review.rst`), the Murphi protocol models
 (`make model`, `doc/protocol_models.rst`), the full-size RTL of both levels,
 the reference model and the top-level testbench, whose directed phases now
-catch every drawn mutant of both configurations, and the partition from RTL
-to GDS. The partition was routed again with a slew margin at global route
-(runs/mvm_partition_base_route.rst, section 5), which cleared the 95 scan
-enable pins over the slew limit. Its whole sign-off run (`signoff run signoff/mvm_partition.toml --record`, layout of commit e5c4e29) gives SIGNOFF PASS with 27 checks passed. Its views for the
-top (LEF and Liberty at three corners, one session each, from the routed
-database and its SPEF) are written by `make partition-views` and by the
-top's flow.
+catch every drawn mutant of both configurations. The partition was taken
+from RTL to GDS and signed off once, on the layout of commit e5c4e29
+(`signoff run signoff/mvm_partition.toml --record`: SIGNOFF PASS, 27
+checks), after a slew margin at global route had cleared 95 scan enable
+pins over the slew limit (runs/mvm_partition_base_route.rst, section 5).
+The layout that `make` builds now is a different one (below). The
+partition's views for the top (LEF and Liberty at three corners, one
+session each) are written by the top's flow, early ones from the
+clock-tree database and final ones from the routed database and its
+SPEF.
 
-Open: the top's routing. Two causes kept its global routing from
-converging (runs/mvm_top_base_route.rst, section 6). The router keeps back
-about half of the layer above a macro's topmost obstruction, so M6 over the
-partitions had half its tracks. The top's database therefore reads a
-routing abstract of the partition without its M5 obstruction and puts that
-obstruction back as a routing obstruction of the top over the same
-rectangle. Sign-off and integration read the full abstract. Placement
-repair's repeaters, which had been moved into the spine, are replaced by
-one repeater in each channel that a net crosses, so the lanes run over the
-partition rows on M6. The west strip is now 36 um (die 887.4 x 250 um) and
-its anchored cells are spread over its width. Global routing of run u was
-converging when this commit was made (8 units of overflow after 30 extra
-iterations, at about 4 min each), but that run was lost before it ended.
-Detailed routing, GDS, sign-off of the top, flat timing on final netlists
-and the IR split (`scripts/check_ir_split.py`) wait for it
-(signoff/pending). The design is not signed off.
+Open: the top's timing at global routing and everything after it. The
+top now reads early views of the partition (from its clock-tree database)
+up to its own tree and the final views (from the routed partition) from
+global routing on, so the top is built while the partition is routed
+(flow/mvm_top/config.mk). In run v2 the insert stage's control sits
+beside the insert pins and a cell over a partition leaves it by the edge
+that adds the least wire, which took the repair's repeaters out of the
+spine: after the tree setup is -0.5 ps and hold +10.3 ps with 5,860 hold
+buffers, and global routing ends without overflow after 9 extra
+iterations in 9 min 20 s, where the earlier placement kept 27 units after
+30 (runs/mvm_top_base_route.rst, section 6.6). At global-routing
+parasitics, though, clk_core arrives 190 to 415 ps later than the
+placement estimate on which the tree was balanced, and its zones spread
+over 223 ps; the trunk's repeater stages take about twice the estimate.
+A trial of the flow's global routing stage on the early views then read
+setup -122.5 ps and hold -144.6 ps (4,174 endpoints) and was stopped
+(section 6.7). The tree's trunk needs the upper layers (or a wider rule)
+and a balance measured on routed clock wires before the top is routed.
+Detailed routing, GDS, sign-off of the top, flat timing on final
+netlists and the IR split wait for it (signoff/pending). The design is
+not signed off.
 
-Rebuild: every result was built again from the committed files on an
-empty build folder. The partition that `make` now builds is not the
-layout of commit e5c4e29, whose sign-off passed. After the tree it has
-5,884 hold buffers (setup +135.2 ps, hold +7.4 ps, flow log) and at
-global route 464 slew buffers on 195 nets and 21 hold buffers, against
-940 hold buffers in the e5c4e29 run, which was routed from an earlier
-clock-tree database. Whether that database or the tool build on this
-machine accounts for the difference was not established. Its detailed
-routing took over three hours beside other runs (24,326 violations in
-the first iteration, 84 after the tenth) and was still running when
-this commit was made, so the rebuilt partition has had no sign-off run.
-A trial top on views of the partition's tree database
-(runs/mvm_top_base_route.rst, section 6.5) repeated run u's global
-routing (27 units after 30 extra iterations) and was used to test two
-placement changes for the spine beside P0 and P4, neither kept.
+Partition: every result was built again on an empty build folder. The
+partition that `make` builds is not the layout of commit e5c4e29, whose
+sign-off passed; its detailed routing stalls in two crowded spots (24,326
+violations in the first iteration, 153 after the fifth, 92 after the
+seventh, at 4 to 8 min an iteration). Detailed routing now stops at the
+10th iteration and flow/scripts/drc_repair.tcl rips up and routes again
+the nets of the violations that are left (at most three rounds).
+PARTITION_STATUS_PLACEHOLDER
 
 Narrowed outline: the outline files of both levels, the pin comparison
-(`make compare-pins`, `compare-pins-bad`) and the narrowed partition to
-global routing (53%, no overflow) are done (runs/mvm_narrow_outline.rst).
-Its detailed routing, sign-off and the narrowed top are not.
+(`make compare-pins`, `compare-pins-bad`) and the narrowed partition are
+done (runs/mvm_narrow_outline.rst). The narrowed partition is routed with
+no violation and its sign-off run passes 26 checks and fails one: 23 pins
+over the slew limit (worst 343.4 ps against 320 ps at SS). A repair of
+slew on the routed design (flow/scripts/eco_slew.tcl, not in the flow)
+was tried once and made the router read 843,189 violations; the miss
+stands in signoff/pending. The narrowed top has not run past its
+floorplan.
 
 RTL freeze: the RTL is frozen at commit b6085ad (rtl/ and models/ as of
 that commit). From then on an RTL change needs a reason from a report, a
@@ -118,11 +124,18 @@ review or a failing test, written in its commit message.
   obstruction is a routing obstruction of the top instead. The flow's final
   report deletes the top's routing obstructions before it writes the DEF,
   so the final DEF does not show that M5 is closed over the partitions.
-- After the top's clock tree, hold repair adds about 8,000 buffers, about
-  two thirds of them in the west strip (run t: 5,893 of 8,678). Each
-  request input gets two, because the lane registers are clocked about
-  50 ps after the registers' mean, against which the port budgets count.
-
+- After the top's clock tree, hold repair adds 5,860 buffers (run v2),
+  because the port budgets count from the registers' mean clock arrival
+  and input min delays are 0; the tree itself is balanced on the
+  placement estimate, which global routing shows to be wrong by up to
+  223 ps between zones (runs/mvm_top_base_route.rst, section 6.7).
+- The rule that stops the top's flow when the final partition abstract
+  differs from the early one (flow/mvm_top/config.mk) has not run yet:
+  no final view has been written since the views were split, and it has
+  not been seen to fail on a bad input.
+- flow/scripts/drc_repair.tcl keeps the result of its last round even if
+  that round left more violations than the one before; it then stops.
+  It has not yet run on a design with violations left.
 - The partition's hold slack at FF is +1.1 ps. Flat timing across the
   hierarchy may read a block's hold a few ps worse than the block alone,
   and it has not run on final netlists yet.
