@@ -20,7 +20,7 @@ TOP_RESULTS       = build/flow_top/results/asap7/mvm_top/$(OUTLINE)
         check-reset-x check-reset-x-bad check-slvt-synth check-slvt-final check-slvt-bad \
         check-ir-split check-ir-split-bad top-check-floorplan top-check-floorplan-bad coverage \
         flat-timing flat-timing-estimate flat-timing-bad check-scan-in-func check-scan-in-func-bad \
-        compare-pins compare-pins-bad
+        compare-pins compare-pins-bad compare-abstracts-bad
 
 all: partition-finish top-finish
 
@@ -143,6 +143,9 @@ compare-pins:
 
 compare-pins-bad:
 	tests/cases/compare_pins/run_bad.sh
+
+compare-abstracts-bad:
+	tests/cases/compare_abstracts/run_bad.sh
 
 ci:
 	scripts/ci.sh

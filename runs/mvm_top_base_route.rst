@@ -509,8 +509,20 @@ apart) takes 109 to 145 ps with output slews of 30 to 50 ps, where the
 placement estimate of v1's tree gave 56 to 69 ps for the same stages, and
 the repeater from the branch to a west-strip tap takes 187 ps. The trunk nets' wire capacitance is
 1.6 to 2.1 times the estimate (clk_core_trunk 72.6 fF against 44.2 fF,
-clk_core_branch_4 69.6 fF against 32.4 fF), so the routed trunk is longer
-than its Steiner estimate and lies on layers with more resistance than M7.
+clk_core_branch_4 69.6 fF against 32.4 fF). A third session
+(report_wire_length after global routing) gave the routed lengths:
+
+==========================  ====================  ========  ============================
+Net (driver)                Driver to next stage  Routed    M4, M5, M6, M7 (um)
+==========================  ====================  ========  ============================
+clk_core_feed_1             147 um                236 um    92, 58, 68, 18
+clk_core_trunk_west_1       150 um                311 um    97, 67, 71, 76
+clk_core_trunk (4 loads)    two ways from x 435   403 um    70, 20, 242, 72
+clk_core_branch_4 (17)      west end of the trunk 333 um    216, 108, 9, 0
+==========================  ====================  ========  ============================
+
+So the trunk runs along the spine with detours of up to twice its length,
+a third to half of it on M4 and M5 (20 and 19 ohm/um against M7's 12.5).
 The balance, built on the estimate, is then wrong by up to 223 ps, which
 is the hold and setup damage above. The top's tree needs its trunk on M6
 and M7 (or a wider rule) and its balance measured on routed clock wires;

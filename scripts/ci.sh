@@ -45,6 +45,7 @@ step reset_x_bad_input           make check-reset-x-bad
 step slvt_bad_input              make check-slvt-bad
 step ir_split_bad_input          make check-ir-split-bad
 step compare_pins_bad_input      make compare-pins-bad
+step compare_abstracts_bad_input make compare-abstracts-bad
 step partition_place             make partition-place
 step floorplan_check_bad_input   make check-floorplan-bad
 step early_partition             make early-partition

@@ -38,7 +38,7 @@ export SDC_FILE      = $(PROJECT_ROOT)/constraints/mvm_top_func.sdc
 #   views and takes up the early views' error in clock latency.
 # The pins and obstructions of the two abstracts must be the same, since
 # the top is placed on the early one; the rule of the final views stops
-# if they differ.
+# if they differ (scripts/compare_abstracts.sh).
 PARTITION_RESULTS     ?= $(PROJECT_ROOT)/build/flow/results/asap7/mvm_partition/$(OUTLINE)
 PARTITION_EARLY_ODB    = $(PARTITION_RESULTS)/4_cts.odb
 PARTITION_FINAL_ODB    = $(PARTITION_RESULTS)/6_final.odb
@@ -179,10 +179,7 @@ $(PARTITION_EARLY_VIEW_FILES) &: $(PARTITION_EARLY_ODB) $(FLOW_SCRIPTS)/top_part
 
 $(PARTITION_FINAL_VIEW_FILES) &: $(PARTITION_FINAL_ODB) $(FLOW_SCRIPTS)/top_partition_views.tcl $(PARTITION_EARLY_VIEW_FILES)
 	$(call write_partition_views,$(PARTITION_FINAL_ODB),$(PARTITION_FINAL_VIEWS))
-	for view in .lef _route.lef; do \
-	  cmp $(PARTITION_EARLY_VIEWS)/mvm_partition$$view $(PARTITION_FINAL_VIEWS)/mvm_partition$$view \
-	    || { echo "The final abstract mvm_partition$$view differs from the early one"; exit 1; }; \
-	done
+	$(PROJECT_ROOT)/scripts/compare_abstracts.sh $(PARTITION_EARLY_VIEWS) $(PARTITION_FINAL_VIEWS)
 
 # Global routing is the first stage that reads the final views.
 $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/5_1_grt.odb: $(PARTITION_FINAL_VIEW_FILES)

@@ -130,9 +130,9 @@ review or a failing test, written in its commit message.
   placement estimate, which global routing shows to be wrong by up to
   223 ps between zones (runs/mvm_top_base_route.rst, section 6.7).
 - The rule that stops the top's flow when the final partition abstract
-  differs from the early one (flow/mvm_top/config.mk) has not run yet:
-  no final view has been written since the views were split, and it has
-  not been seen to fail on a bad input.
+  differs from the early one (scripts/compare_abstracts.sh, seen to fail
+  on the cases of `make compare-abstracts-bad`) has not run on real views
+  yet: no final view has been written since the views were split.
 - flow/scripts/drc_repair.tcl keeps the result of its last round even if
   that round left more violations than the one before; it then stops.
   It has not yet run on a design with violations left.
@@ -183,6 +183,7 @@ and rumur (Debian package, for `make model` only).
 | `make flat-timing`, `flat-timing-estimate`, `flat-timing-bad` | flat timing of both levels in sta |
 | `make check-scan-in-func`, `check-scan-in-func-bad` | partition scan inputs reach only SI pins selected by scan_en, and the same asked of test_mode (must fail) |
 | `make compare-pins`, `compare-pins-bad` | kept pins of the base and narrowed tops compared, and the same on broken cases (must fail) |
+| `make compare-abstracts-bad` | the partition's final abstracts compared with early ones on broken cases (must fail); the top's flow runs scripts/compare_abstracts.sh on the real views |
 | `OUTLINE=narrow` | on any flow or sign-off target, the narrowed outline |
 
 The build folder is `build/`. Run records and layout pictures are in `runs/`.
