@@ -107,6 +107,11 @@ proc drc_nets {block violations margin} {
 set drc_block [ord::get_db_block]
 set drc_count [llength [drc_read $drc_report]]
 utl::info FLW 940 "drc_repair: $drc_count violations after detailed routing"
+# The routed design as the router left it, before any round
+if {$drc_count > 0} {
+  write_db $::env(RESULTS_DIR)/5_2_route_before_repair.odb
+  file copy -force $drc_report $::env(REPORTS_DIR)/5_route_drc_before_repair.rpt
+}
 for {set round 1} {$round <= $drc_rounds && $drc_count > 0} {incr round} {
   set nets [drc_nets $drc_block [drc_read $drc_report] $drc_margin]
   foreach net $nets {
