@@ -123,3 +123,67 @@ Slew violations (flow report)   95                  0
 ==============================  ==================  ==================
 
 The whole sign-off run of this layout is recorded in runs/signoff.csv.
+
+6 Rebuild on an Empty Build Folder
+==================================
+
+The build folder was empty at the start of two runs in a row, so the
+partition was built again from the committed files (eight threads,
+OR_SEED 7). The flow is deterministic here: both rebuilds gave the same
+figures up to detailed routing, and those differ from the run of
+e5c4e29 above, which was routed from an earlier clock-tree database.
+
+==============================  ==================
+Figure (flow logs)              Rebuild
+==============================  ==================
+Synthesis to the tree           about 20 min
+Hold buffers after the tree     5,884 (setup +135.2 ps, hold +7.4 ps)
+Global routing                  no overflow, 27 min with its repair
+Slew repair at global route     464 buffers on 195 nets
+Hold buffers at global route    21
+==============================  ==================
+
+Detailed routing with the flow's 64 iterations read 24,326, 6,210,
+4,868, 606, 201, 153, 96, 92, 86 and 84 violations in its first ten
+iterations (numbered 0 to 9), 4 to 8 min an iteration after the fourth, with the last ones
+in two crowded spots: around x 150 um at the pin edge (the insert
+inputs) and around x 70 to 90 um, y 70 to 80 um (the walk engine's
+context clocks). The run of the previous session was still iterating
+after four hours.
+
+The flow now stops detailed routing at the 10th iteration
+(DETAILED_ROUTE_END_ITERATION) and then runs flow/scripts/drc_repair.tcl
+in the same session. With that setting the router runs eleven
+iterations (numbered 0 to 10), and the last one ended with 26
+violations (Metal Spacing 10, Short 8, end-of-line rules 8, on M2 to M4;
+11 at x 150 um by the pin edge, 14 at x 70 to 90 um). Those eleven
+iterations took 1 h 50 min. drc_repair saved that database
+(5_2_route_before_repair.odb) and began its first round with 149 nets
+ripped up; the router's first iteration over them read 2,183 violations
+(11 min), then 200 after its fourth.
+
+After its sixth iteration the round still read 111 violations, against
+26 before it, and a round keeps its own result even when it is worse. The
+rounds are therefore off in the flow (DRC_REPAIR_ROUNDS = 0), and the
+partition that `make` builds is the database that the router left after
+its eleventh iteration, the one saved as 5_2_route_before_repair.odb in
+this run. That database was taken through fill, the final report and
+GDS in a folder of its own, with the flow's own stages, and signed off
+from a clean clone of commit cea8f31 (section 7).
+
+7 Third Whole Sign-Off
+======================
+
+``signoff run signoff/mvm_partition.toml --record -j 6`` on that layout
+(24 min) gave SIGNOFF FAIL with 24 checks passed and three failed:
+
+- routing: the router's violations (Short on M2 to M4, Metal Spacing on
+  M3 and M4, end-of-line rules on M2 and M3), at x 76 to 87 um, y 78 to
+  82 um (the walk engine's context clock nets) and at x 154 um, y 2 to
+  8 um by the pin edge;
+- drc: M4.AUX.3 and M4.S.1, two markers each, at x 80 um, y 79 to 81 um;
+- lvs: 6 shorts in the same two spots, three of them with VSS.
+
+Setup +111.8 ps and hold +9.3 ps (slack), no pin over the slew limit
+(electrical), IR drop, power (57.0 mW), gate-level simulation, bench,
+coverage and mutants passed. The figures are in runs/signoff.csv.

@@ -95,11 +95,17 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/partition_pre_grt.tcl
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 # Detailed routing of this floorplan stops improving after about ten
-# iterations (153 violations after the 5th, 96 after the 6th, 84 after
-# the 10th, in two crowded spots), and its later iterations took 4 to
-# 8 minutes each. It stops at the 10th, and post_detail_route.tcl rips
-# up and routes again what is left (drc_repair.tcl).
+# iterations (153 violations after the 6th, 84 after the 10th, in two
+# crowded spots), and its later iterations took 4 to 8 minutes each. With
+# DETAILED_ROUTE_END_ITERATION = 10 it runs eleven iterations (numbered 0
+# to 10) and the last left 26. post_detail_route.tcl counts what is left
+# and can rip it up and route it again (drc_repair.tcl). In its first
+# trial (runs/mvm_partition_base_route.rst, section 6) the router read
+# 2,183 violations in the round's first iteration and 111 after its
+# sixth, against 26 before the round, and a round keeps its own result,
+# so the rounds are off until they keep the better of the two.
 export DETAILED_ROUTE_END_ITERATION = 10
+export DRC_REPAIR_ROUNDS            = 0
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_detail_route.tcl
 export POST_FILLCELL_TCL     = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export GDS_ALLOW_EMPTY       = fake.*

@@ -8,13 +8,16 @@
 # violations that the router wrote, takes the wires off every net that a
 # violation names and every net of a cell that a violation touches, and
 # routes them again from their guides, with the rest of the design fixed.
-# Rounds stop at no violation, at DRC_REPAIR_ROUNDS, or when a round
-# leaves as many violations as the one before. The count stays in the
+# Rounds stop at no violation, at DRC_REPAIR_ROUNDS (0 unless set, so
+# that by default only the count is logged), or when a round leaves as
+# many violations as the one before. A round keeps its own result even
+# when it is worse; its first trial was (runs/mvm_partition_base_route.rst,
+# section 6). The count stays in the
 # report that the router writes; this script never clears a violation
 # itself, and the flow's own DRC report and sign-off judge the result.
 
 set drc_report  $::env(REPORTS_DIR)/5_route_drc.rpt
-set drc_rounds  [expr {[info exists ::env(DRC_REPAIR_ROUNDS)] ? $::env(DRC_REPAIR_ROUNDS) : 3}]
+set drc_rounds  [expr {[info exists ::env(DRC_REPAIR_ROUNDS)] ? $::env(DRC_REPAIR_ROUNDS) : 0}]
 set drc_iters   [expr {[info exists ::env(DRC_REPAIR_ITERATIONS)] ? $::env(DRC_REPAIR_ITERATIONS) : 20}]
 set drc_margin  0.2
 
@@ -108,7 +111,7 @@ set drc_block [ord::get_db_block]
 set drc_count [llength [drc_read $drc_report]]
 utl::info FLW 940 "drc_repair: $drc_count violations after detailed routing"
 # The routed design as the router left it, before any round
-if {$drc_count > 0} {
+if {$drc_count > 0 && $drc_rounds > 0} {
   write_db $::env(RESULTS_DIR)/5_2_route_before_repair.odb
   file copy -force $drc_report $::env(REPORTS_DIR)/5_route_drc_before_repair.rpt
 }

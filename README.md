@@ -53,7 +53,7 @@ typical-only memory views and are estimates.
 | Top clk_core WNS at placement, SS | within about 5% (-55 ps) | +24.9 ps after repair (clk_fab +153.6 ps), with views of an earlier partition placement | `make top-place`, commit b5b8246 |
 | Top timing after the clock tree | no negative slack | setup -0.5 ps, hold +10.3 ps after repair (placement parasitics, early partition views, flow log), 5,860 hold buffers; at global-routing parasitics the clock arrives 190 to 415 ps later than estimated and its zones spread over 223 ps, so the tree is not balanced yet | top run v2, commit d0e382a, runs/mvm_top_base_route.rst sections 6.6 and 6.7 |
 | Top routing | M2 to M7, no overflow | global routing without overflow after 9 extra iterations (9 min 20 s, trial script, flow settings, early views); no detailed routing yet | top run v2, commit d0e382a, runs/mvm_top_base_route.rst section 6.6 |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, on the layout of commit e5c4e29; the layout that `make` builds now differs and has had no sign-off run (signoff/pending) | `signoff run signoff/mvm_partition.toml --record`, layout of commit e5c4e29 |
+| Sign-off, partition | SIGNOFF PASS | layout that `make` builds now: SIGNOFF FAIL, 24 checks pass (setup +111.8 ps, hold +9.3 ps, no slew over), routing, drc and lvs fail on the router's 26 violations in two crowded spots; the earlier layout of commit e5c4e29 passed 27 checks | `signoff run signoff/mvm_partition.toml --record`, clean clone of commit cea8f31, runs/mvm_partition_base_route.rst sections 6 and 7 |
 | Sign-off, top | SIGNOFF PASS | not run (the top is not routed) | signoff/pending |
 
 ## State
@@ -101,8 +101,17 @@ sign-off passed; its detailed routing stalls in two crowded spots (24,326
 violations in the first iteration, 153 after the fifth, 92 after the
 seventh, at 4 to 8 min an iteration). Detailed routing now stops at the
 10th iteration and flow/scripts/drc_repair.tcl rips up and routes again
-the nets of the violations that are left (at most three rounds).
-PARTITION_STATUS_PLACEHOLDER
+the nets of the violations that are left; in its first trial that made
+more violations than it removed, so the rounds are off for now and the
+partition keeps the 26 violations of the router's last iteration
+(runs/mvm_partition_base_route.rst, section 6).
+Its whole sign-off run (from a clean clone of commit cea8f31, `signoff
+run signoff/mvm_partition.toml --record`) gives SIGNOFF FAIL with 24
+checks passed: setup +111.8 ps and hold +9.3 ps at SS, no slew pin over
+the limit, IR drop, power, gate-level simulation and mutants pass, and
+routing (the router's 26 violations), drc (M4 rules in the crowded spot
+at x 80 um) and lvs (6 shorts there and at x 154 um) fail
+(signoff/pending).
 
 Narrowed outline: the outline files of both levels, the pin comparison
 (`make compare-pins`, `compare-pins-bad`) and the narrowed partition are
@@ -134,8 +143,10 @@ review or a failing test, written in its commit message.
   on the cases of `make compare-abstracts-bad`) has not run on real views
   yet: no final view has been written since the views were split.
 - flow/scripts/drc_repair.tcl keeps the result of its last round even if
-  that round left more violations than the one before; it then stops.
-  It has not yet run on a design with violations left.
+  that round left more violations than the one before. In its one trial
+  on the base partition the router read 111 violations after six
+  iterations of the first round, against 26 before it, so its rounds are
+  off (DRC_REPAIR_ROUNDS = 0) and the partition keeps the router's 26.
 - The partition's hold slack at FF is +1.1 ps. Flat timing across the
   hierarchy may read a block's hold a few ps worse than the block alone,
   and it has not run on final netlists yet.
@@ -166,7 +177,7 @@ and rumur (Debian package, for `make model` only).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: everything that CI runs (`bash .ci/run` calls it), about 30 minutes |
+| `make ci` | the test command: everything that CI runs (`bash .ci/run` calls it), about 25 minutes |
 | `make bench` | lock, design and bench checks of the top |
 | `make mutants` | mutant check of the top's testbench |
 | `make model` | both Murphi models and their failing variants |
