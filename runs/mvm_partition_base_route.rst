@@ -182,7 +182,8 @@ from a clean clone of commit cea8f31 (section 7).
   82 um (the walk engine's context clock nets) and at x 154 um, y 2 to
   8 um by the pin edge;
 - drc: M4.AUX.3 and M4.S.1, two markers each, at x 80 um, y 79 to 81 um;
-- lvs: 6 shorts in the same two spots, three of them with VSS.
+- lvs: 6 shorts in the same two spots, one of them joining VSS to three
+  signal nets.
 
 Setup +111.8 ps and hold +9.3 ps (slack), no pin over the slew limit
 (electrical), IR drop, power (57.0 mW), gate-level simulation, bench,
