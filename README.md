@@ -98,13 +98,16 @@ not signed off.
 Partition: every result was built again on an empty build folder. The
 partition that `make` builds is not the layout of commit e5c4e29, whose
 sign-off passed; its detailed routing stalls in two crowded spots (24,326
-violations in the first iteration, 153 after the fifth, 92 after the
-seventh, at 4 to 8 min an iteration). Detailed routing now stops at the
-10th iteration and flow/scripts/drc_repair.tcl rips up and routes again
-the nets of the violations that are left; in its first trial that made
-more violations than it removed, so the rounds are off for now and the
-partition keeps the 26 violations of the router's last iteration
-(runs/mvm_partition_base_route.rst, section 6).
+violations in the first iteration, 153 after the sixth, 92 after the
+eighth, at 4 to 8 min an iteration). Detailed routing now stops after
+eleven iterations (26 violations left), and flow/scripts/drc_repair.tcl
+can rip up and route again the nets of the violations that are left. In
+its first trial a round still had 111 violations after six of its
+iterations, against 26 before it, so the rounds are off for now and the
+partition keeps the router's 26 (runs/mvm_partition_base_route.rst,
+section 6). The database signed off is the one the router left, taken
+through fill, the final report and GDS by the flow's own stages in a
+folder of its own.
 Its whole sign-off run (from a clean clone of commit cea8f31, `signoff
 run signoff/mvm_partition.toml --record`) gives SIGNOFF FAIL with 24
 checks passed: setup +111.8 ps and hold +9.3 ps at SS, no slew pin over
