@@ -163,7 +163,9 @@ ripped up; the router's first iteration over them read 2,183 violations
 (11 min), then 200 after its fourth.
 
 After its sixth iteration the round still read 111 violations, against
-26 before it, and a round keeps its own result even when it is worse. The
+26 before it, and a round keeps its own result even when it is worse.
+It ended its 20 iterations with 28 violations (drc_repair: round 1, 28
+violations, were 26), about 2 h after it began. The
 rounds are therefore off in the flow (DRC_REPAIR_ROUNDS = 0), and the
 partition that `make` builds is the database that the router left after
 its eleventh iteration, the one saved as 5_2_route_before_repair.odb in

@@ -102,8 +102,7 @@ violations in the first iteration, 153 after the sixth, 92 after the
 eighth, at 4 to 8 min an iteration). Detailed routing now stops after
 eleven iterations (26 violations left), and flow/scripts/drc_repair.tcl
 can rip up and route again the nets of the violations that are left. In
-its first trial a round still had 111 violations after six of its
-iterations, against 26 before it, so the rounds are off for now and the
+its first trial a round ended with 28 violations, against 26 before it, so the rounds are off for now and the
 partition keeps the router's 26 (runs/mvm_partition_base_route.rst,
 section 6). The database signed off is the one the router left, taken
 through fill, the final report and GDS by the flow's own stages in a
@@ -147,8 +146,8 @@ review or a failing test, written in its commit message.
   yet: no final view has been written since the views were split.
 - flow/scripts/drc_repair.tcl keeps the result of its last round even if
   that round left more violations than the one before. In its one trial
-  on the base partition the router read 111 violations after six
-  iterations of the first round, against 26 before it, so its rounds are
+  on the base partition the first round ended with 28 violations,
+  against 26 before it, so its rounds are
   off (DRC_REPAIR_ROUNDS = 0) and the partition keeps the router's 26.
 - The partition's hold slack at FF is +1.1 ps. Flat timing across the
   hierarchy may read a block's hold a few ps worse than the block alone,
