@@ -63,6 +63,39 @@ write_timing_model -library_name mvm_partition_$corner -cell_name mvm_partition 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/mvm_partition.lef
 
+  # The obstruction of each layer is the box round everything on it. The
+  # routed partition's M2 to M5 wires use the margin between its core and
+  # its north edge, up to y 118.625 um, where the clock-tree database
+  # reaches 117.743 um (compare_abstracts.sh on the views of the rebuilt
+  # partition of bdb5764). Every obstruction therefore spans the
+  # partition's full height, so that the early and final abstracts agree
+  # and the top never routes in that margin. The x extent stays as written,
+  # and compare_abstracts.sh still stops the flow if it moves.
+  set in  [open $views/mvm_partition.lef]
+  set lef [read $in]
+  close $in
+  if {![regexp {SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $lef -> size_x size_y]} {
+    error "top_partition_views: no SIZE in the abstract"
+  }
+  set out_lines {}
+  set in_obs 0
+  set spanned 0
+  foreach line [split $lef "\n"] {
+    if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
+    if {$in_obs && [regexp {^\s*END\s*$} $line]} { set in_obs 0 }
+    if {$in_obs && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> lead x1 y1 x2 y2]} {
+      set line "${lead}$x1 0 $x2 $size_y ;"
+      incr spanned
+    }
+    lappend out_lines $line
+  }
+  if {!$spanned} {
+    error "top_partition_views: the abstract has no obstruction"
+  }
+  set out [open $views/mvm_partition.lef w]
+  puts -nonewline $out [join $out_lines "\n"]
+  close $out
+
   # Routing abstract for the top's own database: the same, less its M5
   # obstruction, which top_keepouts.tcl puts back as a routing obstruction
   # of the top (see there for the reason). The M5 rectangle must equal one
