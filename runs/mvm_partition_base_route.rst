@@ -190,3 +190,55 @@ from a clean clone of commit cea8f31 (section 7).
 Setup +111.8 ps and hold +9.3 ps (slack), no pin over the slew limit
 (electrical), IR drop, power (57.0 mW), gate-level simulation, bench,
 coverage and mutants passed. The figures are in runs/signoff.csv.
+
+8 The Two Crowded Spots
+=======================
+
+The cells in the two spots were counted on the clock-tree database of the
+rebuild (4_cts.odb, an OpenROAD session of its own):
+
+- x 74 to 90 um, y 76 to 84 um: 385 cells on 63% of the area, among them
+  the 16 walk contexts' start clock gates (ICGx1) and 34 BUFx24 of their
+  trees. The global placement had put the 16 gates at x 97 to 107 um; the
+  tree builder moved each one to the middle of its 47 registers, and
+  since every context's start registers spread over the same region
+  (x 50 to 104 um, y 65 to 94 um), all 16 went to (75.9, 79.1) um. Their
+  16 trees have the same sink region and so the same shape, and their
+  first buffers and double-spaced root nets (the tree builder's default
+  rule) all start there. Most of the router's last violations name those
+  root nets (clknet_0_..._start_clk).
+- x 150 to 158 um, y 0 to 10 um, by the pin edge: 450 cells on 74% of the
+  area, 295 of them BUFx2, the hold buffers of the insert inputs.
+
+The partition flow now (a) builds the tree without a non-default rule
+(CTS_ARGS -apply_ndr none), (b) pads ICGx1 by 4 sites, BUFx24 by 2 and
+BUFx2 by 1 on each side in every legalisation after the tree
+(flow/scripts/partition_padding.tcl, sourced by partition_pre_cts.tcl and
+partition_pre_grt.tcl), and (c) repairs slew at global route with a margin
+of 30 in place of 20 (for the narrowed outline's miss,
+runs/mvm_narrow_outline.rst). After the tree the padding moved the 16
+gates only within the same 6 x 5 um (62% of the first spot's area against
+63%); the trial's routed result is in section 9.
+
+9 Trial of the Padded Flow
+==========================
+
+Both outlines were run from their committed placement (3_place.odb of the
+rebuild) through the flow of section 8, each in a build folder of its own,
+eight threads, OR_SEED 7.
+
+Base outline, after the tree: 5,887 hold buffers, setup +132.3 ps, hold
++7.94 ps (the rebuild: 5,884, +135.2 ps, +7.4 ps). Global routing without
+overflow (89 s), then slew repair with the margin of 30: 568 buffers on
+249 nets (was 464 on 195). The hold repair at global route then found 604
+endpoints (worst -23.6 ps, against 21 buffers in the rebuild) and was
+still running after more than an hour.
+
+Narrowed outline: global routing and its repair took about 10 min (587
+slew buffers on 249 nets, 337 hold buffers). Stopped after eleven
+iterations of detailed routing (27 min 47 s, the limit that then applied
+to both outlines), the router left 79 violations; the flow's final report
+on that layout read no pin over the slew limit (23 on the layout of
+section 4 of runs/mvm_narrow_outline.rst) and setup +45.6 ps. The limit is
+now the base outline's only, and the narrowed outline is being routed
+again from its global routing with the flow's iterations.

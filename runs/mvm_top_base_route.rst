@@ -533,6 +533,24 @@ the same measure. It gave every clock net no wire capacitance, and so
 clock arrivals 150 to 330 ps earlier than the estimate; those figures are
 void and were not used.
 
+6.8 Early and Final Abstracts
+-----------------------------
+
+The final views were written for the first time from the rebuilt routed
+partition (6_final.odb of bdb5764), with the flow's own rule. Its
+scripts/compare_abstracts.sh stopped the flow: every obstruction of the
+final abstract reached y 118.625 um against 117.743 um in the early one
+(one box a layer, x 1.08 to 204.984 um in both). The routed partition's
+wires use the margin between its core (to 117.72 um) and its north edge
+(118.8 um): its DEF has 159 M2, 124 M3, 17 M4 and 7 M5 routing
+statements above 117.743 um. The top is
+routed on the early abstract, so it could have routed in that margin over
+the partition's wires. flow/scripts/top_partition_views.tcl now stretches
+every obstruction over the partition's full height (0 to 118.8 um) and
+keeps the x extent, which compare_abstracts.sh still checks. With that,
+both abstracts agree (commit 8ce9c40, compare_abstracts: pass). The top's
+placement and tree of run v2 were built on the earlier abstract.
+
 7 Not Run
 =========
 

@@ -82,7 +82,10 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/connect_supplies.tcl
 # the tree is replaced by one that reads the SDC again.
 export PARTITION_SDC          = $(PROJECT_ROOT)/constraints/mvm_partition_flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels
+# No non-default rule on the tree: the 16 walk contexts' gated trees share
+# one region, and their double-spaced root nets left detailed routing with
+# shorts and spacing errors there (runs/mvm_partition_base_route.rst 7).
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels -apply_ndr none
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/partition_pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/partition_post_cts.tcl
 
@@ -94,17 +97,14 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/partition_post_cts.tcl
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/partition_pre_grt.tcl
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
-# Detailed routing of this floorplan stops improving after about ten
-# iterations (153 violations after the 6th, 84 after the 10th, in two
-# crowded spots), and its later iterations took 4 to 8 minutes each. With
-# DETAILED_ROUTE_END_ITERATION = 10 it runs eleven iterations (numbered 0
-# to 10) and the last left 26. post_detail_route.tcl counts what is left
-# and can rip it up and route it again (drc_repair.tcl). In its first
-# trial (runs/mvm_partition_base_route.rst, section 6) the router read
-# 2,183 violations in the round's first iteration and 111 after its
-# sixth, against 26 before the round, and a round keeps its own result,
-# so the rounds are off until they keep the better of the two.
-export DETAILED_ROUTE_END_ITERATION = 10
+# post_detail_route.tcl counts the router's violations and can rip them
+# up and route them again (drc_repair.tcl). In its first trial
+# (runs/mvm_partition_base_route.rst, section 6) the router read 2,183
+# violations in the round's first iteration and 111 after its sixth,
+# against 26 before the round, and a round keeps its own result, so the
+# rounds are off until they keep the better of the two. The base outline
+# stops detailed routing early (base.mk); the narrowed one runs the
+# flow's iterations to the end.
 export DRC_REPAIR_ROUNDS            = 0
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_detail_route.tcl
 export POST_FILLCELL_TCL     = $(FLOW_SCRIPTS)/connect_supplies.tcl

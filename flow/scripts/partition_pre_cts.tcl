@@ -24,3 +24,5 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 920 "[llength $::memory_clock_pins] memory clock pins taken off their nets."
+
+source [file join $::env(FLOW_SCRIPTS) partition_padding.tcl]
