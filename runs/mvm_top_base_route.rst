@@ -551,6 +551,31 @@ keeps the x extent, which compare_abstracts.sh still checks. With that,
 both abstracts agree (commit 8ce9c40, compare_abstracts: pass). The top's
 placement and tree of run v2 were built on the earlier abstract.
 
+6.9 Trial: Upper Clock Nets on M6 and M7
+----------------------------------------
+
+The trial script of section 6.7 was run again on run v2's tree database
+(four threads, on a machine shared with two partition runs) with the
+clock's layer range set to M6-M7 in place of M4-M7
+(set_routing_layers -clock). The global router holds a test for clock
+nets that are not leaves (GlobalRouter::isNonLeafClock in its binary), so
+the range is taken to bind the trunk and the upper tree nets and not the
+leaves; that was not checked net by net.
+
+- With the flow's 100 congestion iterations the router still had
+  overflow after 22 extra iterations (about 40 min of them; run v2 had
+  none after 9, in 9 min 20 s). Stopped.
+- With 5 iterations, each time they ended with overflow the router took
+  the non-default rule off one clock root net (GRT-0273) and began again:
+  11 nets in about 35 min. Stopped.
+
+No zone figures came out of either. Held to two layers, the upper clock
+nets crowd M6 and M7 along the spine, where the lanes and the insert bus
+run too, so the layer range is not changed. Still open: a balance
+measured on routed clock wires, for example by global routing inside the
+tree stage before top_clock_balance.tcl, and a tree without the
+non-default rule, which the router was dropping anyway.
+
 7 Not Run
 =========
 

@@ -38,7 +38,7 @@ typical-only memory views and are estimates.
 | Partition cells | about 23,000 (limit 46,000 x 1.5) | 29,719 synthesized, 38,343 routed | whole partition run, commit e5c4e29 |
 | Partition utilization | 51% at the floorplan | 50.0% after detailed placement, 55% routed | `make partition-place` and the flow's final report |
 | Narrowed partition utilization | near 54% at the floorplan | 53% (core 192.240 x 116.640 um) | `make partition-finish OUTLINE=narrow`, commit 96304f9, runs/mvm_narrow_outline.rst |
-| Sign-off, narrowed partition | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, electrical fails on slew (23 pins over 320 ps at SS, worst 343.4 ps; 26 at FF, worst 354.5 ps); drc, lvs, setup +103.0 ps and hold +9.8 ps pass (signoff/pending) | `signoff run signoff/mvm_partition.toml -D outline=narrow --record`, layout built with the partition flow of commit 4d80bd1, runs/mvm_narrow_outline.rst section 4 |
+| Sign-off, narrowed partition | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, electrical fails on slew (23 pins over 320 ps at SS, worst 343.4 ps; 26 at FF, worst 354.5 ps); drc, lvs, setup +103.0 ps and hold +9.8 ps pass (signoff/pending); with the flow of commit a1e35d2 the flow's final report reads no pin over the slew limit on a trial layout not yet routed clean | `signoff run signoff/mvm_partition.toml -D outline=narrow --record`, layout built with the partition flow of commit 4d80bd1, runs/mvm_narrow_outline.rst section 4; trial in runs/mvm_partition_base_route.rst section 9 |
 | Pin comparison of the outlines | north, south and west pins kept, east pins in order | pass on trial floorplans of both tops; the broken cases fail | `scripts/compare_pins.py`, runs/mvm_narrow_outline.rst section 3 |
 | Partition setup, func | no negative slack at SS | +41.7 ps (SS), +187.6 ps (TT), +242.5 ps (FF) | whole partition run, routed, extracted, commit e5c4e29 |
 | Partition hold | no negative slack at SS and FF | +32.5 ps (SS), +1.1 ps (FF) | same run |
@@ -53,7 +53,7 @@ typical-only memory views and are estimates.
 | Top clk_core WNS at placement, SS | within about 5% (-55 ps) | +24.9 ps after repair (clk_fab +153.6 ps), with views of an earlier partition placement | `make top-place`, commit b5b8246 |
 | Top timing after the clock tree | no negative slack | setup -0.5 ps, hold +10.3 ps after repair (placement parasitics, early partition views, flow log), 5,860 hold buffers; at global-routing parasitics the clock arrives 190 to 415 ps later than estimated and its zones spread over 223 ps, so the tree is not balanced yet | top run v2, commit d0e382a, runs/mvm_top_base_route.rst sections 6.6 and 6.7 |
 | Top routing | M2 to M7, no overflow | global routing without overflow after 9 extra iterations (9 min 20 s, trial script, flow settings, early views); no detailed routing yet | top run v2, commit d0e382a, runs/mvm_top_base_route.rst section 6.6 |
-| Sign-off, partition | SIGNOFF PASS | layout that `make` builds now: SIGNOFF FAIL, 24 checks pass (setup +111.8 ps, hold +9.3 ps, no slew over), routing, drc and lvs fail on the router's 26 violations in two crowded spots; the earlier layout of commit e5c4e29 passed 27 checks | `signoff run signoff/mvm_partition.toml --record`, clean clone of commit cea8f31, runs/mvm_partition_base_route.rst sections 6 and 7 |
+| Sign-off, partition | SIGNOFF PASS | layout that `make` built up to commit bdb5764: SIGNOFF FAIL, 24 checks pass (setup +111.8 ps, hold +9.3 ps, no slew over), routing, drc and lvs fail on the router's 26 violations in two crowded spots; the earlier layout of commit e5c4e29 passed 27 checks; the flow of commit a1e35d2 has no routed layout yet | `signoff run signoff/mvm_partition.toml --record`, clean clone of commit cea8f31, runs/mvm_partition_base_route.rst sections 6 and 7 |
 | Sign-off, top | SIGNOFF PASS | not run (the top is not routed) | signoff/pending |
 
 ## State
@@ -89,41 +89,55 @@ placement estimate on which the tree was balanced, and its zones spread
 over 223 ps; the trunk's repeater stages take about twice the estimate.
 A trial of the flow's global routing stage on the early views then read
 setup -122.5 ps and hold -144.6 ps (4,174 endpoints) and was stopped
-(section 6.7). The tree's trunk needs the upper layers (or a wider rule)
-and a balance measured on routed clock wires before the top is routed.
+(section 6.7). Holding the upper clock nets to M6 and M7 was tried
+(section 6.9): global routing then did not converge (overflow after 22
+extra iterations, about 40 min) and was stopped, so the layer range is
+unchanged. The balance still has to be measured on routed clock wires
+before the top is routed. The final views were written for the first
+time, from the rebuilt routed partition: scripts/compare_abstracts.sh
+stopped the flow because the routed partition's wires reach 0.9 um higher
+than the early abstract's obstructions, and the obstructions now span the
+partition's full height, after which both abstracts agree (commit
+8ce9c40, section 6.8).
 Detailed routing, GDS, sign-off of the top, flat timing on final
 netlists and the IR split wait for it (signoff/pending). The design is
 not signed off.
 
 Partition: every result was built again on an empty build folder. The
-partition that `make` builds is not the layout of commit e5c4e29, whose
-sign-off passed; its detailed routing stalls in two crowded spots (24,326
-violations in the first iteration, 153 after the sixth, 92 after the
-eighth, at 4 to 8 min an iteration). Detailed routing now stops after
-eleven iterations (26 violations left), and flow/scripts/drc_repair.tcl
-can rip up and route again the nets of the violations that are left. In
-its first trial a round ended with 28 violations, against 26 before it, so the rounds are off for now and the
-partition keeps the router's 26 (runs/mvm_partition_base_route.rst,
-section 6). The database signed off is the one the router left, taken
-through fill, the final report and GDS by the flow's own stages in a
-folder of its own.
-Its whole sign-off run (from a clean clone of commit cea8f31, `signoff
-run signoff/mvm_partition.toml --record`) gives SIGNOFF FAIL with 24
-checks passed: setup +111.8 ps and hold +9.3 ps at SS, no slew pin over
-the limit, IR drop, power, gate-level simulation and mutants pass, and
-routing (the router's 26 violations), drc (M4 rules in the crowded spot
-at x 80 um) and lvs (6 shorts there and at x 154 um) fail
-(signoff/pending).
+partition that `make` built up to commit bdb5764 is not the layout of
+commit e5c4e29, whose sign-off passed; its detailed routing stalled in two
+crowded spots and was stopped after eleven iterations with 26 violations
+(rip-up rounds of flow/scripts/drc_repair.tcl tried and off,
+runs/mvm_partition_base_route.rst section 6). Its whole sign-off run (from
+a clean clone of commit cea8f31) gives SIGNOFF FAIL with 24 checks passed:
+setup +111.8 ps and hold +9.3 ps at SS, no slew pin over the limit, IR
+drop, power, gate-level simulation and mutants pass, and routing (the
+router's 26 violations), drc (M4 rules in the crowded spot at x 80 um) and
+lvs (6 shorts there and at x 154 um) fail (signoff/pending). The cause of
+the two spots was then found on the tree database (section 8): the tree
+builder moved all 16 walk contexts' start clock gates to one point, with
+the first buffers and double-spaced root nets of their 16 trees, and the
+insert inputs' hold buffers filled 74% of an area by the pin edge. Commit
+a1e35d2 pads those cells in every legalisation after the tree, builds the
+tree without a non-default rule and repairs slew at global route with a
+margin of 30 (was 20). That flow has no routed base layout yet: in its
+trial the hold repair at global route found 604 endpoints (worst
+-23.6 ps) and was still running after an hour (section 9). The figures
+of the table come from the layouts of the earlier commits named there.
 
 Narrowed outline: the outline files of both levels, the pin comparison
 (`make compare-pins`, `compare-pins-bad`) and the narrowed partition are
-done (runs/mvm_narrow_outline.rst). The narrowed partition is routed with
-no violation and its sign-off run passes 26 checks and fails one: 23 pins
-over the slew limit (worst 343.4 ps against 320 ps at SS). A repair of
-slew on the routed design (flow/scripts/eco_slew.tcl, not in the flow)
-was tried once and made the router read 843,189 violations; the miss
-stands in signoff/pending. The narrowed top has not run past its
-floorplan.
+done (runs/mvm_narrow_outline.rst). The narrowed partition of commit
+4d80bd1 is routed with no violation and its sign-off run passes 26 checks
+and fails one: 23 pins over the slew limit (worst 343.4 ps against 320 ps
+at SS); that miss stands in signoff/pending. A repair of slew on the
+routed design (flow/scripts/eco_slew.tcl, not in the flow) was tried once
+and made the router read 843,189 violations. With the flow of commit
+a1e35d2 (slew margin 30) the flow's own final report read no pin over the
+limit, on a trial layout whose detailed routing had been stopped after
+eleven iterations with 79 violations (runs/mvm_partition_base_route.rst
+section 9); it is being routed again with the flow's iterations, and has
+no sign-off run yet. The narrowed top has not run past its floorplan.
 
 RTL freeze: the RTL is frozen at commit b6085ad (rtl/ and models/ as of
 that commit). From then on an RTL change needs a reason from a report, a
