@@ -112,15 +112,15 @@ in detailed routing and the hold margin stays at 15 ps.
 The following table compares the two routed partitions, from the flow's
 final reports.
 
-==============================  ==================  ==================
-Figure                          commit 03104db      commit e5c4e29
-==============================  ==================  ==================
-Slew repair at global route     203 nets, no margin 224 nets, 509 buffers
-Hold buffers at global route    1,015               940
-Detailed routing                75 min, 0 violations 70 min, 0 violations
-Setup WNS at SS (flow report)   +26.3 ps            +41.7 ps
-Slew violations (flow report)   95                  0
-==============================  ==================  ==================
+==============================  ====================  ====================
+Figure                          commit 03104db        commit e5c4e29
+==============================  ====================  ====================
+Slew repair at global route     203 nets, no margin   224 nets, 509 buffers
+Hold buffers at global route    1,015                 940
+Detailed routing                75 min, 0 violations  70 min, 0 violations
+Setup WNS at SS (flow report)   +26.3 ps              +41.7 ps
+Slew violations (flow report)   95                    0
+==============================  ====================  ====================
 
 The whole sign-off run of this layout is recorded in runs/signoff.csv.
 
@@ -206,7 +206,7 @@ rebuild (4_cts.odb, an OpenROAD session of its own):
   16 trees have the same sink region and so the same shape, and their
   first buffers and double-spaced root nets (the tree builder's default
   rule) all start there. Most of the router's last violations name those
-  root nets (clknet_0_..._start_clk).
+  root nets (``clknet_0_*_start_clk``).
 - x 150 to 158 um, y 0 to 10 um, by the pin edge: 450 cells on 74% of the
   area, 295 of them BUFx2, the hold buffers of the insert inputs.
 

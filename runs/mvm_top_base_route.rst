@@ -427,7 +427,7 @@ at 3 to 5 min an iteration, no faster than the flow's settings, and their
 final overflow was not read before this record was written.
 
 6.6 Run v: Insert Stage Anchored, Evacuation by Added Wire
----------------------------------------------------------
+----------------------------------------------------------
 
 The build folder was empty again at the start of this run. The top now
 reads early views of the partition (written from its 4_cts.odb) up to its
@@ -512,14 +512,14 @@ the repeater from the branch to a west-strip tap takes 187 ps. The trunk nets' w
 clk_core_branch_4 69.6 fF against 32.4 fF). A third session
 (report_wire_length after global routing) gave the routed lengths:
 
-==========================  ====================  ========  ============================
-Net (driver)                Driver to next stage  Routed    M4, M5, M6, M7 (um)
-==========================  ====================  ========  ============================
-clk_core_feed_1             147 um                236 um    92, 58, 68, 18
-clk_core_trunk_west_1       150 um                311 um    97, 67, 71, 76
-clk_core_trunk (4 loads)    two ways from x 435   403 um    70, 20, 242, 72
-clk_core_branch_4 (17)      west end of the trunk 333 um    216, 108, 9, 0
-==========================  ====================  ========  ============================
+==========================  ======================  ========  ============================
+Net (driver)                Driver to next stage    Routed    M4, M5, M6, M7 (um)
+==========================  ======================  ========  ============================
+clk_core_feed_1             147 um                  236 um    92, 58, 68, 18
+clk_core_trunk_west_1       150 um                  311 um    97, 67, 71, 76
+clk_core_trunk (4 loads)    two ways from x 435     403 um    70, 20, 242, 72
+clk_core_branch_4 (17)      west end of the trunk   333 um    216, 108, 9, 0
+==========================  ======================  ========  ============================
 
 So the trunk runs along the spine with detours of up to twice its length,
 a third to half of it on M4 and M5 (20 and 19 ohm/um against M7's 12.5).
@@ -575,6 +575,34 @@ run too, so the layer range is not changed. Still open: a balance
 measured on routed clock wires, for example by global routing inside the
 tree stage before top_clock_balance.tcl, and a tree without the
 non-default rule, which the router was dropping anyway.
+
+6.10 Trial: Clock Wires Estimated as Routed
+-------------------------------------------
+
+From the per-layer routed lengths of section 6.7, the two trunk stages
+carry 27.3 and 33.7 ohm and 0.286 and 0.357 fF per micron of their
+estimated length (M7's figures are 12.5 ohm and 0.147 fF). The tree stage
+of run v3 (the commit 8ce9c40 rebuild, the same as run v2 up to the tree:
+setup -0.5 ps, hold +10.3 ps after repair) was run again in a build folder
+of its own with the clock estimated at 30 ohm/um and 0.32 fF/um
+(top_rc.tcl, not committed), six threads.
+
+======================================  ====================  ====================
+Figure (flow log)                       Run v3                Trial
+======================================  ====================  ====================
+clk_core zones' mean arrival (SS)       672.2 to 694.4 ps     1,373.7 to 1,428.8 ps
+Delay buffers on the clock              361                   695
+Setup / hold before repair              -365.8 / -96.7 ps     -307.6 / -490.3 ps
+Setup / hold after repair               -0.5 / +10.3 ps       -141.7 / -368.6 ps
+Hold buffers                            5,860                 12
+clk_core setup skew (report)            376.6 ps              642.2 ps
+======================================  ====================  ====================
+
+The tree builder, given the heavier wire, built deeper zone trees, and
+the insertion doubled; the repair then inserted 12 hold buffers and left
+both setup and hold far off. The estimate stays at M7's figures. What
+remains is to keep the tree as it is built now and balance it on routed
+clock wires (global routing inside the tree stage, section 6.9).
 
 7 Not Run
 =========

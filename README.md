@@ -92,8 +92,12 @@ setup -122.5 ps and hold -144.6 ps (4,174 endpoints) and was stopped
 (section 6.7). Holding the upper clock nets to M6 and M7 was tried
 (section 6.9): global routing then did not converge (overflow after 22
 extra iterations, about 40 min) and was stopped, so the layer range is
-unchanged. The balance still has to be measured on routed clock wires
-before the top is routed. The final views were written for the first
+unchanged. Estimating the clock at the routed trunk's resistance and
+capacitance per micron (30 ohm/um, 0.32 fF/um) made the tree builder
+build deeper zone trees, doubled the insertion (1,374 to 1,429 ps) and
+left setup -141.7 ps and hold -368.6 ps after repair (section 6.10), so
+the estimate stays. The balance still has to be measured on routed clock
+wires before the top is routed. The final views were written for the first
 time, from the rebuilt routed partition: scripts/compare_abstracts.sh
 stopped the flow because the routed partition's wires reach 0.9 um higher
 than the early abstract's obstructions, and the obstructions now span the
