@@ -604,6 +604,39 @@ both setup and hold far off. The estimate stays at M7's figures. What
 remains is to keep the tree as it is built now and balance it on routed
 clock wires (global routing inside the tree stage, section 6.9).
 
+6.11 Trial: Balance on Routed Clock Wires
+-----------------------------------------
+
+top_post_cts.tcl can now global-route the placed tree in the tree stage
+with the routing stage's settings (TOP_ROUTED_CLOCK = 1), so that
+top_clock_balance.tcl measures the zones on global-routing parasitics and
+routes the delay buffers that it adds incrementally before each measure.
+The tree stage of run v3 was run so in a build folder of its own (six
+threads):
+
+==============================================  ========================
+Figure (flow log, global-routing parasitics)    Trial
+==============================================  ========================
+clk_core zones' mean arrival                    1,049.5 to 1,102.9 ps
+Partitions' clock against their target          7 to 74 ps late
+Delay buffers on the clock                      496
+clk_core registers' latency (report)            659.8 to 1,455.0 ps
+clk_fab registers' latency (report)             217.2 to 459.4 ps
+Setup / hold before repair                      -745.2 / -244.2 ps
+==============================================  ========================
+
+The zones' means now spread over 53 ps at routed parasitics (223 ps in
+section 6.7), but the registers inside the zones do not: the tree
+builder's zone trees and gated nets, built on the M7 estimate, spread
+over hundreds of picoseconds once routed (the latest, the insert
+stage's ins_data_held registers behind their gate, were 156 ps after
+the zones' mean already at the estimate in run v3). repair_design then
+stopped with EST-0104 (inconsistent parasitics state), so no repaired
+figures came out. The switch is off in the flow. Next: zone trees and
+gated nets that hold their skew once routed (their own estimate, upper
+layers or a wider rule for them), and the parasitics state for a repair
+in that stage.
+
 7 Not Run
 =========
 

@@ -146,6 +146,16 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/top_post_cts.tcl
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/top_pre_grt.tcl
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+# With TOP_ROUTED_CLOCK = 1 the tree stage global-routes the placed tree
+# with the same settings, so that its balance and repair read routed clock
+# wires (top_post_cts.tcl). Off: in its trial the balance evened out the
+# zones' means at routed parasitics, but the registers' arrivals still
+# spread over 795 ps, and repair_design stopped with EST-0104
+# (runs/mvm_top_base_route.rst 6.11).
+export TOP_ROUTED_CLOCK       = 0
+export TOP_CLOCK_ROUTE_PRE_TCL = $(PRE_GLOBAL_ROUTE_TCL)
+export TOP_CLOCK_ROUTE_LAYERS  = -signal $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) -clock $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export TOP_CLOCK_ROUTE_ARGS    = $(GLOBAL_ROUTE_ARGS)
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_detail_route.tcl
 export POST_FILLCELL_TCL     = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export ADDITIONAL_GDS        = $(PARTITION_RESULTS)/6_final.gds

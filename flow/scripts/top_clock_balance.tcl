@@ -23,6 +23,20 @@ set corner      slow
 set tolerance   8e-12
 
 # --------------------------------------------------------------- procs
+# Parasitics for the balance. top_post_cts.tcl global-routes the placed
+# tree first and sets ::top_routed_clock, and the balance then reads the
+# routed wires: the cells that it adds are routed incrementally before
+# each measure. Otherwise it reads the placement estimate.
+proc top_estimate {} {
+  if {[info exists ::top_routed_clock] && $::top_routed_clock} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
 proc sta_pin {iterm} {
   return [sta::find_pin "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
 }
@@ -113,7 +127,7 @@ if {![info exists ::clock_zones]} {
 set added 0
 for {set round 0} {$round < 4} {incr round} {
   for {set pass 0} {$pass < 2} {incr pass} {
-    estimate_parasitics -placement
+    top_estimate
     sta::worst_slack_cmd max
     set means [dict create]
     set latest [dict create]
@@ -155,7 +169,7 @@ for {set round 0} {$round < 4} {incr round} {
   }
   detailed_placement
 }
-estimate_parasitics -placement
+top_estimate
 sta::worst_slack_cmd max
 dict for {name entry} $means {
   lassign $entry clock mean
@@ -178,7 +192,7 @@ foreach kind {min max} {
   lappend paths $value
 }
 set insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0 * 1e-12}]
-estimate_parasitics -placement
+top_estimate
 sta::worst_slack_cmd max
 set mean [expr {[mean_clock_arrival clk_core $corner] * 1e-12}]
 set target [expr {$mean - $insertion}]
@@ -230,7 +244,7 @@ foreach entry $::partition_clock_pins {
 
 # Delay buffers ahead of each feed until its partition is on time
 for {set pass 0} {$pass < 6} {incr pass} {
-  estimate_parasitics -placement
+  top_estimate
   sta::worst_slack_cmd max
   set changed 0
   foreach entry $::partition_clock_pins {

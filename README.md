@@ -96,8 +96,13 @@ unchanged. Estimating the clock at the routed trunk's resistance and
 capacitance per micron (30 ohm/um, 0.32 fF/um) made the tree builder
 build deeper zone trees, doubled the insertion (1,374 to 1,429 ps) and
 left setup -141.7 ps and hold -368.6 ps after repair (section 6.10), so
-the estimate stays. The balance still has to be measured on routed clock
-wires before the top is routed. The final views were written for the first
+the estimate stays. The tree stage can now global-route the placed tree
+and balance the zones on routed wires (TOP_ROUTED_CLOCK, off): in its
+trial the zones' means came within 53 ps of each other at routed
+parasitics, but the registers inside the zones still spread from 660 to
+1,455 ps, and repair_design then stopped with EST-0104 (section 6.11).
+The zone trees themselves have to hold their skew once routed before the
+top is routed. The final views were written for the first
 time, from the rebuilt routed partition: scripts/compare_abstracts.sh
 stopped the flow because the routed partition's wires reach 0.9 um higher
 than the early abstract's obstructions, and the obstructions now span the
