@@ -242,3 +242,29 @@ on that layout read no pin over the slew limit (23 on the layout of
 section 4 of runs/mvm_narrow_outline.rst) and setup +45.6 ps. The limit is
 now the base outline's only, and the narrowed outline is being routed
 again from its global routing with the flow's iterations.
+
+10 Routed Result of the Padded Flow
+===================================
+
+The base outline's trial of section 9 went on to GDS. The hold repair at
+global route ended after 4,879 s with 10 hold buffers and RSZ-0064 (not
+every hold check within the 15 ps margin). Detailed routing, stopped
+after eleven iterations (33 min 43 s), read 25,836, 7,832, 6,832,
+1,451, 594, 318, 231, 148, 113, 95 and 73 violations (29 Short, 22 and 6
+end-of-line rules, 13 Metal Spacing, 3 cut spacing). Counted in 10 um
+squares of the router's report:
+
+- x 70 to 90 um, y 70 to 85 um (the walk contexts' clock gates): none;
+- y 0 to 10 um, by the pin edge: all 73, at x 150 to 160 um (33, the
+  insert inputs), x 40 to 60 um (36, the lane pins) and a few beside them.
+
+The flow's final report on that layout read setup -5.26 ps (TNS
+-8.86 ps, 2 endpoints, worst req_data[9] to req_data_q[9]), no hold
+violation, no pin over the slew limit, 55% utilization. So the tree
+without a non-default rule and the padded gates cleared the first spot,
+but the pin edge got worse (73 against 12 there before): the padding of
+the hold buffers and the larger slew repair (568 buffers against 464)
+crowd the rows by the pins further. The next step there is room by the
+pin edge (a lower placement density in the rows along it), judged at
+global routing. This layout has no sign-off run; the partition's
+sign-off figures remain those of section 7.

@@ -129,10 +129,12 @@ the first buffers and double-spaced root nets of their 16 trees, and the
 insert inputs' hold buffers filled 74% of an area by the pin edge. Commit
 a1e35d2 pads those cells in every legalisation after the tree, builds the
 tree without a non-default rule and repairs slew at global route with a
-margin of 30 (was 20). That flow has no routed base layout yet: in its
-trial the hold repair at global route found 604 endpoints (worst
--23.6 ps) and was still running after an hour (section 9). The figures
-of the table come from the layouts of the earlier commits named there.
+margin of 30 (was 20). Its routed base layout (section 10): the first
+spot is clear, but the pin edge is worse, with all 73 of the router's
+violations after eleven iterations there (12 before), setup -5.26 ps in
+the flow's final report, no slew pin over the limit; it has no sign-off
+run. Room by the pin edge is next. The figures of the table come from
+the layouts of the earlier commits named there.
 
 Narrowed outline: the outline files of both levels, the pin comparison
 (`make compare-pins`, `compare-pins-bad`) and the narrowed partition are
