@@ -240,8 +240,8 @@ iterations of detailed routing (27 min 47 s, the limit that then applied
 to both outlines), the router left 79 violations; the flow's final report
 on that layout read no pin over the slew limit (23 on the layout of
 section 4 of runs/mvm_narrow_outline.rst) and setup +45.6 ps. The limit is
-now the base outline's only, and the narrowed outline is being routed
-again from its global routing with the flow's iterations.
+now the base outline's only, and the narrowed outline was routed again
+from its global routing with the flow's iterations (section 11).
 
 10 Routed Result of the Padded Flow
 ===================================
@@ -268,3 +268,18 @@ crowd the rows by the pins further. The next step there is room by the
 pin edge (a lower placement density in the rows along it), judged at
 global routing. This layout has no sign-off run; the partition's
 sign-off figures remain those of section 7.
+
+11 Narrowed Outline with the Flow's Iterations
+==============================================
+
+The narrowed outline's trial of section 9 was routed again from its
+global routing with no iteration limit (eight threads, beside the base
+outline's routing and, at the end, a CI run). The router read 24,485,
+6,980, 6,184, 1,142, 547, 323, 237, 229, 227, 159 and 79 violations in
+iterations 0 to 10, 19 after the 13th, and then 5 to 9 from the 21st to
+the 52nd. Its 53rd iteration (stubborn tiles) had reached 40% after
+15 min when the run was stopped, 2 h 10 min after it began, so that it
+would not outlast the session. The layout of the flow of 4d80bd1 had
+routed clean after 64 iterations; this one has no routed result and no
+sign-off run, and the narrowed outline's sign-off figures remain those of
+runs/mvm_narrow_outline.rst section 4.

@@ -147,8 +147,10 @@ and made the router read 843,189 violations. With the flow of commit
 a1e35d2 (slew margin 30) the flow's own final report read no pin over the
 limit, on a trial layout whose detailed routing had been stopped after
 eleven iterations with 79 violations (runs/mvm_partition_base_route.rst
-section 9); it is being routed again with the flow's iterations, and has
-no sign-off run yet. The narrowed top has not run past its floorplan.
+section 9). Routed again with the flow's iterations, it held 5 to 9
+violations from the 21st to the 52nd iteration and was stopped during the
+53rd, 2 h 10 min in (section 11); it has no routed result and no sign-off
+run. The narrowed top has not run past its floorplan.
 
 RTL freeze: the RTL is frozen at commit b6085ad (rtl/ and models/ as of
 that commit). From then on an RTL change needs a reason from a report, a
