@@ -283,3 +283,15 @@ would not outlast the session. The layout of the flow of 4d80bd1 had
 routed clean after 64 iterations; this one has no routed result and no
 sign-off run, and the narrowed outline's sign-off figures remain those of
 runs/mvm_narrow_outline.rst section 4.
+
+12 Base Outline with the Flow's Iterations
+==========================================
+
+The base outline's trial of section 10 was routed again from its global
+routing with no iteration limit (eight threads). The router read 25,836,
+7,832, 6,832, 1,451, 594, 318, 231, 148, 113, 95 and 73 violations in
+iterations 0 to 10 (as in section 10), then 73, 48, 18, 9, 9, 2, 2, 2, 1,
+1 and none in its 22nd iteration (49 min 19 s in all). The flow's final
+report on that layout reads setup -5.27 ps (TNS -8.84 ps, 2 endpoints),
+no hold violation and no pin over the slew limit. The limit of eleven
+iterations is therefore off for the base outline too (base.mk).

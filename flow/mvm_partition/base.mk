@@ -12,11 +12,8 @@ export DIE_AREA  = 0     0     206.064 118.800
 
 export FLOORPLAN_UTILIZATION = 51
 
-# Detailed routing of this floorplan stopped improving after about ten
-# iterations (153 violations after the 6th, 84 after the 10th, in two
-# crowded spots), and its later iterations took 4 to 8 minutes each. With
-# DETAILED_ROUTE_END_ITERATION = 10 it runs eleven iterations (numbered 0
-# to 10). The narrowed outline, stopped there too, kept 79 violations
-# (runs/mvm_partition_base_route.rst, section 9), where it had routed
-# clean in 64 iterations before, so the limit is this outline's only.
-export DETAILED_ROUTE_END_ITERATION = 10
+# Detailed routing runs the flow's iterations. Before the padding of
+# flow/scripts/partition_padding.tcl it stalled in two crowded spots and
+# was stopped after eleven iterations (DETAILED_ROUTE_END_ITERATION = 10,
+# 26 violations left); with the padded flow it reached no violation in
+# its 22nd iteration (runs/mvm_partition_base_route.rst, section 12).

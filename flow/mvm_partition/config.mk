@@ -102,9 +102,7 @@ export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_ite
 # (runs/mvm_partition_base_route.rst, section 6) the router read 2,183
 # violations in the round's first iteration and 111 after its sixth,
 # against 26 before the round, and a round keeps its own result, so the
-# rounds are off until they keep the better of the two. The base outline
-# stops detailed routing early (base.mk); the narrowed one runs the
-# flow's iterations to the end.
+# rounds are off until they keep the better of the two.
 export DRC_REPAIR_ROUNDS            = 0
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_detail_route.tcl
 export POST_FILLCELL_TCL     = $(FLOW_SCRIPTS)/connect_supplies.tcl
