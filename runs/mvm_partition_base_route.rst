@@ -295,3 +295,23 @@ iterations 0 to 10 (as in section 10), then 73, 48, 18, 9, 9, 2, 2, 2, 1,
 report on that layout reads setup -5.27 ps (TNS -8.84 ps, 2 endpoints),
 no hold violation and no pin over the slew limit. The limit of eleven
 iterations is therefore off for the base outline too (base.mk).
+
+13 Fourth Whole Sign-Off
+========================
+
+``signoff run signoff/mvm_partition.toml --record -j 6`` on the layout of
+section 12, from a clean clone of commit b585a7b (about 17 min), gave
+SIGNOFF FAIL with 23 checks passed. routing, drc and lvs failed only on
+their pending rows, which no longer had anything to hold ("nothing fails
+under the pending row ...: remove the row"); the rows are removed. slack
+failed on setup at SS in func: -5.2 ps on 2 of 16,527 endpoints
+(req_data[9] and req_data[10] to req_data_q, 8.7 ps in all). That path
+runs from the input through six hold buffers and its input buffer (four
+of the hold buffers added by the hold repair at global route); the
+worst hold slack is +5.1 ps. Electrical (no slew pin over the limit), IR
+drop, power (57.2 mW), gate-level simulation, bench, coverage and mutants
+passed. The figures are in runs/signoff.csv, and the layout picture
+runs/mvm_partition_base_routed.png is of this layout's GDS
+(scripts/layout_png.py). The setup miss stands in signoff/pending; an ECO
+on the routed layout that takes one hold buffer off each of the two
+inputs, where hold allows it, is not done yet.

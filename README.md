@@ -15,7 +15,7 @@ result FIFOs, insert stream, pass-through and the eight partitions, 56 macros).
 
 ![Partition, base outline, routed](runs/mvm_partition_base_routed.png)
 
-*mvm_partition routed to GDS (layout of the flow of commit e5c4e29, signed off; picture by scripts/layout_png.py from its 6_final.gds): four delta banks along the
+*mvm_partition routed to GDS (layout of the flow of commit b585a7b, routed clean, SIGNOFF FAIL on 5.2 ps of setup; picture by scripts/layout_png.py from its 6_final.gds): four delta banks along the
 north edge with their pins facing the context array, the reorder and base
 stashes in the south corners below the outer banks, and the head table
 over a channel without rows just east of the lane pins. Most of the
@@ -53,7 +53,7 @@ typical-only memory views and are estimates.
 | Top clk_core WNS at placement, SS | within about 5% (-55 ps) | +24.9 ps after repair (clk_fab +153.6 ps), with views of an earlier partition placement | `make top-place`, commit b5b8246 |
 | Top timing after the clock tree | no negative slack | setup -0.5 ps, hold +10.3 ps after repair (placement parasitics, early partition views, flow log), 5,860 hold buffers; at global-routing parasitics the clock arrives 190 to 415 ps later than estimated and its zones spread over 223 ps, so the tree is not balanced yet | top run v2, commit d0e382a, runs/mvm_top_base_route.rst sections 6.6 and 6.7 |
 | Top routing | M2 to M7, no overflow | global routing without overflow after 9 extra iterations (9 min 20 s, trial script, flow settings, early views); no detailed routing yet | top run v2, commit d0e382a, runs/mvm_top_base_route.rst section 6.6 |
-| Sign-off, partition | SIGNOFF PASS | layout that `make` built up to commit bdb5764: SIGNOFF FAIL, 24 checks pass (setup +111.8 ps, hold +9.3 ps, no slew over), routing, drc and lvs fail on the router's 26 violations in two crowded spots; the earlier layout of commit e5c4e29 passed 27 checks; the flow of commit a1e35d2 has no routed layout yet | `signoff run signoff/mvm_partition.toml --record`, clean clone of commit cea8f31, runs/mvm_partition_base_route.rst sections 6 and 7 |
+| Sign-off, partition | SIGNOFF PASS | layout of the flow of commit b585a7b: SIGNOFF FAIL, 23 checks pass (routing, drc and lvs clean, hold +5.1 ps, no slew over, power 57.2 mW); slack fails on setup -5.2 ps at SS on 2 input paths (req_data[9], req_data[10]); the earlier layout of commit e5c4e29 passed 27 checks | `signoff run signoff/mvm_partition.toml --record`, clean clone of commit b585a7b, runs/mvm_partition_base_route.rst sections 12 and 13 |
 | Sign-off, top | SIGNOFF PASS | not run (the top is not routed) | signoff/pending |
 
 ## State
@@ -129,12 +129,16 @@ the first buffers and double-spaced root nets of their 16 trees, and the
 insert inputs' hold buffers filled 74% of an area by the pin edge. Commit
 a1e35d2 pads those cells in every legalisation after the tree, builds the
 tree without a non-default rule and repairs slew at global route with a
-margin of 30 (was 20). Its routed base layout (section 10): the first
-spot is clear, but the pin edge is worse, with all 73 of the router's
-violations after eleven iterations there (12 before), setup -5.26 ps in
-the flow's final report, no slew pin over the limit; it has no sign-off
-run. Room by the pin edge is next. The figures of the table come from
-the layouts of the earlier commits named there.
+margin of 30 (was 20). Stopped after eleven iterations, its base layout
+kept 73 violations by the pin edge (section 10); with the flow's
+iterations it routed clean in its 22nd iteration, and the limit is off
+(commit b585a7b, section 12). The whole sign-off run of that layout
+gives SIGNOFF FAIL with 23 checks passed: routing, drc and lvs are clean
+(their pending rows are removed), hold +5.1 ps, no slew pin over the
+limit, and slack fails on setup -5.2 ps at SS on two input paths
+(req_data[9] and req_data[10], six hold buffers each), which stands in
+signoff/pending (section 13). An ECO that takes a hold buffer off them is
+next.
 
 Narrowed outline: the outline files of both levels, the pin comparison
 (`make compare-pins`, `compare-pins-bad`) and the narrowed partition are
