@@ -54,9 +54,10 @@ partition-finish:
 
 # ---------------------------------------------------------------- top flow
 # The top reads the partition's early views (from its clock-tree database)
-# up to its own clock tree and the final views (from the routed partition)
-# from global routing on (flow/mvm_top/config.mk). Once `make partition-cts`
-# has run, `make partition-finish` and `make top-cts` can run side by side.
+# up to its placement and the final views (from the routed partition) in
+# the second balance that ends its tree stage and from global routing on
+# (flow/mvm_top/config.mk). Once `make partition-cts` has run,
+# `make partition-finish` and `make top-place` can run side by side.
 top-synth: partition-cts
 	$(TOP) synth
 
@@ -67,7 +68,7 @@ top-place: partition-cts
 	$(TOP) place
 	$(TOP) place_repair_timing
 
-top-cts: partition-cts
+top-cts: partition-finish
 	$(TOP) cts
 
 top-route: partition-finish

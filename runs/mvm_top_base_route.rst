@@ -637,6 +637,70 @@ gated nets that hold their skew once routed (their own estimate, upper
 layers or a wider rule for them), and the parasitics state for a repair
 in that stage.
 
+6.12 Run v5: Clock Gates Zoned at their Registers, Second Balance on Routed Wires
+---------------------------------------------------------------------------------
+
+The partition's clock-tree database changed with commit a1e35d2, so the
+top was built again from synthesis on new early views (run v4, commit
+56a1f97 flow, six threads). Their insertion is 182.5 ps at SS (279.0 ps
+in run p). After the tree and its repair v4 read setup -4.6 ps and hold
++6.7 ps with 6,126 hold buffers (flow log).
+
+A session of its own measured every register's clock arrival at SS on
+v4's tree database, first with the placement estimate, then after a
+global route with the routing stage's settings (four threads):
+
+==================================  ==================  ==================
+Registers' arrival (11,060)         Placement estimate  Global routing
+==================================  ==================  ==================
+v4: 10th, 50th, 90th percentile     590, 681, 688 ps    777, 1,007, 1,022 ps
+v4: latest                          802 ps              1,229 ps
+v5: 10th, 50th, 90th percentile     658, 680, 691 ps    826, 978, 994 ps
+v5: latest                          803 ps              1,125 ps
+==================================  ==================  ==================
+
+(the earliest, about 357 to 365 ps, are clk_fab's.) The latest in v4
+were g_side[4]'s ins_data_held registers (1,228 ps), whose clock ran from
+clk_core_tap_23 at x 815 um through two repeaters that the repair had put
+on the net (x 701 and 449 um) to the clock gate at x 193 um. The gate had
+been placed at x 815 um beside its enable logic and zoned there, and the
+tree builder then moved it 623 um to the middle of its registers. Five
+gates ended more than 60 um from their taps (g_side[4], [5] and [6]'s
+insert gates 623, 406 and 197 um, two request gates about 70 um).
+top_pre_cts.tcl now zones a clock gate at the middle of the pins that its
+gated net drives and moves it there before the tree (run v5); every gate
+then lies within 51 um of its tap. v5's repair after the tree read setup
+-3.2 ps and hold +6.7 ps with 5,841 hold buffers (-500.8 ps of setup
+before the repair: the enable paths now cross to the moved gates).
+
+The zones still arrive some 300 ps later at global-routing parasitics,
+by amounts that differ from zone to zone. The tree stage now ends, when
+TOP_GRT_BALANCE = 1, with top_grt_balance.tcl: the repaired design is
+global-routed with the routing stage's settings, the first balance's
+delay buffers and partition feeds are taken out, and top_clock_balance.tcl
+balances the zones and hangs the partitions again on routed clock wires
+and on the final views' insertion, routing what it adds incrementally.
+Run on v5's tree database with the final views of the b585a7b partition
+(a run script with the same code, six threads):
+
+==========================================  =========================
+Figure (global-routing parasitics, SS)      Second balance
+==========================================  =========================
+clk_core zones' mean arrival (35 zones)     1,005.5 to 1,040.7 ps
+clk_fab zones' mean arrival (10 zones)      454.2 to 480.4 ps
+Final views' insertion                      295.4 ps (early: 182.5 ps)
+Partitions' clock against the target        -5.9 to +8.0 ps
+Delay buffers on the clock                  469
+Worst setup / hold, before any repair       -194.2 / -113.1 ps
+==========================================  =========================
+
+The same code run at the start of the routing stage instead (its first
+version) balanced alike, but the stage's own repair_design then stopped
+with EST-0104 (inconsistent parasitics state), as in section 6.11; at the
+end of the tree stage no repair follows in the session. The routing stage
+was then run on that database (final views, six threads); its figures
+follow in section 6.13 when they are read.
+
 7 Not Run
 =========
 

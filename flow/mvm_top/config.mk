@@ -153,6 +153,12 @@ export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_ite
 # spread over 795 ps, and repair_design stopped with EST-0104
 # (runs/mvm_top_base_route.rst 6.11).
 export TOP_ROUTED_CLOCK       = 0
+# With TOP_GRT_BALANCE = 1 the tree stage ends by global-routing the
+# repaired design and balancing the clock again on routed wires and the
+# final views' insertion (top_grt_balance.tcl), so the tree stage then
+# waits for the routed partition's views.
+export TOP_GRT_BALANCE        = 1
+export TOP_BALANCE_VIEWS      = $(PARTITION_FINAL_VIEWS)
 export TOP_CLOCK_ROUTE_PRE_TCL = $(PRE_GLOBAL_ROUTE_TCL)
 export TOP_CLOCK_ROUTE_LAYERS  = -signal $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) -clock $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export TOP_CLOCK_ROUTE_ARGS    = $(GLOBAL_ROUTE_ARGS)
@@ -191,5 +197,9 @@ $(PARTITION_FINAL_VIEW_FILES) &: $(PARTITION_FINAL_ODB) $(FLOW_SCRIPTS)/top_part
 	$(call write_partition_views,$(PARTITION_FINAL_ODB),$(PARTITION_FINAL_VIEWS))
 	$(PROJECT_ROOT)/scripts/compare_abstracts.sh $(PARTITION_EARLY_VIEWS) $(PARTITION_FINAL_VIEWS)
 
-# Global routing is the first stage that reads the final views.
+# Global routing is the first stage that reads the final views, and the
+# tree stage's second balance reads their insertion.
 $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/5_1_grt.odb: $(PARTITION_FINAL_VIEW_FILES)
+ifeq ($(TOP_GRT_BALANCE),1)
+$(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/4_1_cts.odb: $(PARTITION_FINAL_VIEW_FILES)
+endif

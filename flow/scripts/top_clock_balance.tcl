@@ -180,7 +180,9 @@ utl::info FLW 944 "$added delay buffers ahead of the zones."
 # --------------------------------------------------------------- partitions
 # Insertion delay from the slow view, midway between its shortest and
 # longest clock path
-set view [open [file join $::env(PARTITION_VIEWS) mvm_partition_slow.lib]]
+# top_grt_balance.tcl names the final views' folder in ::top_balance_views.
+set views_dir [expr {[info exists ::top_balance_views] ? $::top_balance_views : $::env(PARTITION_VIEWS)}]
+set view [open [file join $views_dir mvm_partition_slow.lib]]
 set text [read $view]
 close $view
 set paths {}

@@ -106,3 +106,8 @@ if {$::top_routed_clock} {
 report_worst_slack -max
 report_worst_slack -min
 report_clock_skew
+
+# --------------------------------------------------------------- balance on routed wires
+if {[info exists ::env(TOP_GRT_BALANCE)] && $::env(TOP_GRT_BALANCE)} {
+  source [file join $::env(FLOW_SCRIPTS) top_grt_balance.tcl]
+}

@@ -111,6 +111,27 @@ proc medoid {points} {
   return $best
 }
 
+# A clock gate's place in the zones: the middle of the pins that its gated
+# net drives, where the tree builder moves it. Zoned where placement had
+# put it, beside its enable logic, g_side[4]'s insert gate hung on a tap
+# 623 um from the place that the tree builder gave it, and its registers
+# were clocked 450 ps after the zones' mean at global-routing parasitics
+# (runs/mvm_top_base_route.rst 6.12). The gate is moved there too, and
+# the tree stage legalizes it.
+proc gate_point {iterm} {
+  set inst [$iterm getInst]
+  set gclk [$inst findITerm GCLK]
+  if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} { return [pin_point $iterm] }
+  set points {}
+  foreach load [[$gclk getNet] getITerms] {
+    if {[$load isInputSignal]} { lappend points [pin_point $load] }
+  }
+  if {![llength $points]} { return [pin_point $iterm] }
+  lassign [medoid $points] x y
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  return [pin_point $iterm]
+}
+
 # --------------------------------------------------------------- zones and trunks
 set ::clock_zones {}
 set gated_nets {}
@@ -149,8 +170,12 @@ foreach clock {clk_core clk_fab} {
   set zones [dict create]
   foreach iterm [$root getITerms] {
     if {![$iterm isInputSignal]} continue
-    lassign [pin_point $iterm] x y
     set gate [string match ICG* [[[$iterm getInst] getMaster] getName]]
+    if {$gate} {
+      lassign [gate_point $iterm] x y
+    } else {
+      lassign [pin_point $iterm] x y
+    }
     set key [list [expr {($x - [$core xMin]) / $zone_size}] [expr {($y - [$core yMin]) / $zone_size}] $gate]
     dict lappend zones $key [list $x $y $iterm]
     set gclk [[$iterm getInst] findITerm GCLK]
