@@ -97,9 +97,12 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/partition_post_cts.tcl
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/partition_pre_grt.tcl
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
-# Before detailed routing, hold buffers are taken off paths that are below
-# a setup margin at SS where their hold slack allows (partition_eco.tcl).
-export PRE_DETAIL_ROUTE_TCL  = $(FLOW_SCRIPTS)/partition_eco.tcl
+# After detailed routing, hold buffers are taken off paths that are below
+# a setup margin at SS on the extracted wires where their hold slack
+# allows, and the merged nets are routed again (partition_eco.tcl, from
+# post_detail_route.tcl).
+export ECO_AFTER_ROUTE       = 1
+export ECO_ROUTE_PRE_TCL     = $(PRE_GLOBAL_ROUTE_TCL)
 export ECO_SETUP_MARGIN      = 20
 export ECO_HOLD_MARGIN       = 30
 # post_detail_route.tcl counts the router's violations and can rip them

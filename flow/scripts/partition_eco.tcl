@@ -1,34 +1,39 @@
 # ==========================================================================
-# partition_eco.tcl  Hold buffers taken off setup misses before detailed routing
+# partition_eco.tcl  Hold buffers taken off setup misses of the routed partition
 # ==========================================================================
-# Sourced before detailed routing (PRE_DETAIL_ROUTE_TCL) with the globally
-# routed design loaded. The hold repair at global routing can leave an
-# input path with more hold buffers than it needs: the base layout of
-# commit b585a7b missed setup by 5.2 ps at SS on req_data[9] and
-# req_data[10] at sign-off, each with six hold buffers, while their hold
-# slack at FF was +115 ps (runs/mvm_partition_base_route.rst 13, 14).
+# Sourced by post_detail_route.tcl (ECO_AFTER_ROUTE = 1) with the routed
+# design loaded, in the detailed-routing session, or as PRE_DETAIL_ROUTE_TCL
+# before detailed routing (ECO_AFTER_ROUTE = 0). The hold repair at global
+# routing can leave an input path with more hold buffers than it needs:
+# the base layout of commit b585a7b missed setup by 5.2 ps at SS on
+# req_data[9] and req_data[10] at sign-off, each with six hold buffers,
+# while their hold slack at FF was +115 ps
+# (runs/mvm_partition_base_route.rst 13, 14).
 #
-# Here the global routes are loaded from the database's guides
-# (global_route -start_incremental, with the routing stage's settings), and
-# on their parasitics, for each endpoint whose setup slack at the slow
-# corner is below ECO_SETUP_MARGIN, the hold buffers of its worst path are
-# taken off, the slowest first, until the path has gained that margin, as
-# long as the hold slack through each buffer taken stays at
-# ECO_HOLD_MARGIN or more at both corners after all the buffers taken on
-# that path (their delays are summed on the hold path through each). Only
-# a buffer whose output and every later stage of the path drive one load
-# is taken, so that no other endpoint loses hold. Incremental global
-# routing routes the merged nets, and detailed routing routes the design
-# as usual. On the guides of b585a7b's routing stage this estimate
-# read -6.0 ps of setup on req_data[9] (sign-off: -5.2 ps) and +117.8 ps
-# of hold at FF (sign-off: +115.0 ps); the placement estimate read +83.0
-# ps of setup, and a fresh global route +9.0 ps.
+# The global routes are loaded from the database's guides
+# (global_route -start_incremental). On the extracted wires (after
+# detailed routing) or on the global routes' parasitics (before it), for
+# each endpoint whose setup slack at the slow corner is below
+# ECO_SETUP_MARGIN, the hold buffers of its worst path are taken off, the
+# slowest first, until the path has gained that margin, as long as the
+# hold slack through each buffer taken stays at ECO_HOLD_MARGIN or more at
+# both corners after all the buffers taken on that path (their delays are
+# summed on the hold path through each). Only a buffer whose output and
+# every later stage of the path drive one load is taken, so that no other
+# endpoint loses hold. Incremental global routing routes the merged nets.
+# After detailed routing, their wires are then taken off and detailed
+# routing runs again in the same session; before it, detailed routing
+# follows as usual. On b585a7b's guides the global routes read -6.0 ps of
+# setup on req_data[9] and the extracted wires -5.3 ps (sign-off: -5.2
+# ps), and +117.8 ps of hold at FF (sign-off: +115.0 ps); the placement
+# estimate read +83.0 ps of setup, and a fresh global route +9.0 ps.
 # Nothing changes when no endpoint is below the margin.
 #
-# Not done after detailed routing: in a session of its own, detailed
-# routing of the routed design with three changed nets read 897,000
-# violations at 30% of its first iteration, as if every net were routed
-# again over its own wires (runs/mvm_partition_base_route.rst 14).
+# Detailed routing of the routed design in a session of its own, with
+# three changed nets, read 897,000 violations at 30% of its first
+# iteration, as if every net were routed again over its own wires
+# (runs/mvm_partition_base_route.rst 14), so the ECO after detailed routing
+# runs in the routing session.
 
 set eco_block         [ord::get_db_block]
 set eco_setup_margin  [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 20.0}]
@@ -119,13 +124,26 @@ proc eco_stage_delay {path name} {
 }
 
 # --------------------------------------------------------------- estimate
-source $::env(PRE_GLOBAL_ROUTE_TCL)
+# Before detailed routing the global routes' parasitics, after it the
+# extracted wires'. The routing stage clears PRE_GLOBAL_ROUTE_TCL, so the
+# configuration passes it as ECO_ROUTE_PRE_TCL.
+set eco_routed [expr {[info exists ::env(ECO_AFTER_ROUTE)] && $::env(ECO_AFTER_ROUTE)}]
+source $::env(ECO_ROUTE_PRE_TCL)
 global_route -start_incremental
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
+if {$eco_routed} {
+  set eco_spef $::env(RESULTS_DIR)/partition_eco.spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $eco_spef
+  read_spef $eco_spef
+  file delete $eco_spef
+} else {
+  estimate_parasitics -global_routing
+}
 
 set eco_ends [eco_endpoints slow $eco_setup_margin $eco_max_endpoints]
-utl::info FLW 960 "partition_eco: [llength $eco_ends] endpoints below $eco_setup_margin ps of setup slack at the slow corner (global-routing estimate)"
+utl::info FLW 960 "partition_eco: [llength $eco_ends] endpoints below $eco_setup_margin ps of setup slack at the slow corner ([expr {$eco_routed ? "extracted wires" : "global routes"}])"
 
 # --------------------------------------------------------------- choice
 set eco_taken {}
@@ -214,4 +232,15 @@ if {[llength $eco_taken]} {
 # loaded from the guides count overflow that the routing stage, which
 # allows none, did not report. Detailed routing judges the result.
 global_route -end_incremental -allow_congestion
+
+# After detailed routing, the merged nets lose their wires and detailed
+# routing runs again in this session with the flow's arguments, over the
+# routed design.
+if {$eco_routed && [llength $eco_taken]} {
+  foreach name [lsort -unique $nets] {
+    set wire [[$eco_block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  detailed_route {*}$::all_args
+}
 utl::metric_int "partition_eco__buffers_removed" [llength $eco_taken]
