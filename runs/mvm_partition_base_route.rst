@@ -315,3 +315,64 @@ runs/mvm_partition_base_routed.png is of this layout's GDS
 (scripts/layout_png.py). The setup miss stands in signoff/pending; an ECO
 on the routed layout that takes one hold buffer off each of the two
 inputs, where hold allows it, is not done yet.
+
+14 ECO on the Routed Layout, Fifth Whole Sign-Off
+=================================================
+
+The hold repair at global route had put more delay on req_data[9] and
+req_data[10] than hold needs: at sign-off their hold slack at FF was
++115.0 and +117.9 ps, while setup at SS missed by 5.2 and 3.5 ps.
+flow/scripts/partition_eco.tcl takes hold buffers off such paths. It
+loads the global routes from the database's guides
+(global_route -start_incremental, which took 2 s and left every guide as
+it was), chooses on the parasitics at hand, moves each chosen buffer's
+loads to its input net, deletes the buffer and routes the merged net
+incrementally. Its choice: for each endpoint below 20 ps of setup slack
+at SS, the hold buffers of its worst path, slowest first, until the path
+has gained 20 ps, as long as the hold slack through each buffer taken
+stays 30 ps or more at both corners. Three places to run it were tried,
+all from the routing stage's database of section 12 (eight threads):
+
+- In a session of its own on the routed database (extracted wires): it
+  chose one buffer on req_data[9], req_data[10] and ins_data[34] (setup
+  -5.3, -3.6 and +4.7 ps). Detailed routing then read 897,000 violations
+  at 30% of its first iteration, as if every net were routed again over
+  its own wires; with the guides of every other net taken off first,
+  897,000 as well. Stopped both times.
+- Before detailed routing, on the global routes' parasitics
+  (PRE_DETAIL_ROUTE_TCL): they read setup -6.0 ps on req_data[9] (the
+  placement estimate +83.0 ps, a fresh global route +9.0 ps), and one
+  buffer came off each input. The incremental routing stopped with
+  GRT-0116 (congestion) unless allowed to end with it. Detailed routing
+  from the start held one M3 spacing violation from its 31st to its 43rd
+  iteration and was stopped.
+- After detailed routing, in the same session (post_detail_route.tcl,
+  ECO_AFTER_ROUTE = 1), which the flow now does: the router repeated the
+  clean route of section 12 (0 violations in its 22nd iteration, 46 min),
+  the ECO read the extracted wires and took the same three buffers off,
+  and the second detailed routing read 13, 5, 3, 2, 2 and 0 violations
+  (the stage took 54 min 27 s in all).
+
+The layout was taken through fill, the final report (worst setup +24.0
+ps, no negative slack) and GDS with the flow's own stages, and signed off
+from a clean clone of commit a864e92 (``signoff run
+signoff/mvm_partition.toml --record -j 6``, about 19 min): SIGNOFF PASS,
+27 checks passed (not applicable: frozen, antenna, rebuilt, levels,
+goals, faults, record). Setup slack is +24.9 ps (req_data[115] at SS),
+hold +5.1 ps, power 57.2 mW. The three paths now read:
+
+===================  ====================  ====================
+Endpoint             Setup at SS           Hold at FF
+===================  ====================  ====================
+req_data_q[9]        -5.2 to +110.0 ps     +115.0 to +58.3 ps
+req_data_q[10]       -3.5 to +119.5 ps     +117.9 to +57.5 ps
+ins_data_q[34]       +141.5 ps (after)     +52.5 ps (after)
+===================  ====================  ====================
+
+A buffer's hold loss at FF came out larger than the choice's estimate
+(about 57 ps against 38 to 44 ps), since the merged net drives its load
+through the removed buffer's wire; the 30 ps margin held. The figures
+are in runs/signoff.csv, and runs/mvm_partition_base_routed.png is
+drawn from this layout's GDS (scripts/layout_png.py). Not done with
+this flow: the narrowed outline.
+

@@ -3,18 +3,18 @@ mvm_partition-base,bench_cycles,16550
 mvm_partition-base,bench_rows_per_kcycle,7983.7
 mvm_partition-base,bench_window_end_ns,18327.1
 mvm_partition-base,bench_window_start_ns,7217.1
-mvm_partition-base,cell_area_um2,6128.69
+mvm_partition-base,cell_area_um2,6128.47
 mvm_partition-base,core_area_um2,23783.4
 mvm_partition-base,die_area_um2,24480.4
 mvm_partition-base,excepted_endpoints,0
 mvm_partition-base,exceptions,1
 mvm_partition-base,hold_slack_ns,0.005055
 mvm_partition-base,period_ns,1.111
-mvm_partition-base,power_mw,57.2247
-mvm_partition-base,setup_slack_ns,-0.005195
+mvm_partition-base,power_mw,57.2206
+mvm_partition-base,setup_slack_ns,0.024946
 mvm_partition-base,synth_cells,29719
 mvm_partition-base,timed_endpoints,33222
-mvm_partition-base,wire_length_um,416762
+mvm_partition-base,wire_length_um,416407
 mvm_partition-narrow,bench_cycles,16550
 mvm_partition-narrow,bench_rows_per_kcycle,7983.7
 mvm_partition-narrow,bench_window_end_ns,18327.1

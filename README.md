@@ -15,7 +15,7 @@ result FIFOs, insert stream, pass-through and the eight partitions, 56 macros).
 
 ![Partition, base outline, routed](runs/mvm_partition_base_routed.png)
 
-*mvm_partition routed to GDS (layout of the flow of commit b585a7b, routed clean, SIGNOFF FAIL on 5.2 ps of setup; picture by scripts/layout_png.py from its 6_final.gds): four delta banks along the
+*mvm_partition routed to GDS (layout of the flow of commit 233047c, SIGNOFF PASS from a clean clone of commit a864e92; picture by scripts/layout_png.py from its 6_final.gds): four delta banks along the
 north edge with their pins facing the context array, the reorder and base
 stashes in the south corners below the outer banks, and the head table
 over a channel without rows just east of the lane pins. Most of the
@@ -40,20 +40,20 @@ typical-only memory views and are estimates.
 | Narrowed partition utilization | near 54% at the floorplan | 53% (core 192.240 x 116.640 um) | `make partition-finish OUTLINE=narrow`, commit 96304f9, runs/mvm_narrow_outline.rst |
 | Sign-off, narrowed partition | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, electrical fails on slew (23 pins over 320 ps at SS, worst 343.4 ps; 26 at FF, worst 354.5 ps); drc, lvs, setup +103.0 ps and hold +9.8 ps pass (signoff/pending); with the flow of commit a1e35d2 the flow's final report reads no pin over the slew limit on a trial layout not yet routed clean | `signoff run signoff/mvm_partition.toml -D outline=narrow --record`, layout built with the partition flow of commit 4d80bd1, runs/mvm_narrow_outline.rst section 4; trial in runs/mvm_partition_base_route.rst section 9 |
 | Pin comparison of the outlines | north, south and west pins kept, east pins in order | pass on trial floorplans of both tops; the broken cases fail | `scripts/compare_pins.py`, runs/mvm_narrow_outline.rst section 3 |
-| Partition setup, func | no negative slack at SS | +41.7 ps (SS), +187.6 ps (TT), +242.5 ps (FF) | whole partition run, routed, extracted, commit e5c4e29 |
-| Partition hold | no negative slack at SS and FF | +32.5 ps (SS), +1.1 ps (FF) | same run |
-| Partition clock slew | at most 60 ps at TT | 35.9 ps | same run |
-| Partition IR drop | 1% (the partition's share of 3%) | 0.41% | same run |
-| Partition slew limit | Liberty's 320 ps | no pin over | same run (was 95 SE pins over at commit 03104db) |
+| Partition setup, func | no negative slack at SS | +24.9 ps (SS), +141.4 ps (TT), +204.7 ps (FF) | sign-off of the layout of commit 233047c, clean clone of commit a864e92 |
+| Partition hold | no negative slack at SS and FF | +32.2 ps (SS), +16.6 ps (TT), +5.1 ps (FF) | same run |
+| Partition clock slew | at most 60 ps at TT | 35.4 ps | same run |
+| Partition IR drop | 1% (the partition's share of 3%) | 0.40% (VDD), 0.35% (VSS) | same run |
+| Partition slew limit | Liberty's 320 ps | no pin over | same run |
 | Partition DRC, LVS | clean | clean | same run |
 | Partition SLVT share | at most 25% | 0% | `scripts/check_slvt.py` on the synthesized netlist |
 | Partition scan | 8 chains, shift through every chain | 8 x 982 flops, passes on the routed netlist of e5c4e29 | `make partition-scan-sim` |
 | Top own cells | about 16,000 (limit 32,000 x 1.5) | 29,619 | top synthesis |
 | Top SLVT share | at most 25% | 15.7% of the synthesized netlist | `scripts/check_slvt.py` |
 | Top clk_core WNS at placement, SS | within about 5% (-55 ps) | +24.9 ps after repair (clk_fab +153.6 ps), with views of an earlier partition placement | `make top-place`, commit b5b8246 |
-| Top timing after the clock tree | no negative slack | setup -0.5 ps, hold +10.3 ps after repair (placement parasitics, early partition views, flow log), 5,860 hold buffers; at global-routing parasitics the clock arrives 190 to 415 ps later than estimated and its zones spread over 223 ps, so the tree is not balanced yet | top run v2, commit d0e382a, runs/mvm_top_base_route.rst sections 6.6 and 6.7 |
-| Top routing | M2 to M7, no overflow | global routing without overflow after 9 extra iterations (9 min 20 s, trial script, flow settings, early views); no detailed routing yet | top run v2, commit d0e382a, runs/mvm_top_base_route.rst section 6.6 |
-| Sign-off, partition | SIGNOFF PASS | layout of the flow of commit b585a7b: SIGNOFF FAIL, 23 checks pass (routing, drc and lvs clean, hold +5.1 ps, no slew over, power 57.2 mW); slack fails on setup -5.2 ps at SS on 2 input paths (req_data[9], req_data[10]); the earlier layout of commit e5c4e29 passed 27 checks | `signoff run signoff/mvm_partition.toml --record`, clean clone of commit b585a7b, runs/mvm_partition_base_route.rst sections 12 and 13 |
+| Top timing after the clock tree | no negative slack | run v5: setup -3.2 ps, hold +6.7 ps after repair (placement parasitics, early views), 5,841 hold buffers; the second balance on routed wires then brings clk_core's zones within 35 ps and the partitions within 8 ps of their target, and reads setup -194.2 ps and hold -113.1 ps before the routing stage's repair | top run v5 (flow of commit 04dfcd6), runs/mvm_top_base_route.rst section 6.12 |
+| Top routing | M2 to M7, no overflow | run v5's routing stage (final views): global routing without overflow after 10 extra iterations (9 min 44 s); its repair had not ended when this table was written; no detailed routing yet | top run v5, runs/mvm_top_base_route.rst section 6.12 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +24.9 ps, hold +5.1 ps, routing, drc and lvs clean, no slew over, power 57.2 mW (layout of the flow of commit 233047c, with the ECO after detailed routing) | `signoff run signoff/mvm_partition.toml --record`, clean clone of commit a864e92, runs/mvm_partition_base_route.rst section 14 |
 | Sign-off, top | SIGNOFF PASS | not run (the top is not routed) | signoff/pending |
 
 ## State
@@ -73,72 +73,51 @@ session each) are written by the top's flow, early ones from the
 clock-tree database and final ones from the routed database and its
 SPEF.
 
-Open: the top's timing at global routing and everything after it. The
-top now reads early views of the partition (from its clock-tree database)
-up to its own tree and the final views (from the routed partition) from
-global routing on, so the top is built while the partition is routed
-(flow/mvm_top/config.mk). In run v2 the insert stage's control sits
-beside the insert pins and a cell over a partition leaves it by the edge
-that adds the least wire, which took the repair's repeaters out of the
-spine: after the tree setup is -0.5 ps and hold +10.3 ps with 5,860 hold
-buffers, and global routing ends without overflow after 9 extra
-iterations in 9 min 20 s, where the earlier placement kept 27 units after
-30 (runs/mvm_top_base_route.rst, section 6.6). At global-routing
-parasitics, though, clk_core arrives 190 to 415 ps later than the
-placement estimate on which the tree was balanced, and its zones spread
-over 223 ps; the trunk's repeater stages take about twice the estimate.
-A trial of the flow's global routing stage on the early views then read
-setup -122.5 ps and hold -144.6 ps (4,174 endpoints) and was stopped
-(section 6.7). Holding the upper clock nets to M6 and M7 was tried
-(section 6.9): global routing then did not converge (overflow after 22
-extra iterations, about 40 min) and was stopped, so the layer range is
-unchanged. Estimating the clock at the routed trunk's resistance and
-capacitance per micron (30 ohm/um, 0.32 fF/um) made the tree builder
-build deeper zone trees, doubled the insertion (1,374 to 1,429 ps) and
-left setup -141.7 ps and hold -368.6 ps after repair (section 6.10), so
-the estimate stays. The tree stage can now global-route the placed tree
-and balance the zones on routed wires (TOP_ROUTED_CLOCK, off): in its
-trial the zones' means came within 53 ps of each other at routed
-parasitics, but the registers inside the zones still spread from 660 to
-1,455 ps, and repair_design then stopped with EST-0104 (section 6.11).
-The zone trees themselves have to hold their skew once routed before the
-top is routed. The final views were written for the first
-time, from the rebuilt routed partition: scripts/compare_abstracts.sh
-stopped the flow because the routed partition's wires reach 0.9 um higher
-than the early abstract's obstructions, and the obstructions now span the
-partition's full height, after which both abstracts agree (commit
-8ce9c40, section 6.8).
-Detailed routing, GDS, sign-off of the top, flat timing on final
-netlists and the IR split wait for it (signoff/pending). The design is
-not signed off.
+Open: the top from its routing stage on. The top reads early views of
+the partition (from its clock-tree database) up to its placement and
+the final views (from the routed partition) from the end of its tree
+stage on (flow/mvm_top/config.mk). Earlier runs (v2, v3) met timing on the
+placement estimate after the tree, but at global-routing parasitics
+clk_core arrived 190 to 415 ps later and its zones spread over 223 ps
+(runs/mvm_top_base_route.rst 6.7); upper clock layers, a heavier clock
+estimate and a balance inside the tree stage were tried and not kept
+(6.9 to 6.11). Run v5 (commit 04dfcd6) found and fixed the latest
+registers' cause: three insert clock gates had been zoned beside their
+enable logic and moved by the tree builder up to 623 um to their
+registers, on long repaired nets (1,229 ps at routed parasitics); a gate
+is now zoned and placed at its registers. The tree stage then ends with a
+second balance on global-routed clock wires and the final views'
+insertion (top_grt_balance.tcl): clk_core's zones lie within 35 ps,
+the partitions' clocks within 8 ps of their target, and before the
+routing stage's repair setup reads -194.2 ps and hold -113.1 ps (section
+6.12). The same balance at the start of the routing stage made the
+stage's repair stop with EST-0104. Run v5's routing stage (final views of
+the b585a7b partition) routed globally without overflow; its repair had
+not finished when this was written. Detailed routing, GDS, sign-off of
+the top, flat timing on final netlists and the IR split wait for it
+(signoff/pending). The top is not signed off.
 
-Partition: every result was built again on an empty build folder. The
-partition that `make` built up to commit bdb5764 is not the layout of
-commit e5c4e29, whose sign-off passed; its detailed routing stalled in two
-crowded spots and was stopped after eleven iterations with 26 violations
-(rip-up rounds of flow/scripts/drc_repair.tcl tried and off,
-runs/mvm_partition_base_route.rst section 6). Its whole sign-off run (from
-a clean clone of commit cea8f31) gives SIGNOFF FAIL with 24 checks passed:
-setup +111.8 ps and hold +9.3 ps at SS, no slew pin over the limit, IR
-drop, power, gate-level simulation and mutants pass, and routing (the
-router's 26 violations), drc (M4 rules in the crowded spot at x 80 um) and
-lvs (6 shorts there and at x 154 um) fail (signoff/pending). The cause of
-the two spots was then found on the tree database (section 8): the tree
-builder moved all 16 walk contexts' start clock gates to one point, with
-the first buffers and double-spaced root nets of their 16 trees, and the
-insert inputs' hold buffers filled 74% of an area by the pin edge. Commit
-a1e35d2 pads those cells in every legalisation after the tree, builds the
-tree without a non-default rule and repairs slew at global route with a
-margin of 30 (was 20). Stopped after eleven iterations, its base layout
-kept 73 violations by the pin edge (section 10); with the flow's
-iterations it routed clean in its 22nd iteration, and the limit is off
-(commit b585a7b, section 12). The whole sign-off run of that layout
-gives SIGNOFF FAIL with 23 checks passed: routing, drc and lvs are clean
-(their pending rows are removed), hold +5.1 ps, no slew pin over the
-limit, and slack fails on setup -5.2 ps at SS on two input paths
-(req_data[9] and req_data[10], six hold buffers each), which stands in
-signoff/pending (section 13). An ECO that takes a hold buffer off them is
-next.
+Partition: signed off. The layout that `make` builds (flow of commit
+233047c) gives SIGNOFF PASS with 27 checks from a clean clone of commit
+a864e92: setup +24.9 ps, hold +5.1 ps, routing, drc and lvs clean, no
+slew pin over the limit, power 57.2 mW (runs/mvm_partition_base_route.rst
+section 14). The way there: the tree builder had moved all 16 walk
+contexts' start clock gates to one point with the roots of their trees,
+and the insert inputs' hold buffers crowded the pin edge (section 8);
+commit a1e35d2 pads those cells after the tree, builds the tree without a
+non-default rule and repairs slew at global route with a margin of 30,
+and with the flow's own detailed-routing iterations the layout routes
+clean in its 22nd iteration (sections 10 and 12). Its sign-off missed
+setup by 5.2 ps on req_data[9] and req_data[10], which carried six hold
+buffers each while their hold slack at FF was +115 ps (section 13).
+flow/scripts/partition_eco.tcl now runs after detailed routing, in the
+routing session: on the extracted wires it takes hold buffers off paths
+below 20 ps of setup slack where hold keeps 30 ps at both corners (three
+buffers here), routes the merged nets again, and the router ends with no
+violation. Run in a session of its own, detailed routing of the routed
+design routed every net again over its own wires (897,000 violations);
+run before detailed routing, the route kept one violation; both are
+recorded (section 14).
 
 Narrowed outline: the outline files of both levels, the pin comparison
 (`make compare-pins`, `compare-pins-bad`) and the narrowed partition are
@@ -166,23 +145,31 @@ review or a failing test, written in its commit message.
   obstruction is a routing obstruction of the top instead. The flow's final
   report deletes the top's routing obstructions before it writes the DEF,
   so the final DEF does not show that M5 is closed over the partitions.
-- After the top's clock tree, hold repair adds 5,860 buffers (run v2),
+- After the top's clock tree, hold repair adds 5,841 buffers (run v5),
   because the port budgets count from the registers' mean clock arrival
-  and input min delays are 0; the tree itself is balanced on the
-  placement estimate, which global routing shows to be wrong by up to
-  223 ps between zones (runs/mvm_top_base_route.rst, section 6.7).
-- The rule that stops the top's flow when the final partition abstract
-  differs from the early one (scripts/compare_abstracts.sh, seen to fail
-  on the cases of `make compare-abstracts-bad`) has not run on real views
-  yet: no final view has been written since the views were split.
+  and input min delays are 0. The tree stage's repair works on the
+  placement estimate and the early views, and the second balance that
+  ends the stage changes the clock on which it repaired; the routing
+  stage's repair then starts from setup -194.2 ps and hold -113.1 ps
+  (runs/mvm_top_base_route.rst, section 6.12). Registers behind clock
+  gates can still arrive about 120 ps after their zone's mean (g_lane[7]'s
+  skid registers, 803 ps against 680 ps at the placement estimate), since
+  the balance evens out zone means only.
+- The top's routing stage in run v5 spent over an hour in repair_design
+  at global-routing parasitics (1,831 buffers); its length was not
+  studied.
 - flow/scripts/drc_repair.tcl keeps the result of its last round even if
   that round left more violations than the one before. In its one trial
   on the base partition the first round ended with 28 violations,
-  against 26 before it, so its rounds are
-  off (DRC_REPAIR_ROUNDS = 0) and the partition keeps the router's 26.
-- The partition's hold slack at FF is +1.1 ps. Flat timing across the
-  hierarchy may read a block's hold a few ps worse than the block alone,
-  and it has not run on final netlists yet.
+  against 26 before it, so its rounds are off (DRC_REPAIR_ROUNDS = 0).
+- The partition's worst hold slack is +5.1 ps (on scan paths). Flat timing
+  across the hierarchy may read a block's hold a few ps worse than the
+  block alone, and it has not run on final netlists yet.
+- partition_eco.tcl estimated each removed hold buffer's cost to hold at
+  FF at 37 to 44 ps; sign-off read about 57 ps, because the merged net
+  keeps the removed buffer's wire. Its 30 ps margin covered that here. Its
+  detailed routing runs in the routing session only: the ECO cannot be
+  run again on a saved routed database.
 - The top's functional SDC sets a false path to the partitions' scan_in
   pins. `scripts/check_scan_in_func.sh` shows on the partition netlist that
   those ports reach only SI pins selected by scan_en; that scan_en reaches
