@@ -698,8 +698,20 @@ The same code run at the start of the routing stage instead (its first
 version) balanced alike, but the stage's own repair_design then stopped
 with EST-0104 (inconsistent parasitics state), as in section 6.11; at the
 end of the tree stage no repair follows in the session. The routing stage
-was then run on that database (final views, six threads); its figures
-follow in section 6.13 when they are read.
+was then run on that database (final views, six threads; flow log):
+
+- Global routing ended without overflow after 10 extra iterations (9 min
+  44 s; M4 37.3% used, M6 28.1%).
+- repair_design took 74 minutes (4,429 s) and added 1,831 buffers on 1,412
+  nets; why it runs so long at this level was not studied.
+- repair_timing: 30 endpoints with setup misses, worst -119.7 ps (clock
+  gates' enables of the result FIFOs and the insert stage, and g_lane[7]'s
+  skid registers), repaired to +11.6 ps with 23 buffers and 32 resized
+  cells.
+- Hold: 2,334 endpoints, worst -99.2 ps (g_side[5].res_data[13]), total
+  -19.8 ns. After 180 iterations, about 20 minutes, the total was
+  -16.4 ns and the worst unchanged; the run was still going when this
+  record was written, and its end is not recorded here.
 
 7 Not Run
 =========

@@ -52,7 +52,7 @@ typical-only memory views and are estimates.
 | Top SLVT share | at most 25% | 15.7% of the synthesized netlist | `scripts/check_slvt.py` |
 | Top clk_core WNS at placement, SS | within about 5% (-55 ps) | +24.9 ps after repair (clk_fab +153.6 ps), with views of an earlier partition placement | `make top-place`, commit b5b8246 |
 | Top timing after the clock tree | no negative slack | run v5: setup -3.2 ps, hold +6.7 ps after repair (placement parasitics, early views), 5,841 hold buffers; the second balance on routed wires then brings clk_core's zones within 35 ps and the partitions within 8 ps of their target, and reads setup -194.2 ps and hold -113.1 ps before the routing stage's repair | top run v5 (flow of commit 04dfcd6), runs/mvm_top_base_route.rst section 6.12 |
-| Top routing | M2 to M7, no overflow | run v5's routing stage (final views): global routing without overflow after 10 extra iterations (9 min 44 s); its repair had not ended when this table was written; no detailed routing yet | top run v5, runs/mvm_top_base_route.rst section 6.12 |
+| Top routing | M2 to M7, no overflow | run v5's routing stage (final views): global routing without overflow after 10 extra iterations (9 min 44 s); setup repaired to +11.6 ps at global-routing parasitics; hold repair on 2,334 endpoints (worst -99.2 ps) had not ended when this table was written; no detailed routing yet | top run v5, runs/mvm_top_base_route.rst section 6.12 |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +24.9 ps, hold +5.1 ps, routing, drc and lvs clean, no slew over, power 57.2 mW (layout of the flow of commit 233047c, with the ECO after detailed routing) | `signoff run signoff/mvm_partition.toml --record`, clean clone of commit a864e92, runs/mvm_partition_base_route.rst section 14 |
 | Sign-off, top | SIGNOFF PASS | not run (the top is not routed) | signoff/pending |
 
@@ -92,8 +92,9 @@ the partitions' clocks within 8 ps of their target, and before the
 routing stage's repair setup reads -194.2 ps and hold -113.1 ps (section
 6.12). The same balance at the start of the routing stage made the
 stage's repair stop with EST-0104. Run v5's routing stage (final views of
-the b585a7b partition) routed globally without overflow; its repair had
-not finished when this was written. Detailed routing, GDS, sign-off of
+the b585a7b partition) routed globally without overflow and repaired
+setup to +11.6 ps at global-routing parasitics; its hold repair (2,334
+endpoints, worst -99.2 ps) had not finished when this was written. Detailed routing, GDS, sign-off of
 the top, flat timing on final netlists and the IR split wait for it
 (signoff/pending). The top is not signed off.
 
@@ -155,7 +156,7 @@ review or a failing test, written in its commit message.
   gates can still arrive about 120 ps after their zone's mean (g_lane[7]'s
   skid registers, 803 ps against 680 ps at the placement estimate), since
   the balance evens out zone means only.
-- The top's routing stage in run v5 spent over an hour in repair_design
+- The top's routing stage in run v5 spent 74 minutes in repair_design
   at global-routing parasitics (1,831 buffers); its length was not
   studied.
 - flow/scripts/drc_repair.tcl keeps the result of its last round even if
