@@ -144,7 +144,19 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/top_post_cts.tcl
 
 # --------------------------------------------------------------- routing and finish
 export MIN_CLK_ROUTING_LAYER = M4
-export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/top_pre_grt.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/top_grt_repair.tcl
+# Before the stage routes, the nets that the tree stage's routes show too
+# slow are repaired and every endpoint short of hold gets hold cells, on
+# those routes (top_grt_repair.tcl). The stage's repair after routing
+# runs setup first, then the resizer's hold repair, bounded, for what is
+# left. The resizer alone took 74 minutes for slew and about 5 s an
+# endpoint for 2,334 hold endpoints (runs/mvm_top_base_route.rst 6.13).
+export TOP_PRE_GRT_REPAIR         = 1
+# An aim of 40 ps above the hold margin served 16,099 endpoints with
+# 25,511 cells, since most register pairs lie within 55 ps of hold, so the
+# pass aims at the margin alone.
+export TOP_HOLD_FIX_EXTRA         = 0
+export TOP_HOLD_REPAIR_ITERATIONS = 300
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 # With TOP_ROUTED_CLOCK = 1 the tree stage global-routes the placed tree
 # with the same settings, so that its balance and repair read routed clock
@@ -159,7 +171,7 @@ export TOP_ROUTED_CLOCK       = 0
 # waits for the routed partition's views.
 export TOP_GRT_BALANCE        = 1
 export TOP_BALANCE_VIEWS      = $(PARTITION_FINAL_VIEWS)
-export TOP_CLOCK_ROUTE_PRE_TCL = $(PRE_GLOBAL_ROUTE_TCL)
+export TOP_CLOCK_ROUTE_PRE_TCL = $(FLOW_SCRIPTS)/top_pre_grt.tcl
 export TOP_CLOCK_ROUTE_LAYERS  = -signal $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) -clock $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export TOP_CLOCK_ROUTE_ARGS    = $(GLOBAL_ROUTE_ARGS)
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_detail_route.tcl

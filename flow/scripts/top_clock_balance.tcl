@@ -124,6 +124,12 @@ if {![info exists ::clock_zones]} {
 }
 # Each round adds buffers over a few passes and then legalizes, because
 # the detailed placer spreads a new chain and lengthens its wires.
+# The flow sources this file twice in one procedure's scope when the tree
+# stage ends with the second balance (top_grt_balance.tcl), so the first
+# balance's target is cleared here; kept, it held the second balance to
+# the placement estimate's 680 ps, and the zones stayed 670 to 1,031 ps
+# apart (runs/mvm_top_base_route.rst 6.13).
+unset -nocomplain target_of
 set added 0
 for {set round 0} {$round < 4} {incr round} {
   for {set pass 0} {$pass < 2} {incr pass} {

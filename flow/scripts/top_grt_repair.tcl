@@ -1,0 +1,83 @@
+# ==========================================================================
+# top_grt_repair.tcl  Routing stage: capacity, margins and repair order
+# ==========================================================================
+# The routing stage's hook, sourced before the stage's global routing.
+#
+# It sets the global routing capacity and the repair margins
+# (top_pre_grt.tcl, which the tree stage's second balance reads as well).
+#
+# With TOP_PRE_GRT_REPAIR = 1 it then reads the tree stage's routes back
+# from the database and, on their parasitics,
+# - lists the nets over the slew limit less its margin
+#   (top_slew_repair.tcl),
+# - puts hold cells at every endpoint below the hold margin plus
+#   TOP_HOLD_FIX_EXTRA (top_hold_fix.tcl),
+# - repairs the listed nets on the placement estimate, and
+# - legalizes the new cells.
+# The stage then routes the whole design and runs its own repair on
+# routed wires, which finds the nets and endpoints that are left.
+#
+# Nothing here is routed incrementally. With the hold cells or the slew
+# repair's buffers routed incrementally on the tree stage's routes, the
+# router stopped with GRT-0183 (heap underflow in 3D maze routing) on one
+# of the changed nets, in two trials. The hold cells therefore go in on
+# timing that does not yet see the slew repair, which speeds some paths
+# up (after a fresh route, the result FIFO entries behind res_data: 84
+# endpoints below zero, and the res_data inputs of two partitions, whose
+# clock moved with the new route, down to -42 ps), hence the extra aim.
+
+# The stage's timing repair is ordered afresh: setup first, then the
+# resizer's hold repair, bounded to TOP_HOLD_REPAIR_ITERATIONS endpoints.
+# Alone, the resizer took about 5 s an endpoint for 2,334 endpoints
+# (runs/mvm_top_base_route.rst 6.13).
+
+source [file join $::env(FLOW_SCRIPTS) top_pre_grt.tcl]
+
+# The new cells are legalized around the clock's cells, which stay where
+# the balance measured them (as in top_post_cts.tcl).
+proc top_legalize {} {
+  set held_cells {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held_cells $inst
+      }
+    }
+  }
+  global_connect
+  source [file join $::env(FLOW_SCRIPTS) top_evacuate.tcl]
+  detailed_placement -max_displacement {2000 200}
+  foreach inst $held_cells {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+if {[info exists ::env(TOP_PRE_GRT_REPAIR)] && $::env(TOP_PRE_GRT_REPAIR)} {
+  source [file join $::env(FLOW_SCRIPTS) top_slew_repair.tcl]
+  source [file join $::env(FLOW_SCRIPTS) top_hold_fix.tcl]
+
+  global_route -start_incremental
+  global_route -end_incremental -allow_congestion
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+
+  set slow_nets [slow_signal_nets]
+  hold_fix_pass
+  repair_slow_nets $slow_nets
+  top_legalize
+}
+
+if {![llength [info commands orfs_repair_timing_helper]]} {
+  rename repair_timing_helper orfs_repair_timing_helper
+}
+proc repair_timing_helper {args} {
+  set limit [expr {[info exists ::env(TOP_HOLD_REPAIR_ITERATIONS)] ? $::env(TOP_HOLD_REPAIR_ITERATIONS) : 300}]
+  orfs_repair_timing_helper -setup {*}$args
+  orfs_repair_timing_helper -hold -max_iterations $limit {*}$args
+}
