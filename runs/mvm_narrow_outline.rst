@@ -2,9 +2,9 @@
 .. mvm_narrow_outline.rst  Narrowed outline, first runs
 .. ==========================================================================
 
-==========================
+============================
 Narrowed Outline, First Runs
-==========================
+============================
 
 1 Outline
 =========
@@ -26,17 +26,17 @@ threads, OR_SEED 7, commit 96304f9) up to global routing. The following
 table gives its figures beside the rebuilt base partition of the same
 commit, from the flow logs.
 
-================================  ================  ================
-Figure                            Base              Narrow
-================================  ================  ================
-Core (um)                         203.904 x 116.640 192.240 x 116.640
-Utilization after placement       50%               53%
-Hold buffers after the tree       5,884             5,563
-Setup, hold after the tree (ps)   +135.2, +7.4      +108.6, +6.8
-Global routing overflow           0                 0
-Slew repair at global route       464 on 195 nets   511 on 226 nets
-Hold buffers at global route      21                354
-================================  ================  ================
+================================  ==================  ==================
+Figure                            Base                Narrow
+================================  ==================  ==================
+Core (um)                         203.904 x 116.640   192.240 x 116.640
+Utilization after placement       50%                 53%
+Hold buffers after the tree       5,884               5,563
+Setup, hold after the tree (ps)   +135.2, +7.4        +108.6, +6.8
+Global routing overflow           0                   0
+Slew repair at global route       464 on 195 nets     511 on 226 nets
+Hold buffers at global route      21                  354
+================================  ==================  ==================
 
 The utilization is 53.0% and not 54%, because the present netlist has
 5,091 um2 of cells against the 5,319 um2 from which both outlines were
@@ -104,7 +104,34 @@ the first iteration of the whole partition's routing, and was stopped.
 Why the router saw the routed design so was not found. The script is not
 part of the flow; the fix of the 23 pins stays open (signoff/pending).
 
-6 Not Run
+6 Rebuilt with the Padded Flow, Routing Stopped
+===============================================
+
+The narrowed partition was built again from synthesis with the flow of
+commit c7ed017 (the padding of partition_padding.tcl, the slew margin of
+30% and the ECO after detailed routing, as the base outline signed off;
+six threads, a work folder of its own). Synthesis to global routing took
+about 19 minutes. Detailed routing ran the flow's iterations from 02:13:
+
+================================  =====================================
+Iteration                         Violations at its end
+================================  =====================================
+0th, 1st, 2nd, 3rd                19,872; 6,557; 5,786; 1,071
+5th, 10th                         323; 65
+16th, 24th                        13; 9
+33rd to 48th                      between 5 and 9
+================================  =====================================
+
+From about the 40th iteration each one took some 10 to 15 minutes, and
+the run was stopped in the 49th (7 violations) at 04:04, since the 15
+iterations left would not have ended in time for a sign-off run. No
+layout was written, and where the last violations lie was not read. The
+base outline, at 51%, reached no violation in its 22nd iteration with
+the same flow; the narrowed one, at 54%, keeps a handful that the later
+iterations move about. The old narrowed layout (commit 4d80bd1's flow)
+and its sign-off row stand.
+
+7 Not Run
 =========
 
 Every stage of the narrowed top after its floorplan has not been run, and

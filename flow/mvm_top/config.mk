@@ -146,17 +146,20 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/top_post_cts.tcl
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/top_grt_repair.tcl
 # Before the stage routes, the nets that the tree stage's routes show too
-# slow are repaired and every endpoint short of hold gets hold cells, on
-# those routes (top_grt_repair.tcl). The stage's repair after routing
-# runs setup first, then the resizer's hold repair, bounded, for what is
-# left. The resizer alone took 74 minutes for slew and about 5 s an
-# endpoint for 2,334 hold endpoints (runs/mvm_top_base_route.rst 6.13).
+# slow are repaired and every endpoint short of hold gets hold cells, as
+# far as its setup slack allows, on those routes (top_grt_repair.tcl). The
+# stage's repair after routing runs setup without taking buffers off, and
+# no hold repair: the resizer alone took 74 minutes for slew and about 5 s
+# an endpoint for 2,334 hold endpoints, and with buffer removal its setup
+# repair took the hold cells off again (runs/mvm_top_base_route.rst 6.13).
+# Where setup and hold cannot both be met, the clock's skew between the
+# corners is the cause (same section).
 export TOP_PRE_GRT_REPAIR         = 1
-# An aim of 40 ps above the hold margin served 16,099 endpoints with
-# 25,511 cells, since most register pairs lie within 55 ps of hold, so the
-# pass aims at the margin alone.
+# An aim of 40 ps above the hold margin where setup allowed served 16,099
+# endpoints with 25,511 cells, since most register pairs lie within 55 ps
+# of hold, so the pass aims at the margin alone.
 export TOP_HOLD_FIX_EXTRA         = 0
-export TOP_HOLD_REPAIR_ITERATIONS = 300
+export TOP_GRT_HOLD_REPAIR        = 0
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 # With TOP_ROUTED_CLOCK = 1 the tree stage global-routes the placed tree
 # with the same settings, so that its balance and repair read routed clock

@@ -26,10 +26,12 @@
 # endpoints below zero, and the res_data inputs of two partitions, whose
 # clock moved with the new route, down to -42 ps), hence the extra aim.
 
-# The stage's timing repair is ordered afresh: setup first, then the
-# resizer's hold repair, bounded to TOP_HOLD_REPAIR_ITERATIONS endpoints.
-# Alone, the resizer took about 5 s an endpoint for 2,334 endpoints
-# (runs/mvm_top_base_route.rst 6.13).
+# The stage's timing repair is ordered afresh. Setup is repaired without
+# taking buffers off: with buffer removal, the repair took 560 buffers off,
+# most of them the hold pass's cells, and left 2,981 endpoints short of
+# hold (worst -162.2 ps, total -79.5 ns), which the resizer's hold repair
+# then took one at a time (runs/mvm_top_base_route.rst 6.13). The
+# resizer's hold repair runs only when TOP_GRT_HOLD_REPAIR = 1.
 
 source [file join $::env(FLOW_SCRIPTS) top_pre_grt.tcl]
 
@@ -77,7 +79,8 @@ if {![llength [info commands orfs_repair_timing_helper]]} {
   rename repair_timing_helper orfs_repair_timing_helper
 }
 proc repair_timing_helper {args} {
-  set limit [expr {[info exists ::env(TOP_HOLD_REPAIR_ITERATIONS)] ? $::env(TOP_HOLD_REPAIR_ITERATIONS) : 300}]
-  orfs_repair_timing_helper -setup {*}$args
-  orfs_repair_timing_helper -hold -max_iterations $limit {*}$args
+  orfs_repair_timing_helper -setup -skip_buffer_removal {*}$args
+  if {[info exists ::env(TOP_GRT_HOLD_REPAIR)] && $::env(TOP_GRT_HOLD_REPAIR)} {
+    orfs_repair_timing_helper -hold {*}$args
+  }
 }
