@@ -51,8 +51,8 @@ typical-only memory views and are estimates.
 | Top own cells | about 16,000 (limit 32,000 x 1.5) | 29,619 | top synthesis |
 | Top SLVT share | at most 25% | 15.7% of the synthesized netlist | `scripts/check_slvt.py` |
 | Top clk_core WNS at placement, SS | within about 5% (-55 ps) | +24.9 ps after repair (clk_fab +153.6 ps), with views of an earlier partition placement | `make top-place`, commit b5b8246 |
-| Top timing after the clock tree | no negative slack | run v5: setup -3.2 ps, hold +6.7 ps after repair (placement parasitics, early views), 5,841 hold buffers; the second balance on routed wires then brings clk_core's zones within 35 ps and the partitions within 8 ps of their target, and reads setup -194.2 ps and hold -113.1 ps before the routing stage's repair | top run v5 (flow of commit 04dfcd6), runs/mvm_top_base_route.rst section 6.12 |
-| Top routing | M2 to M7, no overflow | run v5's routing stage (final views): global routing without overflow after 10 extra iterations (9 min 44 s); setup repaired to +11.6 ps at global-routing parasitics; hold repair on 2,334 endpoints (worst -99.2 ps) had not ended when this table was written; no detailed routing yet | top run v5, runs/mvm_top_base_route.rst section 6.12 |
+| Top timing after the clock tree | no negative slack | setup -3.2 ps, hold +6.7 ps after the tree stage's repair (placement parasitics, early views), 5,841 hold buffers; the second balance on routed wires then brings clk_core's zones within 35 ps and the partitions within 8 ps of their target, and reads setup -194.2 ps and hold -113.1 ps before the routing stage | tree stage of the committed flow (scripts of commit 744c403, final views of the signed-off partition), runs/mvm_top_base_route.rst sections 6.12, 6.13 |
+| Top routing | M2 to M7, no overflow | global routing without overflow after 10 extra iterations; routing stage 33 min (repair_design 722 s); setup +10.1 ps, hold -150.8 ps (total -76.2 ns) at global-routing parasitics with the stage's SDC, setup -43.6 ps and hold -48.6 ps with the SDC read again; 53 pins over the slew limit; detailed routing not finished when this table was written | routing stage of the flow of commit aa22fc1, runs/mvm_top_base_route.rst sections 6.14, 6.15 |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +24.9 ps, hold +5.1 ps, routing, drc and lvs clean, no slew over, power 57.2 mW (layout of the flow of commit 233047c, with the ECO after detailed routing) | `signoff run signoff/mvm_partition.toml --record`, clean clone of commit a864e92, runs/mvm_partition_base_route.rst section 14 |
 | Sign-off, top | SIGNOFF PASS | not run (the top is not routed) | signoff/pending |
 
@@ -73,7 +73,7 @@ session each) are written by the top's flow, early ones from the
 clock-tree database and final ones from the routed database and its
 SPEF.
 
-Open: the top from its routing stage on. The top reads early views of
+Open: the top from its detailed routing on. The top reads early views of
 the partition (from its clock-tree database) up to its placement and
 the final views (from the routed partition) from the end of its tree
 stage on (flow/mvm_top/config.mk). Earlier runs (v2, v3) met timing on the
@@ -81,22 +81,29 @@ placement estimate after the tree, but at global-routing parasitics
 clk_core arrived 190 to 415 ps later and its zones spread over 223 ps
 (runs/mvm_top_base_route.rst 6.7); upper clock layers, a heavier clock
 estimate and a balance inside the tree stage were tried and not kept
-(6.9 to 6.11). Run v5 (commit 04dfcd6) found and fixed the latest
-registers' cause: three insert clock gates had been zoned beside their
-enable logic and moved by the tree builder up to 623 um to their
-registers, on long repaired nets (1,229 ps at routed parasitics); a gate
-is now zoned and placed at its registers. The tree stage then ends with a
-second balance on global-routed clock wires and the final views'
-insertion (top_grt_balance.tcl): clk_core's zones lie within 35 ps,
-the partitions' clocks within 8 ps of their target, and before the
-routing stage's repair setup reads -194.2 ps and hold -113.1 ps (section
-6.12). The same balance at the start of the routing stage made the
-stage's repair stop with EST-0104. Run v5's routing stage (final views of
-the b585a7b partition) routed globally without overflow and repaired
-setup to +11.6 ps at global-routing parasitics; its hold repair (2,334
-endpoints, worst -99.2 ps) had not finished when this was written. Detailed routing, GDS, sign-off of
-the top, flat timing on final netlists and the IR split wait for it
-(signoff/pending). The top is not signed off.
+(6.9 to 6.11). Clock gates are zoned and placed at their registers, and
+the tree stage ends with a second balance on global-routed clock wires
+and the final views' insertion (top_grt_balance.tcl, 6.12). That balance
+had kept the first balance's target when the flow ran both in one
+session; fixed in commit 744c403, the committed flow's tree stage brings
+clk_core's zones within 35 ps and the partitions within 8 ps of their
+target (6.13). The routing stage now repairs the nets that the tree
+stage's routes show too slow and puts hold cells at the endpoints short
+of hold before it routes (top_grt_repair.tcl), which cut its
+repair_design from 74 to 12 minutes; it ends with no overflow and setup
+at +10.1 ps, but hold at -150.8 ps (6.14). Two causes were measured:
+the stage's own global route moved the lane zones' clock 117 to 135 ps
+later than the routes that the balance used, and the clock is balanced
+at SS with delay cells, so that at FF the zones spread over 100 ps (68 ps
+at SS) and about 1,000 input and partition-interface endpoints cannot
+meet setup and hold together (6.13). The flow's SDC after the tree also keeps a port reference
+register named before the second balance (6.15). Balancing the clock on
+the routes that detailed routing follows, and on both corners, is the
+next change; a balance after the routing stage's repair failed in the
+router (GRT-0183). Detailed routing of this database, GDS, sign-off of
+the top, flat timing on final netlists and the IR split were not
+finished when this was written (signoff/pending). The top is not signed
+off.
 
 Partition: signed off. The layout that `make` builds (flow of commit
 233047c) gives SIGNOFF PASS with 27 checks from a clean clone of commit
@@ -146,19 +153,28 @@ review or a failing test, written in its commit message.
   obstruction is a routing obstruction of the top instead. The flow's final
   report deletes the top's routing obstructions before it writes the DEF,
   so the final DEF does not show that M5 is closed over the partitions.
-- After the top's clock tree, hold repair adds 5,841 buffers (run v5),
-  because the port budgets count from the registers' mean clock arrival
-  and input min delays are 0. The tree stage's repair works on the
-  placement estimate and the early views, and the second balance that
-  ends the stage changes the clock on which it repaired; the routing
-  stage's repair then starts from setup -194.2 ps and hold -113.1 ps
-  (runs/mvm_top_base_route.rst, section 6.12). Registers behind clock
-  gates can still arrive about 120 ps after their zone's mean (g_lane[7]'s
-  skid registers, 803 ps against 680 ps at the placement estimate), since
-  the balance evens out zone means only.
-- The top's routing stage in run v5 spent 74 minutes in repair_design
-  at global-routing parasitics (1,831 buffers); its length was not
-  studied.
+- After the top's clock tree, hold repair adds 5,841 buffers, because the
+  port budgets count from the registers' mean clock arrival and input min
+  delays are 0. The tree stage's repair works on the placement estimate
+  and the early views, and the second balance that ends the stage changes
+  the clock on which it repaired. Registers behind clock gates can still
+  arrive about 120 ps after their zone's mean, since the balance evens
+  out zone means only (runs/mvm_top_base_route.rst, section 6.12).
+- The top's clock is balanced at SS only. Its zones and partition feeds
+  are evened out with delay cells, whose delay halves from SS to FF while
+  the trunk's wired buffers lose a fifth: at FF the zones spread over
+  100 ps (68 ps at SS), and two partitions' clocks run 60 to 90 ps ahead
+  of the other six (section 6.13).
+- The top's clock is balanced on the tree stage's global routes, which
+  the routing stage does not keep; its own route moved the lane zones
+  117 to 135 ps later (section 6.14).
+- The SDC that the top's tree stage writes names the ports' reference
+  register before the second balance, and the later stages keep it;
+  sign-off names its own (section 6.15).
+- Incremental global routing of many new cells at once stopped with
+  GRT-0183 (heap underflow in 3D maze routing) in three trials, so the
+  routing stage's hook adds its cells before the stage's full route
+  (sections 6.13, 6.15).
 - flow/scripts/drc_repair.tcl keeps the result of its last round even if
   that round left more violations than the one before. In its one trial
   on the base partition the first round ended with 28 violations,
