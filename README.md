@@ -49,10 +49,10 @@ typical-only memory views and are estimates.
 | Partition SLVT share | at most 25% | 0% | `scripts/check_slvt.py` on the synthesized netlist |
 | Partition scan | 8 chains, shift through every chain | 8 x 982 flops, passes on the routed netlist of e5c4e29 | `make partition-scan-sim` |
 | Top own cells | about 16,000 (limit 32,000 x 1.5) | 29,619 | top synthesis |
-| Top SLVT share | at most 25% | 15.7% of the synthesized netlist | `scripts/check_slvt.py` |
+| Top SLVT share | at most 25% | 17.5% of the synthesized netlist (5,169 of 29,595 cells) | `make check-slvt-synth`, CI dry run of commit 833b402 |
 | Top clk_core WNS at placement, SS | within about 5% (-55 ps) | +24.9 ps after repair (clk_fab +153.6 ps), with views of an earlier partition placement | `make top-place`, commit b5b8246 |
 | Top timing after the clock tree | no negative slack | setup -3.2 ps, hold +6.7 ps after the tree stage's repair (placement parasitics, early views), 5,841 hold buffers; the second balance on routed wires then brings clk_core's zones within 35 ps and the partitions within 8 ps of their target, and reads setup -194.2 ps and hold -113.1 ps before the routing stage | tree stage of the committed flow (scripts of commit 744c403, final views of the signed-off partition), runs/mvm_top_base_route.rst sections 6.12, 6.13 |
-| Top routing | M2 to M7, no overflow | global routing without overflow after 10 extra iterations; routing stage 33 min (repair_design 722 s); setup +10.1 ps, hold -150.8 ps (total -76.2 ns) at global-routing parasitics with the stage's SDC, setup -43.6 ps and hold -48.6 ps with the SDC read again; 53 pins over the slew limit; detailed routing not finished when this table was written | routing stage of the flow of commit aa22fc1, runs/mvm_top_base_route.rst sections 6.14, 6.15 |
+| Top routing | M2 to M7, no overflow | global routing without overflow after 10 extra iterations; routing stage 33 min (repair_design 722 s); setup +10.1 ps, hold -150.8 ps (total -76.2 ns) at global-routing parasitics with the stage's SDC, setup -43.6 ps and hold -48.6 ps with the SDC read again; 53 pins over the slew limit; detailed routing stopped in its 1st iteration (27,876 violations) | routing stage of the flow of commit aa22fc1, runs/mvm_top_base_route.rst sections 6.14, 6.15 |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +24.9 ps, hold +5.1 ps, routing, drc and lvs clean, no slew over, power 57.2 mW (layout of the flow of commit 233047c, with the ECO after detailed routing) | `signoff run signoff/mvm_partition.toml --record`, clean clone of commit a864e92, runs/mvm_partition_base_route.rst section 14 |
 | Sign-off, top | SIGNOFF PASS | not run (the top is not routed) | signoff/pending |
 
@@ -100,9 +100,9 @@ meet setup and hold together (6.13). The flow's SDC after the tree also keeps a 
 register named before the second balance (6.15). Balancing the clock on
 the routes that detailed routing follows, and on both corners, is the
 next change; a balance after the routing stage's repair failed in the
-router (GRT-0183). Detailed routing of this database, GDS, sign-off of
-the top, flat timing on final netlists and the IR split were not
-finished when this was written (signoff/pending). The top is not signed
+router (GRT-0183). Detailed routing of this database was stopped in its
+1st iteration (6.14); GDS, sign-off of the top, flat timing on final
+netlists and the IR split wait for a routed top (signoff/pending). The top is not signed
 off.
 
 Partition: signed off. The layout that `make` builds (flow of commit
