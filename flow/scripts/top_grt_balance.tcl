@@ -105,4 +105,18 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# The SDC is read again on the balanced clock, so that the SDC that the
+# stage writes names the ports' reference register (at_mean_arrival) from
+# the final zones, as sign-off does. Kept from before the balance, it made
+# the routing stage repair the ports against a register that the balance
+# had moved: 1,009 endpoints could not reach the hold margin within their
+# setup slack, and the stage ended with hold at -150.8 ps (total
+# -76.2 ns); read again, 3 endpoints could not, and the stage ended with
+# hold at -20.6 ps (total -0.9 ns) (runs/mvm_top_base_route.rst 6.16).
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
 unset ::top_routed_clock

@@ -35,31 +35,8 @@
 
 source [file join $::env(FLOW_SCRIPTS) top_pre_grt.tcl]
 
-# The new cells are legalized around the clock's cells, which stay where
-# the balance measured them (as in top_post_cts.tcl).
-proc top_legalize {} {
-  set held_cells {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus FIRM
-        lappend held_cells $inst
-      }
-    }
-  }
-  global_connect
-  source [file join $::env(FLOW_SCRIPTS) top_evacuate.tcl]
-  detailed_placement -max_displacement {2000 200}
-  foreach inst $held_cells {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
-
+source [file join $::env(FLOW_SCRIPTS) top_slew_repair.tcl]
 if {[info exists ::env(TOP_PRE_GRT_REPAIR)] && $::env(TOP_PRE_GRT_REPAIR)} {
-  source [file join $::env(FLOW_SCRIPTS) top_slew_repair.tcl]
   source [file join $::env(FLOW_SCRIPTS) top_hold_fix.tcl]
 
   global_route -start_incremental

@@ -58,3 +58,26 @@ proc repair_slow_nets {names} {
   unset_dont_touch $held
   source [file join $::env(FLOW_SCRIPTS) top_rc.tcl]
 }
+
+# The new cells are legalized around the clock's cells, which stay where
+# the balance measured them (as in top_post_cts.tcl).
+proc top_legalize {} {
+  set held_cells {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held_cells $inst
+      }
+    }
+  }
+  global_connect
+  source [file join $::env(FLOW_SCRIPTS) top_evacuate.tcl]
+  detailed_placement -max_displacement {2000 200}
+  foreach inst $held_cells {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}

@@ -52,7 +52,7 @@ typical-only memory views and are estimates.
 | Top SLVT share | at most 25% | 17.5% of the synthesized netlist (5,169 of 29,595 cells) | `make check-slvt-synth`, CI dry run of commit 833b402 |
 | Top clk_core WNS at placement, SS | within about 5% (-55 ps) | +24.9 ps after repair (clk_fab +153.6 ps), with views of an earlier partition placement | `make top-place`, commit b5b8246 |
 | Top timing after the clock tree | no negative slack | setup -3.2 ps, hold +6.7 ps after the tree stage's repair (placement parasitics, early views), 5,841 hold buffers; the second balance on routed wires then brings clk_core's zones within 35 ps and the partitions within 8 ps of their target, and reads setup -194.2 ps and hold -113.1 ps before the routing stage | tree stage of the committed flow (scripts of commit 744c403, final views of the signed-off partition), runs/mvm_top_base_route.rst sections 6.12, 6.13 |
-| Top routing | M2 to M7, no overflow | global routing without overflow after 10 extra iterations; routing stage 33 min (repair_design 722 s); setup +10.1 ps, hold -150.8 ps (total -76.2 ns) at global-routing parasitics with the stage's SDC, setup -43.6 ps and hold -48.6 ps with the SDC read again; 53 pins over the slew limit; detailed routing stopped in its 1st iteration (27,876 violations) | routing stage of the flow of commit aa22fc1, runs/mvm_top_base_route.rst sections 6.14, 6.15 |
+| Top routing | M2 to M7, no overflow | global routing without overflow after 10 extra iterations; routing stage 27 min (repair_design 681 s); setup +9.7 ps, hold -20.6 ps (total -0.9 ns) at global-routing parasitics; 51 pins over the slew limit; detailed routing started, not finished when this table was written | tree and routing stages of the flow of the commit that adds runs/mvm_top_base_route.rst section 6.16 (run Y there) |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +24.9 ps, hold +5.1 ps, routing, drc and lvs clean, no slew over, power 57.2 mW (layout of the flow of commit 233047c, with the ECO after detailed routing) | `signoff run signoff/mvm_partition.toml --record`, clean clone of commit a864e92, runs/mvm_partition_base_route.rst section 14 |
 | Sign-off, top | SIGNOFF PASS | not run (the top is not routed) | signoff/pending |
 
@@ -90,20 +90,22 @@ clk_core's zones within 35 ps and the partitions within 8 ps of their
 target (6.13). The routing stage now repairs the nets that the tree
 stage's routes show too slow and puts hold cells at the endpoints short
 of hold before it routes (top_grt_repair.tcl), which cut its
-repair_design from 74 to 12 minutes; it ends with no overflow and setup
-at +10.1 ps, but hold at -150.8 ps (6.14). Two causes were measured:
-the stage's own global route moved the lane zones' clock 117 to 135 ps
-later than the routes that the balance used, and the clock is balanced
-at SS with delay cells, so that at FF the zones spread over 100 ps (68 ps
-at SS) and about 1,000 input and partition-interface endpoints cannot
-meet setup and hold together (6.13). The flow's SDC after the tree also keeps a port reference
-register named before the second balance (6.15). Balancing the clock on
-the routes that detailed routing follows, and on both corners, is the
-next change; a balance after the routing stage's repair failed in the
-router (GRT-0183). Detailed routing of this database was stopped in its
-1st iteration (6.14); GDS, sign-off of the top, flat timing on final
-netlists and the IR split wait for a routed top (signoff/pending). The top is not signed
-off.
+repair_design from 74 to 12 minutes (6.13, 6.14). The SDC that the tree
+stage wrote named the ports' reference register before the second
+balance, so the routing stage repaired the ports against a register that
+the balance had moved, and ended with hold at -150.8 ps (total -76.2 ns);
+with the SDC read again when the balance ends, the stage ends with setup
+at +9.7 ps, hold at -20.6 ps (total -0.9 ns) and 51 pins over the slew
+limit at global-routing parasitics, without overflow (6.16). The stage's
+own global route still moves the zones' clock against the routes that
+the balance used (the lane zones 117 to 135 ps later in the first run,
+6.14), and the clock is balanced at SS with delay cells, so that at FF
+the zones spread over 100 ps (68 ps at SS, 6.13). Detailed routing of
+the first run's database was stopped in its 1st iteration (41,424
+violations after the 0th); that of the new one had started and not
+ended when this was written. GDS, sign-off of the top, flat timing on
+final netlists and the IR split wait for a routed top
+(signoff/pending). The top is not signed off.
 
 Partition: signed off. The layout that `make` builds (flow of commit
 233047c) gives SIGNOFF PASS with 27 checks from a clean clone of commit
@@ -168,9 +170,11 @@ review or a failing test, written in its commit message.
 - The top's clock is balanced on the tree stage's global routes, which
   the routing stage does not keep; its own route moved the lane zones
   117 to 135 ps later (section 6.14).
-- The SDC that the top's tree stage writes names the ports' reference
-  register before the second balance, and the later stages keep it;
-  sign-off names its own (section 6.15).
+- The SDC that a stage writes names the ports' reference register
+  (at_mean_arrival) when it was read. The tree stage now reads it again
+  after its second balance (section 6.16), but the routing stage's route
+  moves the clock again, and the later stages keep the tree stage's
+  register; sign-off names its own.
 - Incremental global routing of many new cells at once stopped with
   GRT-0183 (heap underflow in 3D maze routing) in three trials, so the
   routing stage's hook adds its cells before the stage's full route
