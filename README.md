@@ -51,7 +51,7 @@ typical-only memory views and are estimates.
 | Top own cells | about 16,000 (limit 32,000 x 1.5) | 29,619 | top synthesis |
 | Top SLVT share | at most 25% | 17.5% of the synthesized netlist (5,169 of 29,595 cells) | `make check-slvt-synth`, CI dry run of commit 833b402 |
 | Top clk_core WNS at placement, SS | within about 5% (-55 ps) | +24.9 ps after repair (clk_fab +153.6 ps), with views of an earlier partition placement | `make top-place`, commit b5b8246 |
-| Top timing after the clock tree | no negative slack | setup -3.2 ps, hold +6.7 ps after the tree stage's repair (placement parasitics, early views), 5,841 hold buffers; the second balance on routed wires then brings clk_core's zones within 35 ps and the partitions within 8 ps of their target, and reads setup -194.2 ps and hold -113.1 ps before the routing stage | tree stage of the committed flow (scripts of commit 744c403, final views of the signed-off partition), runs/mvm_top_base_route.rst sections 6.12, 6.13 |
+| Top timing after the clock tree | no negative slack | setup -3.2 ps, hold +6.7 ps after the tree stage's repair (placement parasitics, early views), 5,841 hold buffers; the second balance on routed wires then brings clk_core's zones within 35 ps and the partitions within 8 ps of their target, and reads setup -194.2 ps and hold -113.1 ps before the routing stage | tree stage of the flow of commit 363534d (run Y; final views of the signed-off partition), runs/mvm_top_base_route.rst sections 6.13, 6.16 |
 | Top routing | M2 to M7, no overflow | global routing without overflow after 10 extra iterations; routing stage 27 min (repair_design 681 s); setup +9.7 ps, hold -20.6 ps (total -0.9 ns) at global-routing parasitics; 51 pins over the slew limit; detailed routing: 39,707 violations after its 0th iteration, not finished when this table was written | tree and routing stages of the flow of commit 363534d (run Y of runs/mvm_top_base_route.rst section 6.16) |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +24.9 ps, hold +5.1 ps, routing, drc and lvs clean, no slew over, power 57.2 mW (layout of the flow of commit 233047c, with the ECO after detailed routing) | `signoff run signoff/mvm_partition.toml --record`, clean clone of commit a864e92, runs/mvm_partition_base_route.rst section 14 |
 | Sign-off, top | SIGNOFF PASS | not run (the top is not routed) | signoff/pending |
