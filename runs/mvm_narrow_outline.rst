@@ -131,7 +131,41 @@ the same flow; the narrowed one, at 54%, keeps a handful that the later
 iterations move about. The old narrowed layout (commit 4d80bd1's flow)
 and its sign-off row stand.
 
-7 Not Run
+7 Routed to 30 Iterations, Violations Located
+=============================================
+
+The narrowed partition was built again from synthesis with the flow of
+commit 386712b (the same partition flow as section 6), with four threads
+in the build folder beside the base outline, and detailed routing was
+bounded at 30 iterations (``make partition-route OUTLINE=narrow
+NUM_CORES=4 DETAILED_ROUTE_END_ITERATION=30``), so that the router writes
+its database and report at the end. Its counts differ from section 6's
+after the 0th iteration, since the thread count differs:
+
+================================  =====================================
+Iteration                         Violations at its end
+================================  =====================================
+0th, 1st, 2nd, 3rd                24,485; 6,980; 6,184; 1,142
+5th, 10th                         323; 79
+13th to 20th                      between 10 and 19
+21st to the last                  9, then 8 from the 27th on
+================================  =====================================
+
+The eight violations that the router's last report (5_route_drc.rpt) lists
+all lie within 2 um of the south-west corner of delta bank 2's macro
+(u_walk_engine.g_bank[2].u_bank.u_macro, x 147.84 to 164.56 um, y 33.70 to
+117.70 um): five metal spacing and one end-of-line violation on M4 and
+two metal spacing violations on M3, with one short on M4, between x 146.76
+and 148.84 um and y 32.65 and 37.08 um. The nets involved are three write
+data inputs of delta bank 3 (wd_in[26], wd_in[76] and wd_in[95]), which
+pass round that corner, two nets of hold buffer chains, the macro's own
+obstruction and the VDD and VSS grid. The ECO found no endpoint below its
+setup margin. Bank 3's write data pins face bank 2 across the same 12 um
+gap in both outlines, but in the narrowed one the logic between banks 1
+and 2 has 101 um instead of 113 um, at 54% instead of 51%. No change has
+been tried against this corner yet.
+
+8 Not Run
 =========
 
 Every stage of the narrowed top after its floorplan has not been run, and

@@ -376,3 +376,34 @@ are in runs/signoff.csv, and runs/mvm_partition_base_routed.png is
 drawn from this layout's GDS (scripts/layout_png.py). Not done with
 this flow: the narrowed outline.
 
+
+15 Rebuilt from a Clean Build Folder
+====================================
+
+The build folder was empty at the start of this run, so the partition was
+built again from synthesis with the committed flow (commit 386712b, eight
+threads, OR_SEED 7), beside a CI run and the top's placement for the
+first hour. Its routing repeated the signed-off layout's: 25,836 and
+7,832 violations after the first two iterations, none in the 22nd, the
+same three hold buffers taken off by the ECO, and 13, 5, 3, 2, 2 and 0
+violations in the routing after it. The stage times, from the flow's logs:
+
+================================  ==========
+Stage                             Elapsed
+================================  ==========
+Synthesis to the tree             about 13 min
+Global routing with its repair    2 h 13 min
+Detailed routing with the ECO     1 h 26 min
+Fill, final report, GDS           5 min
+================================  ==========
+
+Nearly all of the global-routing stage is the resizer's hold repair
+(604 endpoints at the 15 ps margin, worst -23.6 ps), which inserts one
+buffer at a time on global-routing parasitics; why it runs so slowly
+was not studied.
+
+Signed off from a clean clone of commit 386712b (``signoff run
+signoff/mvm_partition.toml --record -j 4``, 25 min): SIGNOFF PASS, 27
+checks, with the same figures as section 14 (setup +24.9 ps, hold
++5.1 ps, power 57.2 mW, 416,407 um of wire), so runs/signoff.csv is
+unchanged.

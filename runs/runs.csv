@@ -47,3 +47,12 @@ date,commit,level,outline,stage,sdc,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area
 2026-12-23,1aa2966,mvm_top,base,5_1_grt,func,,,,1006,,,,"run t: 1,223 units at iteration 10 and 1,006 at 20 (2.7 min an iteration), in the south-west corner beside lane 7's result FIFO; stopped"
 2026-12-23,98d312a,mvm_top,base,4_cts,func,-48.2,,6.0,9755,,,,"run u: anchors at a density of 0.37; 8,014 hold buffers; overflow is the router's first pass"
 2026-12-23,98d312a,mvm_top,base,5_1_grt,func,,,,8,,,,"run u: 182 units at iteration 10, 30 at 20, 8 at 30 (about 4 min an iteration), beside the lane pins of P0 and P4; still iterating when recorded"
+2026-12-24,233047c,mvm_partition,base,6_final,func,24.9,0,5.1,0,0,,55,"ECO after detailed routing (three hold buffers off); SIGNOFF PASS, 27 checks, clean clone of a864e92; hold is the FF figure"
+2026-12-24,04dfcd6,mvm_top,base,5_1_grt,func,11.6,,-99.2,0,,,,"run v5: routing stage on final views; repair_design 74 min (1,831 buffers); hold repair still running after 530 iterations (-89.1 ps, total -10.8 ns); ended with the session"
+2026-12-25,aa22fc1,mvm_top,base,5_1_grt,func,10.1,,-150.8,0,,,,"first run of the committed routing stage: slow nets and hold cells before the route, hold total -76.2 ns, 53 slew pins; ports counted from a stale reference register"
+2026-12-25,aa22fc1,mvm_top,base,5_2_route,func,,,,,41424,,,"same run: detailed routing, violations after its 0th iteration (nearly all M2 to M5); stopped in its 1st"
+2026-12-25,363534d,mvm_top,base,4_cts,func,-194.2,,-113.1,,,,,"run Y: SDC read again after the second balance; before the routing stage's repair"
+2026-12-25,363534d,mvm_top,base,5_1_grt,func,9.7,,-20.6,0,,,,"run Y: no overflow after 10 extra iterations, 27 min, hold total -0.9 ns, 51 slew pins"
+2026-12-25,363534d,mvm_top,base,5_2_route,func,,,,,39707,,,"run Y: violations after the 0th iteration (18,796 on M2); stopped by the end of the session"
+2026-12-25,386712b,mvm_partition,base,6_final,func,24.9,0,5.1,0,0,,55,"rebuilt from an empty build folder: same routing and ECO as 233047c; SIGNOFF PASS, 27 checks, same figures; global routing stage 2 h 13 min"
+2026-12-25,386712b,mvm_partition,narrow,5_2_route,func,,,,0,8,,,"detailed routing bounded at 30 iterations (four threads): 8 violations on M3 and M4 at the south-west corner of delta bank 2's macro"
