@@ -56,3 +56,5 @@ date,commit,level,outline,stage,sdc,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area
 2026-12-25,363534d,mvm_top,base,5_2_route,func,,,,,39707,,,"run Y: violations after the 0th iteration (18,796 on M2); stopped by the end of the session"
 2026-12-25,386712b,mvm_partition,base,6_final,func,24.9,0,5.1,0,0,,55,"rebuilt from an empty build folder: same routing and ECO as 233047c; SIGNOFF PASS, 27 checks, same figures; global routing stage 2 h 13 min"
 2026-12-25,386712b,mvm_partition,narrow,5_2_route,func,,,,0,8,,,"detailed routing bounded at 30 iterations (four threads): 8 violations on M3 and M4 at the south-west corner of delta bank 2's macro"
+2026-12-25,386712b,mvm_top,base,4_cts,func,-194.2,,-113.1,,,,,"rebuilt from an empty build folder: repeats run Y exactly (5,841 hold buffers, 469 delay buffers); 95 squares of 5 um over 80% full, 88 in the west strip"
+2026-12-25,386712b,mvm_top,base,4_cts,func,-286.8,,-71.6,,,,,"not kept: one site of padding per side in detailed placement and the tree stage; registers' mean 1,209.5 ps (1,029.1), 7,880 hold buffers, 589 delay buffers; 71 squares over 80%"
