@@ -15,7 +15,7 @@ result FIFOs, insert stream, pass-through and the eight partitions, 56 macros).
 
 ![Partition, base outline, routed](runs/mvm_partition_base_routed.png)
 
-*mvm_partition routed to GDS (layout of the flow of commit 233047c, SIGNOFF PASS from a clean clone of commit a864e92; picture by scripts/layout_png.py from its 6_final.gds): four delta banks along the
+*mvm_partition routed to GDS (layout of the flow of commit 233047c, SIGNOFF PASS from a clean clone of commit a864e92, built again and signed off with the same figures from a clean clone of commit 386712b; picture by scripts/layout_png.py from its 6_final.gds): four delta banks along the
 north edge with their pins facing the context array, the reorder and base
 stashes in the south corners below the outer banks, and the head table
 over a channel without rows just east of the lane pins. Most of the
@@ -38,7 +38,7 @@ typical-only memory views and are estimates.
 | Partition cells | about 23,000 (limit 46,000 x 1.5) | 29,719 synthesized, 38,343 routed | whole partition run, commit e5c4e29 |
 | Partition utilization | 51% at the floorplan | 50.0% after detailed placement, 55% routed | `make partition-place` and the flow's final report |
 | Narrowed partition utilization | near 54% at the floorplan | 53% (core 192.240 x 116.640 um) | `make partition-finish OUTLINE=narrow`, commit 96304f9, runs/mvm_narrow_outline.rst |
-| Sign-off, narrowed partition | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, electrical fails on slew (23 pins over 320 ps at SS, worst 343.4 ps; 26 at FF, worst 354.5 ps); drc, lvs, setup +103.0 ps and hold +9.8 ps pass (signoff/pending); with the flow of commit a1e35d2 the flow's final report reads no pin over the slew limit on a trial layout not yet routed clean | `signoff run signoff/mvm_partition.toml -D outline=narrow --record`, layout built with the partition flow of commit 4d80bd1, runs/mvm_narrow_outline.rst section 4; trial in runs/mvm_partition_base_route.rst section 9 |
+| Sign-off, narrowed partition | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, electrical fails on slew (23 pins over 320 ps at SS, worst 343.4 ps; 26 at FF, worst 354.5 ps); drc, lvs, setup +103.0 ps and hold +9.8 ps pass (signoff/pending); with the flow of commit a1e35d2 the flow's final report reads no pin over the slew limit on a trial layout not yet routed clean; with the committed flow (commit 386712b) detailed routing ends its 30 iterations with 8 violations, all at the south-west corner of delta bank 2's macro | `signoff run signoff/mvm_partition.toml -D outline=narrow --record`, layout built with the partition flow of commit 4d80bd1, runs/mvm_narrow_outline.rst sections 4 and 7; trial in runs/mvm_partition_base_route.rst section 9 |
 | Pin comparison of the outlines | north, south and west pins kept, east pins in order | pass on trial floorplans of both tops; the broken cases fail | `scripts/compare_pins.py`, runs/mvm_narrow_outline.rst section 3 |
 | Partition setup, func | no negative slack at SS | +24.9 ps (SS), +141.4 ps (TT), +204.7 ps (FF) | sign-off of the layout of commit 233047c, clean clone of commit a864e92 |
 | Partition hold | no negative slack at SS and FF | +32.2 ps (SS), +16.6 ps (TT), +5.1 ps (FF) | same run |
@@ -51,9 +51,9 @@ typical-only memory views and are estimates.
 | Top own cells | about 16,000 (limit 32,000 x 1.5) | 29,619 | top synthesis |
 | Top SLVT share | at most 25% | 17.5% of the synthesized netlist (5,169 of 29,595 cells) | `make check-slvt-synth`, CI dry run of commit 833b402 |
 | Top clk_core WNS at placement, SS | within about 5% (-55 ps) | +24.9 ps after repair (clk_fab +153.6 ps), with views of an earlier partition placement | `make top-place`, commit b5b8246 |
-| Top timing after the clock tree | no negative slack | setup -3.2 ps, hold +6.7 ps after the tree stage's repair (placement parasitics, early views), 5,841 hold buffers; the second balance on routed wires then brings clk_core's zones within 35 ps and the partitions within 8 ps of their target, and reads setup -194.2 ps and hold -113.1 ps before the routing stage | tree stage of the flow of commit 363534d (run Y; final views of the signed-off partition), runs/mvm_top_base_route.rst sections 6.13, 6.16 |
+| Top timing after the clock tree | no negative slack | setup -3.2 ps, hold +6.7 ps after the tree stage's repair (placement parasitics, early views), 5,841 hold buffers; the second balance on routed wires then brings clk_core's zones within 35 ps and the partitions within 8 ps of their target, and reads setup -194.2 ps and hold -113.1 ps before the routing stage | tree stage of the flow of commit 363534d (run Y; final views of the signed-off partition), runs/mvm_top_base_route.rst sections 6.13, 6.16; repeated exactly on the rebuild of commit 386712b (6.17) |
 | Top routing | M2 to M7, no overflow | global routing without overflow after 10 extra iterations; routing stage 27 min (repair_design 681 s); setup +9.7 ps, hold -20.6 ps (total -0.9 ns) at global-routing parasitics; 51 pins over the slew limit; detailed routing: 39,707 violations after its 0th iteration, not finished when this table was written | tree and routing stages of the flow of commit 363534d (run Y of runs/mvm_top_base_route.rst section 6.16) |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +24.9 ps, hold +5.1 ps, routing, drc and lvs clean, no slew over, power 57.2 mW (layout of the flow of commit 233047c, with the ECO after detailed routing) | `signoff run signoff/mvm_partition.toml --record`, clean clone of commit a864e92, runs/mvm_partition_base_route.rst section 14 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +24.9 ps, hold +5.1 ps, routing, drc and lvs clean, no slew over, power 57.2 mW (layout of the flow of commit 233047c, with the ECO after detailed routing) | `signoff run signoff/mvm_partition.toml --record`, clean clone of commit a864e92, runs/mvm_partition_base_route.rst section 14; repeated on a rebuild from an empty build folder, clean clone of commit 386712b (section 15) |
 | Sign-off, top | SIGNOFF PASS | not run (the top is not routed) | signoff/pending |
 
 ## State
@@ -143,8 +143,11 @@ limit, on a trial layout whose detailed routing had been stopped after
 eleven iterations with 79 violations (runs/mvm_partition_base_route.rst
 section 9). Routed again with the flow's iterations, it held 5 to 9
 violations from the 21st to the 52nd iteration and was stopped during the
-53rd, 2 h 10 min in (section 11); it has no routed result and no sign-off
-run. The narrowed top has not run past its floorplan.
+53rd, 2 h 10 min in (section 11). With the committed flow and detailed
+routing bounded at 30 iterations, the router ended with 8 violations, all
+within 2 um of the south-west corner of delta bank 2's macro, where three
+of bank 3's write data nets pass (runs/mvm_narrow_outline.rst section 7);
+that layout has no sign-off run. The narrowed top has not run past its floorplan.
 
 RTL freeze: the RTL is frozen at commit b6085ad (rtl/ and models/ as of
 that commit). From then on an RTL change needs a reason from a report, a
@@ -209,6 +212,16 @@ review or a failing test, written in its commit message.
   (doc/protocol_models.rst).
 - The partition's power and IR drop rest on the memories' Liberty and the
   specification's memory power figures.
+- The partition's global-routing stage takes 2 h 13 min, nearly all of it
+  in the resizer's hold repair (604 endpoints at the 15 ps margin), and
+  its detailed routing about 1 h 30 min, so that a build from an empty
+  build folder reaches the top's tree stage after about four hours
+  (runs/mvm_partition_base_route.rst section 15).
+- The top's west strip is the most crowded part of the core: after the
+  tree stage its columns from x 0 to 25 um are 49% to 75% full, with 88
+  squares of 5 um over 80%, while x 25 to 35 um is 22% to 32% full. Padding
+  every cell by one site cut the hot squares but slowed the clock and
+  added 2,000 hold buffers (runs/mvm_top_base_route.rst section 6.17).
 
 ## Use
 
