@@ -103,8 +103,13 @@ the balance used (the lane zones 117 to 135 ps later in the first run,
 the zones spread over 100 ps (68 ps at SS, 6.13). Detailed routing of
 the first run's database was stopped in its 1st iteration (41,424
 violations after the 0th, nearly all on M2 to M5 in the channels); that
-of the new one read 39,707 after its 0th iteration and had not ended
-when this was written. GDS, sign-off of the top, flat timing on
+of the new one read 39,707 after its 0th iteration and ended with the
+session. Built again from an empty build folder with the flow of commit
+386712b, the tree and routing stages repeated those figures exactly
+(setup +9.7 ps, hold -20.6 ps, total -0.94 ns, 51 slew pins at the end
+of the routing stage). After the tree the west strip holds 88 of the 95
+squares of 5 um that are over 80% full; a one-site cell padding cut them
+but slowed the clock by 180 ps and was not kept (6.17). GDS, sign-off of the top, flat timing on
 final netlists and the IR split wait for a routed top
 (signoff/pending). The top is not signed off.
 
