@@ -59,3 +59,4 @@ date,commit,level,outline,stage,sdc,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area
 2026-12-25,386712b,mvm_top,base,4_cts,func,-194.2,,-113.1,,,,,"rebuilt from an empty build folder: repeats run Y exactly (5,841 hold buffers, 469 delay buffers); 95 squares of 5 um over 80% full, 88 in the west strip"
 2026-12-25,386712b,mvm_top,base,4_cts,func,-286.8,,-71.6,,,,,"not kept: one site of padding per side in detailed placement and the tree stage; registers' mean 1,209.5 ps (1,029.1), 7,880 hold buffers, 589 delay buffers; 71 squares over 80%"
 2026-12-25,386712b,mvm_top,base,5_1_grt,func,9.7,,-20.6,0,,,,"rebuilt from an empty build folder: repeats run Y (hold total -0.94 ns, 51 slew pins); stage 39 min beside other runs"
+2026-12-25,386712b,mvm_top,base,5_2_route,func,,,,,39707,,,"rebuild: 0th iteration of detailed routing (14 threads, 47 min), as run Y; stopped in the 1st iteration before any report"
