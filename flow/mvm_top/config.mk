@@ -178,6 +178,15 @@ export TOP_CLOCK_ROUTE_PRE_TCL = $(FLOW_SCRIPTS)/top_pre_grt.tcl
 export TOP_CLOCK_ROUTE_LAYERS  = -signal $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) -clock $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export TOP_CLOCK_ROUTE_ARGS    = $(GLOBAL_ROUTE_ARGS)
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_detail_route.tcl
+# After detailed routing, in the same session, hold cells go in at every
+# endpoint below TOP_ECO_HOLD_MARGIN ps of hold slack and the nets over the
+# slew limit less TOP_ECO_SLEW_MARGIN % are repaired, on the extracted
+# wires, with the routed cells locked; the changed nets are routed again
+# (top_eco.tcl). The routed design before the repair is kept as
+# 5_2_route_before_eco.odb.
+export TOP_ECO_AFTER_ROUTE   = 1
+export TOP_ECO_HOLD_MARGIN   = 5
+export TOP_ECO_SLEW_MARGIN   = 10
 export POST_FILLCELL_TCL     = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export ADDITIONAL_GDS        = $(PARTITION_RESULTS)/6_final.gds
 export GDS_ALLOW_EMPTY       = fake.*

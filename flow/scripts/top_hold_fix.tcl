@@ -29,8 +29,10 @@
 
 # The callers run inside procedures, so the values that the procedures
 # below read are declared global.
-global block hold_cells hold_margin hold_extra setup_margin slow_per_fast
+global block hold_cells hold_margin hold_extra setup_margin slow_per_fast hold_prefix
 set block [ord::get_db_block]
+# Name stem of the chains' cells and nets; a later pass takes its own.
+set hold_prefix hold_fix
 
 set hold_margin  [expr {[info exists ::env(HOLD_SLACK_MARGIN)]  ? $::env(HOLD_SLACK_MARGIN)  : 0}]
 set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
@@ -112,7 +114,7 @@ proc insert_chain {iterm chain prefix} {
 }
 
 proc hold_fix_pass {} {
-  global hold_margin hold_extra setup_margin slow_per_fast
+  global hold_margin hold_extra setup_margin slow_per_fast hold_prefix
   set aim [expr {$hold_margin + $hold_extra}]
   set paths [find_timing_paths -path_delay min -group_path_count 1000000 \
                -endpoint_path_count 1 -slack_max $aim]
@@ -153,7 +155,7 @@ proc hold_fix_pass {} {
       continue
     }
     if {$delay < $need} { incr short }
-    insert_chain $iterm $chain hold_fix_$served
+    insert_chain $iterm $chain ${hold_prefix}_$served
     incr served
     incr cells [llength $chain]
   }
