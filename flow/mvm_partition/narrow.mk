@@ -13,3 +13,10 @@ export CORE_AREA = 1.080 1.080 193.320 117.720
 export DIE_AREA  = 0     0     194.400 118.800
 
 export FLOORPLAN_UTILIZATION = 54
+
+# Cells are kept out of a 4 um square beside the pin-side bottom corner of
+# each inner bank (partition_macros.tcl), where detailed routing of the
+# narrowed outline kept eight violations from its 27th iteration on
+# (runs/mvm_narrow_outline.rst, section 7). The base outline routes clean
+# without it and does not set it.
+export PARTITION_CORNER_KEEPOUT = 4.0

@@ -194,3 +194,34 @@ foreach channel_x0 [list [expr {$core_x0 + $bank_width}] [expr {$core_x1 - $bank
   utl::info FLW 911 [format "no rows beside an outer bank: x %.3f to %.3f, y %.3f to %.3f" \
     $channel_x0 [expr {$channel_x0 + $bank_channel}] $bank_y $core_y1]
 }
+
+# --------------------------------------------------------------- inner banks' outer corners
+# The signals of an outer bank turn round the pin-side bottom corner of
+# the inner bank on their way below it. In the narrowed outline, whose
+# middle is 12 um narrower, detailed routing kept eight violations there
+# from its 27th iteration on, between bank 3's write data, hold buffer
+# chains, the macro's obstruction and the grid (runs/mvm_narrow_outline.rst,
+# section 7). PARTITION_CORNER_KEEPOUT (um, 0 if unset) keeps cells out of
+# a square of that side beside the halo at each such corner, on both sides
+# of the bank's bottom edge, so that the turn has free tracks.
+set corner_keepout [expr {[info exists ::env(PARTITION_CORNER_KEEPOUT)] && $::env(PARTITION_CORNER_KEEPOUT) ne "" ? $::env(PARTITION_CORNER_KEEPOUT) : 0.0}]
+if {$corner_keepout > 0} {
+  set halo 1.0
+  if {[info exists ::env(MACRO_HALO)] && $::env(MACRO_HALO) ne ""} { set halo $::env(MACRO_HALO) }
+  foreach inst [list [lindex $banks 1] [lindex $banks 2]] side {east west} {
+    set box [$inst getBBox]
+    set y [expr {[$box yMin] / double($micron)}]
+    if {$side eq "west"} {
+      set x1 [expr {[$box xMin] / double($micron) - $halo}]
+      set x0 [expr {$x1 - $corner_keepout}]
+    } else {
+      set x0 [expr {[$box xMax] / double($micron) + $halo}]
+      set x1 [expr {$x0 + $corner_keepout}]
+    }
+    set y0 [expr {$y - $halo - $corner_keepout}]
+    set y1 [expr {$y + $corner_keepout}]
+    odb::dbBlockage_create $block [expr {round($x0 * $micron)}] [expr {round($y0 * $micron)}] \
+                                  [expr {round($x1 * $micron)}] [expr {round($y1 * $micron)}]
+    utl::info FLW 912 [format "corner keep-out of [$inst getName]: x %.3f to %.3f, y %.3f to %.3f" $x0 $x1 $y0 $y1]
+  }
+}
