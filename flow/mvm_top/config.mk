@@ -121,6 +121,12 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/top_global_place.tcl
 export PRE_RESIZE_TCL         = $(FLOW_SCRIPTS)/top_resize.tcl
 export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/top_detail_place.tcl
+# With TOP_STRIP_SPREAD = 1 the west strip's cells are spread east, band
+# by band, before detailed placement (top_strip_spread.tcl): detailed
+# routing's violations lie where the strip's lane logic is packed at x 15
+# to 25 um while x 30 to 36 um stays nearly empty
+# (runs/mvm_top_base_route.rst 6.19, 6.20).
+export TOP_STRIP_SPREAD      ?= 0
 export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/connect_supplies.tcl
 
 # --------------------------------------------------------------- scan

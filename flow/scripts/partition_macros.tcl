@@ -220,8 +220,12 @@ if {$corner_keepout > 0} {
     }
     set y0 [expr {$y - $halo - $corner_keepout}]
     set y1 [expr {$y + $corner_keepout}]
-    odb::dbBlockage_create $block [expr {round($x0 * $micron)}] [expr {round($y0 * $micron)}] \
-                                  [expr {round($x1 * $micron)}] [expr {round($y1 * $micron)}]
+    # Rows are cut as well, or taps and end caps stand in the blockage
+    # and the placement check fails (DPL-0033).
+    set box_db [list [expr {round($x0 * $micron)}] [expr {round($y0 * $micron)}] \
+                     [expr {round($x1 * $micron)}] [expr {round($y1 * $micron)}]]
+    cut_rows $block {*}$box_db
+    odb::dbBlockage_create $block {*}$box_db
     utl::info FLW 912 [format "corner keep-out of [$inst getName]: x %.3f to %.3f, y %.3f to %.3f" $x0 $x1 $y0 $y1]
   }
 }

@@ -8,3 +8,9 @@
 
 source [file join $::env(FLOW_SCRIPTS) top_channel_repeaters.tcl]
 source [file join $::env(FLOW_SCRIPTS) top_evacuate.tcl]
+
+# With TOP_STRIP_SPREAD = 1 the west strip's cells are spread east before
+# legalization (top_strip_spread.tcl).
+if {[info exists ::env(TOP_STRIP_SPREAD)] && $::env(TOP_STRIP_SPREAD)} {
+  source [file join $::env(FLOW_SCRIPTS) top_strip_spread.tcl]
+}
