@@ -132,11 +132,11 @@ source $::env(ECO_ROUTE_PRE_TCL)
 global_route -start_incremental
 set_propagated_clock [all_clocks]
 if {$eco_routed} {
+  # Extracted in a process of its own, so that the routed wires stay
+  # (eco_extract.tcl)
+  source [file join $::env(FLOW_SCRIPTS) eco_extract.tcl]
   set eco_spef $::env(RESULTS_DIR)/partition_eco.spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $eco_spef
-  read_spef $eco_spef
+  eco_extract $eco_spef
   file delete $eco_spef
 } else {
   estimate_parasitics -global_routing

@@ -50,10 +50,10 @@ proc eco_parasitics {first} {
   }
   set spef $::env(RESULTS_DIR)/top_eco.spef
   if {$first} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    read_spef $spef
+    # Extracted in a process of its own, so that the routed wires stay
+    # (eco_extract.tcl)
+    source [file join $::env(FLOW_SCRIPTS) eco_extract.tcl]
+    eco_extract $spef
     return
   }
   # Read again after the resizer's repair, whose nets differ from the
