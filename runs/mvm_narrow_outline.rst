@@ -165,7 +165,56 @@ gap in both outlines, but in the narrowed one the logic between banks 1
 and 2 has 101 um instead of 113 um, at 54% instead of 51%. No change has
 been tried against this corner yet.
 
-8 Not Run
+8 Corner Keep-Out, One Violation Left, Layout Broken by the ECO's Extraction
+============================================================================
+
+flow/scripts/partition_macros.tcl now keeps cells out of a 4 um square
+beside the pin-side bottom corner of each inner bank when
+PARTITION_CORNER_KEEPOUT is set (narrow.mk only): rows are cut and a
+hard placement blockage placed at x 142.84 to 146.84 um, y 28.70 to
+37.70 um beside bank 2 and at x 47.54 to 51.54 um beside bank 1. (A
+blockage without cut rows left taps and end caps in it and detailed
+placement stopped with DPL-0033.) The partition was built again from
+its synthesis with three threads, detailed routing bounded at 30
+iterations as in section 7:
+
+================================  =====================================
+Iteration                         Violations at its end
+================================  =====================================
+0th, 1st, 2nd, 3rd                25,082; 6,733; 6,318; 1,045
+5th, 7th, 10th                    226; 81; 9
+from about the 13th to the 30th   1
+================================  =====================================
+
+Against section 7 the router reached 9 violations by its 10th
+iteration instead of 79, and ended with one: a metal spacing on M3 at
+x 155.02 um, y 33.69 um, between bank 3's read_data[97] and the bottom
+edge of bank 2's macro, away from the corner. The ECO after detailed
+routing found no endpoint below its setup margin.
+
+The sign-off run of that layout (``signoff run signoff/mvm_partition.toml
+-D outline=narrow --record -j 3``, clean clone of commit 649d36d) failed
+routing (25,389 markers, among them 14,882 minimum-area on M2), drc
+(10,027 V1 enclosures on M2, 1,419 corner spacings on M3 and others),
+lvs (gds/wires: 8 wires, vias or pins of the database missing from the
+GDS), and left electrical open (2 pins over the slew limit, worst
+u_walk_engine.result_value[3][10]$_DFF_P_/D at 388.2 ps at SS); setup
+(+30.0 ps), hold (+7.9 ps), power (57.2 mW), IR drop, bench, coverage,
+gate-level simulation and the rest passed. The flow had damaged the
+wires: partition_eco.tcl extracted parasitics in the routing session,
+and extract_parasitics rewrites the wires of the design that it reads
+(on the base partition's routed database, 2,427,070 wire entries became
+461,259, counted by dbWire count in an openroad session). When the ECO
+changes something, detailed routing runs again and writes its wires
+back, as in the signed-off base partition; here it changed nothing, so
+the rewritten wires were written to 5_2_route.odb. Since commit 68d51d2
+both ECOs extract a scratch copy in a separate openroad process
+(eco_extract.tcl); on the base partition's routed database the wire
+entries then stayed 2,427,070. The narrowed partition has not been
+rebuilt with that fix, and the figures of this run are not entered in
+runs/signoff.csv, which keeps those of section 4's layout.
+
+9 Not Run
 =========
 
 Every stage of the narrowed top after its floorplan has not been run, and

@@ -60,3 +60,7 @@ date,commit,level,outline,stage,sdc,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area
 2026-12-25,386712b,mvm_top,base,4_cts,func,-286.8,,-71.6,,,,,"not kept: one site of padding per side in detailed placement and the tree stage; registers' mean 1,209.5 ps (1,029.1), 7,880 hold buffers, 589 delay buffers; 71 squares over 80%"
 2026-12-25,386712b,mvm_top,base,5_1_grt,func,9.7,,-20.6,0,,,,"rebuilt from an empty build folder: repeats run Y (hold total -0.94 ns, 51 slew pins); stage 39 min beside other runs"
 2026-12-25,386712b,mvm_top,base,5_2_route,func,,,,,39707,,,"rebuild: 0th iteration of detailed routing (14 threads, 47 min), as run Y; stopped in the 1st iteration before any report"
+2026-12-25,02a418b,mvm_top,base,5_2_route,func,,,,,8551,,,"detailed routing of the rebuilt routing stage (12 threads, report every iteration): 47,283 (0th, with rechecks), 19,059, 19,902, 11,102, 8,551 after the 4th; 8,538 of them in the west strip, 8,155 at x 15-25 um; stopped in the 5th (3 h 10 min)"
+2026-12-25,649d36d,mvm_top,base,3_5_place_dp,,,,,,,,,"trial TOP_STRIP_SPREAD=1: west strip columns x 0-35 um 33-50% full (committed 9-66%), squares over 80% 63 -> 24"
+2026-12-25,649d36d,mvm_top,base,4_cts,func,-120.5,,-93.0,,,,,"trial TOP_STRIP_SPREAD=1 (tree stage 12 threads): strip columns 42-62% full after the tree (run Y 22-75%), squares over 80% 40 (95); registers' mean 1,023.1 ps, 485 delay buffers, 7,944 hold buffers (5,841)"
+2026-12-25,649d36d,mvm_partition,narrow,5_2_route,func,,,,0,1,,,"corner keep-out of 4 um beside the inner banks (three threads, 30 iterations): 9 violations by the 10th iteration, 1 from about the 13th (M3 at bank 2's bottom edge); sign-off FAIL: routing, drc and lvs from wires rewritten by the ECO's extraction (fixed in 68d51d2), electrical open (2 pins, worst 388.2 ps)"
