@@ -38,7 +38,7 @@ typical-only memory views and are estimates.
 | Partition cells | about 23,000 (limit 46,000 x 1.5) | 29,719 synthesized, 38,343 routed | whole partition run, commit e5c4e29 |
 | Partition utilization | 51% at the floorplan | 50.0% after detailed placement, 55% routed | `make partition-place` and the flow's final report |
 | Narrowed partition utilization | near 54% at the floorplan | 53% (core 192.240 x 116.640 um) | `make partition-finish OUTLINE=narrow`, commit 96304f9, runs/mvm_narrow_outline.rst |
-| Sign-off, narrowed partition | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, electrical fails on slew (23 pins over 320 ps at SS, worst 343.4 ps; 26 at FF, worst 354.5 ps); drc, lvs, setup +103.0 ps and hold +9.8 ps pass (signoff/pending); with the flow of commit a1e35d2 the flow's final report reads no pin over the slew limit on a trial layout not yet routed clean; with the committed flow (commit 386712b) detailed routing ends its 30 iterations with 8 violations, all at the south-west corner of delta bank 2's macro | `signoff run signoff/mvm_partition.toml -D outline=narrow --record`, layout built with the partition flow of commit 4d80bd1, runs/mvm_narrow_outline.rst sections 4 and 7; trial in runs/mvm_partition_base_route.rst section 9 |
+| Sign-off, narrowed partition | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, electrical fails on slew (23 pins over 320 ps at SS, worst 343.4 ps; 26 at FF, worst 354.5 ps); drc, lvs, setup +103.0 ps and hold +9.8 ps pass (signoff/pending). With a 4 um keep-out beside the inner banks' corners (flow of commit 649d36d) detailed routing ends its 30 iterations with 1 violation (M3, bank 2's bottom edge); that layout's sign-off failed routing, drc and lvs because the ECO's extraction had rewritten its wires (fixed in commit 68d51d2, not rebuilt) and read 2 pins over the slew limit | `signoff run signoff/mvm_partition.toml -D outline=narrow --record`, layout built with the partition flow of commit 4d80bd1, runs/mvm_narrow_outline.rst sections 4 and 7; keep-out layout and its sign-off run (clean clone of commit 649d36d), section 8 |
 | Pin comparison of the outlines | north, south and west pins kept, east pins in order | pass on trial floorplans of both tops; the broken cases fail | `scripts/compare_pins.py`, runs/mvm_narrow_outline.rst section 3 |
 | Partition setup, func | no negative slack at SS | +24.9 ps (SS), +141.4 ps (TT), +204.7 ps (FF) | sign-off of the layout of commit 233047c, clean clone of commit a864e92 |
 | Partition hold | no negative slack at SS and FF | +32.2 ps (SS), +16.6 ps (TT), +5.1 ps (FF) | same run |
@@ -52,7 +52,7 @@ typical-only memory views and are estimates.
 | Top SLVT share | at most 25% | 17.5% of the synthesized netlist (5,169 of 29,595 cells) | `make check-slvt-synth`, CI dry run of commit 833b402 |
 | Top clk_core WNS at placement, SS | within about 5% (-55 ps) | +24.9 ps after repair (clk_fab +153.6 ps), with views of an earlier partition placement | `make top-place`, commit b5b8246 |
 | Top timing after the clock tree | no negative slack | setup -3.2 ps, hold +6.7 ps after the tree stage's repair (placement parasitics, early views), 5,841 hold buffers; the second balance on routed wires then brings clk_core's zones within 35 ps and the partitions within 8 ps of their target, and reads setup -194.2 ps and hold -113.1 ps before the routing stage | tree stage of the flow of commit 363534d (run Y; final views of the signed-off partition), runs/mvm_top_base_route.rst sections 6.13, 6.16; repeated exactly on the rebuild of commit 386712b (6.17) |
-| Top routing | M2 to M7, no overflow | global routing without overflow after 10 extra iterations; routing stage 27 min (repair_design 681 s); setup +9.7 ps, hold -20.6 ps (total -0.9 ns) at global-routing parasitics; 51 pins over the slew limit; detailed routing: 39,707 violations after its 0th iteration, not finished when this table was written | tree and routing stages of the flow of commit 363534d (run Y of runs/mvm_top_base_route.rst section 6.16) |
+| Top routing | M2 to M7, no overflow | global routing without overflow after 10 extra iterations; routing stage 27 min (repair_design 681 s); setup +9.7 ps, hold -20.6 ps (total -0.9 ns) at global-routing parasitics; 51 pins over the slew limit; detailed routing (12 threads): 47,283, 19,059, 19,902, 11,102 and 8,551 violations after its 0th to 4th iterations, 8,538 of the last in the west strip and 8,155 at x 15 to 25 um, where the strip's columns are 69% to 78% full; stopped in the 5th iteration after 3 h 10 min, no routed layout | tree and routing stages of the flow of commit 363534d (run Y of runs/mvm_top_base_route.rst section 6.16, rebuilt with commit 386712b, 6.17); detailed routing with the flow of commit 02a418b, section 6.19 |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +24.9 ps, hold +5.1 ps, routing, drc and lvs clean, no slew over, power 57.2 mW (layout of the flow of commit 233047c, with the ECO after detailed routing) | `signoff run signoff/mvm_partition.toml --record`, clean clone of commit a864e92, runs/mvm_partition_base_route.rst section 14; repeated on a rebuild from an empty build folder, clean clone of commit 386712b (section 15) |
 | Sign-off, top | SIGNOFF PASS | not run (the top is not routed) | signoff/pending |
 
@@ -109,8 +109,23 @@ session. Built again from an empty build folder with the flow of commit
 (setup +9.7 ps, hold -20.6 ps, total -0.94 ns, 51 slew pins at the end
 of the routing stage). After the tree the west strip holds 88 of the 95
 squares of 5 um that are over 80% full; a one-site cell padding cut them
-but slowed the clock by 180 ps and was not kept (6.17). GDS, sign-off of the top, flat timing on
-final netlists and the IR split wait for a routed top
+but slowed the clock by 180 ps and was not kept (6.17). Detailed routing
+of that database, run again with a report after every iteration, located
+the violations: after its 4th iteration 8,538 of 8,551 lay in the west
+strip, 8,155 of them at x 15 to 25 um, where the strip's columns are 69%
+to 78% full; it was stopped in its 5th iteration (6.19). A spreading of
+the strip's cells before detailed placement (top_strip_spread.tcl,
+TOP_STRIP_SPREAD, off in the committed flow) left the strip's columns
+42% to 62% full after the tree, with 40 squares over 80% instead of 95,
+the clock as before and the tree stage's setup and hold better, but
+2,103 more hold buffers (6.20); its routing stage and detailed routing
+had not ended when this was written. An ECO after detailed routing
+(top_eco.tcl, in the routing session: slew repair and hold cells on the
+extracted wires, new cells legalized with the routed cells locked) is
+part of the flow; on the routing stage's global routes it took hold from
+-20.6 to +2.8 ps and the pins over the slew limit from 85 to 23 (6.18),
+and it has not yet run on a routed top. GDS, sign-off of the top, flat
+timing on final netlists and the IR split wait for a routed top
 (signoff/pending). The top is not signed off.
 
 Partition: signed off. The layout that `make` builds (flow of commit
@@ -152,7 +167,14 @@ violations from the 21st to the 52nd iteration and was stopped during the
 routing bounded at 30 iterations, the router ended with 8 violations, all
 within 2 um of the south-west corner of delta bank 2's macro, where three
 of bank 3's write data nets pass (runs/mvm_narrow_outline.rst section 7);
-that layout has no sign-off run. The narrowed top has not run past its floorplan.
+that layout has no sign-off run. A 4 um keep-out beside the inner banks'
+corners brought the router to one violation (M3 at bank 2's bottom edge);
+that layout's sign-off failed routing, drc and lvs, because the
+partition's ECO had extracted parasitics in the routing session, which
+rewrites the wires, and, changing nothing, did not route again before the
+database was written. Both ECOs now extract a copy in a process of their
+own (eco_extract.tcl, commit 68d51d2); the narrowed partition has not been
+rebuilt since (section 8). The narrowed top has not run past its floorplan.
 
 RTL freeze: the RTL is frozen at commit b6085ad (rtl/ and models/ as of
 that commit). From then on an RTL change needs a reason from a report, a
@@ -224,9 +246,22 @@ review or a failing test, written in its commit message.
   (runs/mvm_partition_base_route.rst section 15).
 - The top's west strip is the most crowded part of the core: after the
   tree stage its columns from x 0 to 25 um are 49% to 75% full, with 88
-  squares of 5 um over 80%, while x 25 to 35 um is 22% to 32% full. Padding
+  squares of 5 um over 80%, while x 25 to 35 um is 22% to 32% full, and
+  detailed routing's violations stay there (x 15 to 25 um). Padding
   every cell by one site cut the hot squares but slowed the clock and
-  added 2,000 hold buffers (runs/mvm_top_base_route.rst section 6.17).
+  added 2,000 hold buffers (runs/mvm_top_base_route.rst section 6.17);
+  spreading the strip's cells evens the columns out but adds 2,100 hold
+  buffers, and is not yet judged by detailed routing (section 6.20).
+- The top's ECO after detailed routing (top_eco.tcl) has run only in its
+  trial mode, on global routes. It leaves pins over the slew limit that it
+  does not repair: the clock gates' test enables and the partitions'
+  test_mode pins (held constant in both modes), one clock branch's tap
+  inputs (321 to 362 ps), and nets of its own buffers that the
+  incremental global route takes round congestion (section 6.18).
+- ORFS writes 6_final.odb before the final report extracts parasitics,
+  and extract_parasitics rewrites the wires in its session. The ECOs
+  extract a scratch copy in a process of their own for that reason
+  (eco_extract.tcl); the flow's own final report is left as it is.
 
 ## Use
 
