@@ -64,3 +64,4 @@ date,commit,level,outline,stage,sdc,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area
 2026-12-25,649d36d,mvm_top,base,3_5_place_dp,,,,,,,,,"trial TOP_STRIP_SPREAD=1: west strip columns x 0-35 um 33-50% full (committed 9-66%), squares over 80% 63 -> 24"
 2026-12-25,649d36d,mvm_top,base,4_cts,func,-120.5,,-93.0,,,,,"trial TOP_STRIP_SPREAD=1 (tree stage 12 threads): strip columns 42-62% full after the tree (run Y 22-75%), squares over 80% 40 (95); registers' mean 1,023.1 ps, 485 delay buffers, 7,944 hold buffers (5,841)"
 2026-12-25,649d36d,mvm_partition,narrow,5_2_route,func,,,,0,1,,,"corner keep-out of 4 um beside the inner banks (three threads, 30 iterations): 9 violations by the 10th iteration, 1 from about the 13th (M3 at bank 2's bottom edge); sign-off FAIL: routing, drc and lvs from wires rewritten by the ECO's extraction (fixed in 68d51d2), electrical open (2 pins, worst 388.2 ps)"
+2026-12-25,649d36d,mvm_top,base,5_1_grt,func,-33.8,,-111.4,0,,,,"trial TOP_STRIP_SPREAD=1 routing stage (12 threads, 87 min): hold total -56.3 ns (run Y -0.94 ns), 589 endpoints short of setup before repair (35), repair_design 3,517 s (681 s), 65 slew pins (51); not taken into the flow"
