@@ -118,8 +118,9 @@ the strip's cells before detailed placement (top_strip_spread.tcl,
 TOP_STRIP_SPREAD, off in the committed flow) left the strip's columns
 42% to 62% full after the tree, with 40 squares over 80% instead of 95,
 the clock as before and the tree stage's setup and hold better, but
-2,103 more hold buffers (6.20); its routing stage and detailed routing
-had not ended when this was written. An ECO after detailed routing
+2,103 more hold buffers; its routing stage then ended with setup at
+-33.8 ps and hold at -111.4 ps (total -56.3 ns) against run Y's +9.7 ps
+and -20.6 ps, so it is not taken into the flow (6.20). An ECO after detailed routing
 (top_eco.tcl, in the routing session: slew repair and hold cells on the
 extracted wires, new cells legalized with the routed cells locked) is
 part of the flow; on the routing stage's global routes it took hold from
@@ -251,7 +252,8 @@ review or a failing test, written in its commit message.
   every cell by one site cut the hot squares but slowed the clock and
   added 2,000 hold buffers (runs/mvm_top_base_route.rst section 6.17);
   spreading the strip's cells evens the columns out but adds 2,100 hold
-  buffers, and is not yet judged by detailed routing (section 6.20).
+  buffers and leaves the routing stage far short of hold and setup
+  (section 6.20).
 - The top's ECO after detailed routing (top_eco.tcl) has run only in its
   trial mode, on global routes. It leaves pins over the slew limit that it
   does not repair: the clock gates' test enables and the partitions'
