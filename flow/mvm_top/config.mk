@@ -125,7 +125,9 @@ export PRE_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/top_detail_place.tcl
 # by band, before detailed placement (top_strip_spread.tcl): detailed
 # routing's violations lie where the strip's lane logic is packed at x 15
 # to 25 um while x 30 to 36 um stays nearly empty
-# (runs/mvm_top_base_route.rst 6.19, 6.20).
+# (runs/mvm_top_base_route.rst 6.19). Off: in its trial the columns evened
+# out, but the routing stage ended with hold at -111.4 ps (total -56.3 ns)
+# and setup at -33.8 ps (6.20).
 export TOP_STRIP_SPREAD      ?= 0
 export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/connect_supplies.tcl
 
