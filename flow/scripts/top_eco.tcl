@@ -251,5 +251,18 @@ dict for {name net} $eco_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-detailed_route {*}$::all_args
+# The flow's arguments, with the iteration bound of TOP_ECO_ROUTE_END_ITERATION
+# when it is set: with violations left by the stage's own iterations, a
+# second run of every iteration would take as long as the first.
+set eco_route_args $::all_args
+if {[info exists ::env(TOP_ECO_ROUTE_END_ITERATION)] && $::env(TOP_ECO_ROUTE_END_ITERATION) ne ""} {
+  set at [lsearch -exact $eco_route_args -droute_end_iter]
+  if {$at >= 0} {
+    lset eco_route_args [expr {$at + 1}] $::env(TOP_ECO_ROUTE_END_ITERATION)
+  } else {
+    lappend eco_route_args -droute_end_iter $::env(TOP_ECO_ROUTE_END_ITERATION)
+  }
+}
+utl::info FLW 995 "top_eco: detailed_route $eco_route_args"
+detailed_route {*}$eco_route_args
 utl::metric_int "top_eco__cells_added" $eco_new
