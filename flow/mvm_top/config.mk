@@ -193,16 +193,17 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_detail_route.tcl
 # (top_eco.tcl). The routed design before the repair is kept as
 # 5_2_route_before_eco.odb.
 export TOP_ECO_AFTER_ROUTE   = 1
-# Detailed routing of the top is bounded at iterations 0 to 4: with twelve
-# threads they took 3 h 4 min and left 8,551 violations, 8,538 of them in
-# the west strip, and the 5th ran on (runs/mvm_top_base_route.rst 6.19).
-# The ECO's second detailed routing is bounded at iterations 0 and 1, and
-# the antenna repair after detailed routing is skipped, since each would
-# run the stage's iterations again over the violations left. The antenna
-# repair after global routing stays, and the router's antenna check and
-# sign-off report what is left.
-export DETAILED_ROUTE_END_ITERATION  = 4
-export TOP_ECO_ROUTE_END_ITERATION   = 1
+# Detailed routing of the top is bounded at its 0th iteration, so that a
+# routed top, its GDS and a whole sign-off run fit in one session: with
+# twelve threads its 0th to 4th iterations took 3 h 4 min and left 8,551
+# violations (47,283 after the 0th), 8,538 of them in the west strip
+# (runs/mvm_top_base_route.rst 6.19). The ECO's second detailed routing is
+# bounded at its 0th iteration too, and the antenna repair after detailed
+# routing is skipped, since each would run the stage's iterations again
+# over the violations left. The antenna repair after global routing stays,
+# and the router's antenna check and sign-off report what is left.
+export DETAILED_ROUTE_END_ITERATION  = 0
+export TOP_ECO_ROUTE_END_ITERATION   = 0
 export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
 export TOP_ECO_HOLD_MARGIN   = 5
 export TOP_ECO_SLEW_MARGIN   = 10
