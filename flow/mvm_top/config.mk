@@ -207,6 +207,9 @@ export TOP_ECO_ROUTE_END_ITERATION   = 0
 export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
 export TOP_ECO_HOLD_MARGIN   = 5
 export TOP_ECO_SLEW_MARGIN   = 10
+# Tie cells left without a load by the scan stitch are taken out before
+# filler placement (top_dangling_ties.tcl).
+export PRE_FILLCELL_TCL      = $(FLOW_SCRIPTS)/top_dangling_ties.tcl
 export POST_FILLCELL_TCL     = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export ADDITIONAL_GDS        = $(PARTITION_RESULTS)/6_final.gds
 export GDS_ALLOW_EMPTY       = fake.*
