@@ -20,6 +20,7 @@ TOP_RESULTS       = build/flow_top/results/asap7/mvm_top/$(OUTLINE)
         check-reset-x check-reset-x-bad check-slvt-synth check-slvt-final check-slvt-bad \
         check-ir-split check-ir-split-bad top-check-floorplan top-check-floorplan-bad coverage \
         flat-timing flat-timing-estimate flat-timing-bad check-scan-in-func check-scan-in-func-bad \
+        top-scan-sim top-scan-sim-bad \
         compare-pins compare-pins-bad compare-abstracts-bad
 
 all: partition-finish top-finish
@@ -127,6 +128,17 @@ flat-timing-bad:
 
 check-scan-in-func: partition-finish
 	OUTLINE=$(OUTLINE) scripts/check_scan_in_func.sh
+
+# Scan shift through all 70 chains of the routed top with its eight
+# partitions at gate level (about an hour), and the same with a top chain
+# cut (must fail)
+top-scan-sim: partition-finish top-finish
+	OUTLINE=$(OUTLINE) scripts/top_scan_shift_sim.sh
+
+top-scan-sim-bad: partition-finish top-finish
+	if BREAK_CHAIN=65 OUTLINE=$(OUTLINE) scripts/top_scan_shift_sim.sh; then \
+	  echo "top scan shift simulation passed a cut chain"; exit 1; \
+	fi
 
 check-scan-in-func-bad: partition-finish
 	if OUTLINE=$(OUTLINE) scripts/check_scan_in_func.sh --bad; then \

@@ -192,7 +192,13 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_detail_route.tcl
 # wires, with the routed cells locked; the changed nets are routed again
 # (top_eco.tcl). The routed design before the repair is kept as
 # 5_2_route_before_eco.odb.
-export TOP_ECO_AFTER_ROUTE   = 1
+# Off: on the routed top of commit 9a94278 (40,056 violations after the
+# 0th iteration) the repair put in 315 cells, and its detailed routing
+# stopped halfway through its 0th iteration with DRT-1231 (pins of two
+# routed flops left without an access point), with 85,941 violations
+# counted (runs/mvm_top_base_route.rst 6.21). The routed design as the
+# router left it goes on to fill.
+export TOP_ECO_AFTER_ROUTE   = 0
 # Detailed routing of the top is bounded at its 0th iteration, so that a
 # routed top, its GDS and a whole sign-off run fit in one session: with
 # twelve threads its 0th to 4th iterations took 3 h 4 min and left 8,551
