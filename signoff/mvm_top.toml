@@ -41,3 +41,20 @@ lef   = "build/flow_top/partition/$outline/mvm_partition.lef"
 gds   = "build/flow/results/asap7/mvm_partition/$outline/6_final.gds"
 lib   = { slow = "build/flow_top/partition/$outline/mvm_partition_slow.lib", typical = "build/flow_top/partition/$outline/mvm_partition_typical.lib", fast = "build/flow_top/partition/$outline/mvm_partition_fast.lib" }
 model = ["rtl/mvm_partition.sv"]
+
+# ---------------------------------------------------------------- crossings
+# rst_core_n and rst_fab_n are asynchronous resets. Each reaches only the
+# clear pins of its own synchronizer (mvm_reset_sync, three stages on its
+# clock), whose release is resampled there; the SDC bounds the clear by
+# two periods and takes no removal check at those pins.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reset_sync.stage"]
+reason = "asynchronous reset of clk_core, into its three-stage reset synchronizer only"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_fab_n"]
+to     = ["u_fab_reset_sync.stage"]
+reason = "asynchronous reset of clk_fab, into its three-stage reset synchronizer only"
