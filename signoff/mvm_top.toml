@@ -42,6 +42,19 @@ gds   = "build/flow/results/asap7/mvm_partition/$outline/6_final.gds"
 lib   = { slow = "build/flow_top/partition/$outline/mvm_partition_slow.lib", typical = "build/flow_top/partition/$outline/mvm_partition_typical.lib", fast = "build/flow_top/partition/$outline/mvm_partition_fast.lib" }
 model = ["rtl/mvm_partition.sv"]
 
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's own chains (scan_in[69:64] to scan_out[69:64], which the RTL ties low) are stitched by location after placement (top_scan_stitch.tcl), and their flops' SI and SE pins are wired then"
+
+# ---------------------------------------------------------------- unread inputs
+[[allow]]
+what   = "unread_input"
+names  = ["ins_data[5]", "ins_data[6]", "ins_data[7]"]
+reason = "ins_data[7:5] carry the insert header's reserved bits [7:5], which are ignored on input (interface sections 1 and 3.4)"
+
 # ---------------------------------------------------------------- crossings
 # rst_core_n and rst_fab_n are asynchronous resets. Each reaches only the
 # clear pins of its own synchronizer (mvm_reset_sync, three stages on its
