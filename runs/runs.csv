@@ -65,3 +65,7 @@ date,commit,level,outline,stage,sdc,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area
 2026-12-25,649d36d,mvm_top,base,4_cts,func,-120.5,,-93.0,,,,,"trial TOP_STRIP_SPREAD=1 (tree stage 12 threads): strip columns 42-62% full after the tree (run Y 22-75%), squares over 80% 40 (95); registers' mean 1,023.1 ps, 485 delay buffers, 7,944 hold buffers (5,841)"
 2026-12-25,649d36d,mvm_partition,narrow,5_2_route,func,,,,0,1,,,"corner keep-out of 4 um beside the inner banks (three threads, 30 iterations): 9 violations by the 10th iteration, 1 from about the 13th (M3 at bank 2's bottom edge); sign-off FAIL: routing, drc and lvs from wires rewritten by the ECO's extraction (fixed in 68d51d2), electrical open (2 pins, worst 388.2 ps)"
 2026-12-25,649d36d,mvm_top,base,5_1_grt,func,-33.8,,-111.4,0,,,,"trial TOP_STRIP_SPREAD=1 routing stage (12 threads, 87 min): hold total -56.3 ns (run Y -0.94 ns), 589 endpoints short of setup before repair (35), repair_design 3,517 s (681 s), 65 slew pins (51); not taken into the flow"
+2026-12-25,9a94278,mvm_top,base,5_2_route,func,,,,,40056,,,"detailed routing bounded at its 0th iteration (14 threads, 39 min 19 s): 47,283 with rechecks, 40,056 in the report (29,243 west strip, 9,112 spine); ECO after it on extracted wires read setup -209.6 ps, hold -27.0 ps, 730 slew pins, put in 315 cells and its detailed routing stopped with DRT-1231 (85,941 at 50% of its 0th iteration); ECO then turned off (063de40)"
+2026-12-25,063de40,mvm_top,base,6_final,func,-209.6,-2024.5,-27.6,,40056,,,"first routed top to GDS (fill, final, GDS 7 min; 6 dangling ties taken out before fill): 697 pins over the slew limit, hold total -0.82 ns (155 endpoints), static IR 10.7 mV VDD / 9.7 mV VSS in the flow's report"
+2026-12-25,063de40,mvm_top,base,signoff,func,-209.6,,-42.5,,4680,,,"whole sign-off run, both modes (61 min, -j 14): SIGNOFF FAIL, 16 pass, 13 fail (routing 36,937 router violations, drc 4,680 markers, lvs 2,064 shorts, slack, electrical 697 slew pins, clocks 222.9 ps, ir VSS 2.87%, macros, gatesim; structure, crossings, equiv, rtl on missing configuration entries, which pass after 63f66e7 and 7a30df9); power 494.9 mW"
+2026-12-25,063de40,mvm_top,base,flat,func,-544.0,-14672.3,-96.3,,,,,"flat timing on final netlists and SPEF of both levels: setup worst at SS (scan_in to a partition SI pin, cut only at the partition pin), hold worst at FF (res_tready to result FIFO skid, total -46.8 ns); shift setup met; IR split VDD 2.18%, VSS 3.22% (fails 3%)"
