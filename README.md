@@ -52,9 +52,13 @@ typical-only memory views and are estimates.
 | Top SLVT share | at most 25% | 17.5% of the synthesized netlist (5,169 of 29,595 cells) | `make check-slvt-synth`, CI dry run of commit 833b402 |
 | Top clk_core WNS at placement, SS | within about 5% (-55 ps) | +24.9 ps after repair (clk_fab +153.6 ps), with views of an earlier partition placement | `make top-place`, commit b5b8246 |
 | Top timing after the clock tree | no negative slack | setup -3.2 ps, hold +6.7 ps after the tree stage's repair (placement parasitics, early views), 5,841 hold buffers; the second balance on routed wires then brings clk_core's zones within 35 ps and the partitions within 8 ps of their target, and reads setup -194.2 ps and hold -113.1 ps before the routing stage | tree stage of the flow of commit 363534d (run Y; final views of the signed-off partition), runs/mvm_top_base_route.rst sections 6.13, 6.16; repeated exactly on the rebuild of commit 386712b (6.17) |
-| Top routing | M2 to M7, no overflow | global routing without overflow after 10 extra iterations; routing stage 27 min (repair_design 681 s); setup +9.7 ps, hold -20.6 ps (total -0.9 ns) at global-routing parasitics; 51 pins over the slew limit; detailed routing (12 threads): 47,283, 19,059, 19,902, 11,102 and 8,551 violations after its 0th to 4th iterations, 8,538 of the last in the west strip and 8,155 at x 15 to 25 um, where the strip's columns are 69% to 78% full; stopped in the 5th iteration after 3 h 10 min, no routed layout | tree and routing stages of the flow of commit 363534d (run Y of runs/mvm_top_base_route.rst section 6.16, rebuilt with commit 386712b, 6.17); detailed routing with the flow of commit 02a418b, section 6.19 |
+| Top routing | M2 to M7, no overflow, clean | global routing without overflow; routing stage setup +9.7 ps, hold -20.6 ps at global-routing parasitics; detailed routing bounded at its 0th iteration (14 threads, 39 min): 40,056 violations in the router's report, 29,243 of them in the west strip and 9,112 in the spine (run with the flow's iterations to the 4th: 8,551); the ECO after it stopped with DRT-1231 and is off; final report setup -209.6 ps, hold -27.6 ps, 697 pins over the slew limit | tree and routing stages of the flow of commit 363534d (run Y, rebuilt with commit 386712b); detailed routing, fill and GDS with the flow of commit 063de40, runs/mvm_top_base_route.rst section 6.21 (iterations to the 4th: section 6.19) |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +24.9 ps, hold +5.1 ps, routing, drc and lvs clean, no slew over, power 57.2 mW (layout of the flow of commit 233047c, with the ECO after detailed routing) | `signoff run signoff/mvm_partition.toml --record`, clean clone of commit a864e92, runs/mvm_partition_base_route.rst section 14; repeated on a rebuild from an empty build folder, clean clone of commit 386712b (section 15) |
-| Sign-off, top | SIGNOFF PASS | not run (the top is not routed) | signoff/pending |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass (bench, coverage, mutants, power, sdc, constrained, exceptions, levels and others); 13 fail: routing (36,937 router violations), drc (4,680 markers), lvs (2,064 shorts), slack (setup -209.6 ps at SS, hold -42.5 ps at FF), electrical (697 slew pins at SS), clocks (clock slew 222.9 ps on 4 pins), ir (VSS 2.87%), macros, gatesim, and four that the configuration then fixed (structure, crossings, equiv, rtl pass with the entries of commits 63f66e7 and 7a30df9) | `signoff run signoff/mvm_top.toml --record`, clean clone of commit 063de40 with the layout of that flow, runs/mvm_top_base_route.rst section 6.21; misses in signoff/pending |
+| Top power | measured on the workload (no limit) | 494.9 mW with the eight partitions at 57.22 mW each | same sign-off run |
+| IR drop, both levels added | at most 3% per rail | VDD 2.18% (0.40% + 1.78%), VSS 3.22% (0.35% + 2.87%): VSS misses | `scripts/check_ir_split.py` on the two levels' sign-off reports, section 6.21 |
+| Flat timing across the levels | no negative slack | func: setup -544.0 ps at SS (scan_in to a partition's SI pin, which the top's SDC cuts at the partition pin), hold -15.1 ps at SS and -96.3 ps at FF (total -46.8 ns); shift: setup met, hold as func | `scripts/flat_timing.sh` on the final netlists and SPEF of both levels, section 6.21 |
+| Top scan | 70 chains, shift through every chain | all 70 chains pass on the routed top with its eight partitions at gate level (4 x 2,489 and 2 x 549 top flops, 64 partition chains of 982 or 983); with chain 65 cut, chain 65 alone fails | `scripts/top_scan_shift_sim.sh`, section 6.21 |
 
 ## State
 
@@ -73,61 +77,36 @@ session each) are written by the top's flow, early ones from the
 clock-tree database and final ones from the routed database and its
 SPEF.
 
-Open: the top from its detailed routing on. The top reads early views of
-the partition (from its clock-tree database) up to its placement and
-the final views (from the routed partition) from the end of its tree
-stage on (flow/mvm_top/config.mk). Earlier runs (v2, v3) met timing on the
-placement estimate after the tree, but at global-routing parasitics
-clk_core arrived 190 to 415 ps later and its zones spread over 223 ps
-(runs/mvm_top_base_route.rst 6.7); upper clock layers, a heavier clock
-estimate and a balance inside the tree stage were tried and not kept
-(6.9 to 6.11). Clock gates are zoned and placed at their registers, and
-the tree stage ends with a second balance on global-routed clock wires
-and the final views' insertion (top_grt_balance.tcl, 6.12). That balance
-had kept the first balance's target when the flow ran both in one
-session; fixed in commit 744c403, the committed flow's tree stage brings
-clk_core's zones within 35 ps and the partitions within 8 ps of their
-target (6.13). The routing stage now repairs the nets that the tree
-stage's routes show too slow and puts hold cells at the endpoints short
-of hold before it routes (top_grt_repair.tcl), which cut its
-repair_design from 74 to 12 minutes (6.13, 6.14). The SDC that the tree
-stage wrote named the ports' reference register before the second
-balance, so the routing stage repaired the ports against a register that
-the balance had moved, and ended with hold at -150.8 ps (total -76.2 ns);
-with the SDC read again when the balance ends, the stage ends with setup
-at +9.7 ps, hold at -20.6 ps (total -0.9 ns) and 51 pins over the slew
-limit at global-routing parasitics, without overflow (6.16). The stage's
-own global route still moves the zones' clock against the routes that
-the balance used (the lane zones 117 to 135 ps later in the first run,
-6.14), and the clock is balanced at SS with delay cells, so that at FF
-the zones spread over 100 ps (68 ps at SS, 6.13). Detailed routing of
-the first run's database was stopped in its 1st iteration (41,424
-violations after the 0th, nearly all on M2 to M5 in the channels); that
-of the new one read 39,707 after its 0th iteration and ended with the
-session. Built again from an empty build folder with the flow of commit
-386712b, the tree and routing stages repeated those figures exactly
-(setup +9.7 ps, hold -20.6 ps, total -0.94 ns, 51 slew pins at the end
-of the routing stage). After the tree the west strip holds 88 of the 95
-squares of 5 um that are over 80% full; a one-site cell padding cut them
-but slowed the clock by 180 ps and was not kept (6.17). Detailed routing
-of that database, run again with a report after every iteration, located
-the violations: after its 4th iteration 8,538 of 8,551 lay in the west
-strip, 8,155 of them at x 15 to 25 um, where the strip's columns are 69%
-to 78% full; it was stopped in its 5th iteration (6.19). A spreading of
-the strip's cells before detailed placement (top_strip_spread.tcl,
-TOP_STRIP_SPREAD, off in the committed flow) left the strip's columns
-42% to 62% full after the tree, with 40 squares over 80% instead of 95,
-the clock as before and the tree stage's setup and hold better, but
-2,103 more hold buffers; its routing stage then ended with setup at
--33.8 ps and hold at -111.4 ps (total -56.3 ns) against run Y's +9.7 ps
-and -20.6 ps, so it is not taken into the flow (6.20). An ECO after detailed routing
-(top_eco.tcl, in the routing session: slew repair and hold cells on the
-extracted wires, new cells legalized with the routed cells locked) is
-part of the flow; on the routing stage's global routes it took hold from
--20.6 to +2.8 ps and the pins over the slew limit from 85 to 23 (6.18),
-and it has not yet run on a routed top. GDS, sign-off of the top, flat
-timing on final netlists and the IR split wait for a routed top
-(signoff/pending). The top is not signed off.
+Open: the top's routing and closure. The top reads early views of the
+partition (from its clock-tree database) up to its placement and the
+final views (from the routed partition) from the end of its tree stage
+on (flow/mvm_top/config.mk). Its tree stage balances clk_core's zones
+within 35 ps and the partitions within 8 ps of target on global-routed
+clock wires and reads the SDC again on the balanced clock; its routing
+stage repairs slow nets and puts hold cells in before it routes
+(top_grt_repair.tcl) and ends without overflow at setup +9.7 ps and hold
+-20.6 ps on global-routing parasitics (runs/mvm_top_base_route.rst
+6.12 to 6.17). Detailed routing does not converge within a session: run
+to its 4th iteration it still had 8,551 violations, 8,538 of them in the
+west strip, whose columns at x 15 to 25 um are 69% to 78% full (6.19);
+a cell padding and a spread of the strip's cells evened the density out
+but cost the clock or the routing stage's hold and setup (6.17, 6.20).
+So that the top reaches GDS and a whole sign-off run, detailed routing
+is now bounded at its 0th iteration (40,056 violations), and the ECO
+after it, whose own detailed routing stopped with DRT-1231, is off
+(6.21). That layout, built with the flow of commit 063de40, is the first
+routed top: its sign-off run (both modes, all corners) fails 13 checks,
+four of them on entries missing from the configuration, which were then
+added and pass; routing, drc and lvs fail on the unfinished detailed
+routing, slack on setup -209.6 ps (a lane path through channel
+repeaters) and hold -42.5 ps at FF, electrical on 697 slew pins (the
+clock gates' test enables worst), clocks on four register clock pins at
+222.9 ps, ir on VSS 2.87% against the top's 2%, macros on the M5
+obstruction of the partition's abstract, and gatesim on the partition
+model's assertions before reset (6.21, signoff/pending). Flat timing
+across the levels reads hold -96.3 ps at FF (total -46.8 ns), where the
+partitions' clocks spread over 103 ps, and the levels' IR drops add to
+3.22% on VSS. The top is not signed off.
 
 Partition: signed off. The layout that `make` builds (flow of commit
 233047c) gives SIGNOFF PASS with 27 checks from a clean clone of commit
@@ -217,7 +196,8 @@ review or a failing test, written in its commit message.
   against 26 before it, so its rounds are off (DRC_REPAIR_ROUNDS = 0).
 - The partition's worst hold slack is +5.1 ps (on scan paths). Flat timing
   across the hierarchy may read a block's hold a few ps worse than the
-  block alone, and it has not run on final netlists yet.
+  block alone; on the final netlists its worst hold lies at the top's
+  ports (runs/mvm_top_base_route.rst 6.21).
 - partition_eco.tcl estimated each removed hold buffer's cost to hold at
   FF at 37 to 44 ps; sign-off read about 57 ps, because the merged net
   keeps the removed buffer's wire. Its 30 ps margin covered that here. Its
@@ -227,10 +207,16 @@ review or a failing test, written in its commit message.
   pins. `scripts/check_scan_in_func.sh` shows on the partition netlist that
   those ports reach only SI pins selected by scan_en; that scan_en reaches
   the partitions' scan_en pins through buffers alone at the top is not
-  checked by a script.
+  checked by a script. Flat timing cannot apply that false path (the pin
+  is no endpoint in a flat netlist), so its worst setup in functional
+  mode, -544.0 ps, is such a scan_in path.
 - The assertions inside the partition's units still act from the first edge,
-  before reset; only the top's units wait for the first reset. Gate-level
-  runs are not affected, because the netlists carry no assertions.
+  before reset; only the top's units wait for the first reset. The
+  partition's own gate-level runs are not affected, because its netlists
+  carry no assertions, but the top's gate-level runs use the partition's
+  RTL as its model, and there the assertions fire at the first edge from
+  a random start (sign-off gatesim of the top fails every test,
+  runs/mvm_top_base_route.rst 6.21).
 - The flat timing script holds every clock gate's SE pin at 0 in both
   modes, because OpenSTA passes no clock edge through an ICG whose SE is 1,
   so shift mode is timed with functional gating.
@@ -254,12 +240,25 @@ review or a failing test, written in its commit message.
   spreading the strip's cells evens the columns out but adds 2,100 hold
   buffers and leaves the routing stage far short of hold and setup
   (section 6.20).
-- The top's ECO after detailed routing (top_eco.tcl) has run only in its
-  trial mode, on global routes. It leaves pins over the slew limit that it
-  does not repair: the clock gates' test enables and the partitions'
-  test_mode pins (held constant in both modes), one clock branch's tap
-  inputs (321 to 362 ps), and nets of its own buffers that the
-  incremental global route takes round congestion (section 6.18).
+- The top's ECO after detailed routing (top_eco.tcl) is off. On the
+  routed top it put in 315 cells, and its own detailed routing stopped
+  with DRT-1231, two routed flops' pins left without an access point next
+  to new cells (runs/mvm_top_base_route.rst 6.21). In its trial on global
+  routes it also left pins over the slew limit that it does not repair:
+  the clock gates' test enables and the partitions' test_mode pins (held
+  constant in both modes), one clock branch's tap inputs, and nets of its
+  own buffers (section 6.18).
+- The top's detailed routing is bounded at its 0th iteration so that a
+  routed top and a whole sign-off run fit in one session; its layout
+  carries 40,056 router violations (section 6.21).
+- The clock gates' test enables (scan_en) are the top's worst slew pins
+  (1.785 ns at SS): the repairs skip nets that the modes hold constant.
+  scan_out[63:0] leave through their scan_en gates with no port buffer
+  (sign-off, electrical).
+- The top's scan stitch leaves a tie cell on a net that keeps a scan_out
+  port's name where the port was tied directly; the fill stage takes such
+  ties out (top_dangling_ties.tcl). Until then a netlist written from the
+  database drives scan_out[69:64] twice in simulation.
 - ORFS writes 6_final.odb before the final report extracts parasitics,
   and extract_parasitics rewrites the wires in its session. The ECOs
   extract a scratch copy in a process of their own for that reason
@@ -280,6 +279,7 @@ and rumur (Debian package, for `make model` only).
 | `make model` | both Murphi models and their failing variants |
 | `make partition-gpl`, `partition-place`, `partition-cts`, `partition-route`, `partition-finish` | partition flow stages |
 | `make partition-scan-sim`, `partition-scan-sim-bad` | scan shift through every partition chain, and the same with one chain cut (must fail) |
+| `make top-scan-sim`, `top-scan-sim-bad` | scan shift through all 70 chains of the routed top with its partitions at gate level (about 100 minutes), and the same with top chain 65 cut (must fail) |
 | `make partition-views` | the partition's LEF and Liberty views, one session per corner |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-finish` | top flow stages |
 | `make signoff` | both levels to GDS, then `signoff run` on each and the project's own checks |
