@@ -46,15 +46,15 @@ typical-only memory views and are estimates.
 | Partition IR drop | 1% (the partition's share of 3%) | 0.40% (VDD), 0.35% (VSS) | same run |
 | Partition slew limit | Liberty's 320 ps | no pin over | same run |
 | Partition DRC, LVS | clean | clean | same run |
-| Partition SLVT share | at most 25% | 0% | `scripts/check_slvt.py` on the synthesized netlist |
+| Partition SLVT share | at most 25% | 0% of the synthesized netlist; 0% of the routed one (38,408 cells) | `scripts/check_slvt.py` on the synthesized and the final netlist (partition layout of the flow of commit 233047c) |
 | Partition scan | 8 chains, shift through every chain | 8 x 982 flops, passes on the routed netlist of e5c4e29 | `make partition-scan-sim` |
 | Top own cells | about 16,000 (limit 32,000 x 1.5) | 29,619 | top synthesis |
-| Top SLVT share | at most 25% | 17.5% of the synthesized netlist (5,169 of 29,595 cells) | `make check-slvt-synth`, CI dry run of commit 833b402 |
+| Top SLVT share | at most 25% | 17.5% of the synthesized netlist (5,169 of 29,595 cells); 8.8% of the routed one (4,758 of 54,373 cells) | `make check-slvt-synth`, CI dry run of commit 833b402; `scripts/check_slvt.py` on the final netlists, runs/mvm_top_base_route.rst 6.21 |
 | Top clk_core WNS at placement, SS | within about 5% (-55 ps) | +24.9 ps after repair (clk_fab +153.6 ps), with views of an earlier partition placement | `make top-place`, commit b5b8246 |
 | Top timing after the clock tree | no negative slack | setup -3.2 ps, hold +6.7 ps after the tree stage's repair (placement parasitics, early views), 5,841 hold buffers; the second balance on routed wires then brings clk_core's zones within 35 ps and the partitions within 8 ps of their target, and reads setup -194.2 ps and hold -113.1 ps before the routing stage | tree stage of the flow of commit 363534d (run Y; final views of the signed-off partition), runs/mvm_top_base_route.rst sections 6.13, 6.16; repeated exactly on the rebuild of commit 386712b (6.17) |
 | Top routing | M2 to M7, no overflow, clean | global routing without overflow; routing stage setup +9.7 ps, hold -20.6 ps at global-routing parasitics; detailed routing bounded at its 0th iteration (14 threads, 39 min): 40,056 violations in the router's report, 29,243 of them in the west strip and 9,112 in the spine (run with the flow's iterations to the 4th: 8,551); the ECO after it stopped with DRT-1231 and is off; final report setup -209.6 ps, hold -27.6 ps, 697 pins over the slew limit | tree and routing stages of the flow of commit 363534d (run Y, rebuilt with commit 386712b); detailed routing, fill and GDS with the flow of commit 063de40, runs/mvm_top_base_route.rst section 6.21 (iterations to the 4th: section 6.19) |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +24.9 ps, hold +5.1 ps, routing, drc and lvs clean, no slew over, power 57.2 mW (layout of the flow of commit 233047c, with the ECO after detailed routing) | `signoff run signoff/mvm_partition.toml --record`, clean clone of commit a864e92, runs/mvm_partition_base_route.rst section 14; repeated on a rebuild from an empty build folder, clean clone of commit 386712b (section 15) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass (bench, coverage, mutants, power, sdc, constrained, exceptions, levels and others); 13 fail: routing (36,937 router violations), drc (4,680 markers), lvs (2,064 shorts), slack (setup -209.6 ps at SS, hold -42.5 ps at FF), electrical (697 slew pins at SS), clocks (clock slew 222.9 ps on 4 pins), ir (VSS 2.87%), macros, gatesim, and four that the configuration then fixed (structure, crossings, equiv, rtl pass with the entries of commits 63f66e7 and 7a30df9) | `signoff run signoff/mvm_top.toml --record`, clean clone of commit 063de40 with the layout of that flow, runs/mvm_top_base_route.rst section 6.21; misses in signoff/pending |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass (bench, coverage, mutants, power, sdc, constrained, exceptions, levels and others); 13 fail: routing (36,937 router violations), drc (4,680 markers), lvs (2,064 shorts), slack (setup -209.6 ps at SS, hold -42.5 ps at FF), electrical (697 slew pins at SS), clocks (clock slew 222.9 ps on 4 pins), ir (VSS 2.87%), macros, gatesim, and four that the configuration then fixed (structure, crossings, equiv, rtl); a second whole run with the entries of commits 63f66e7 and 7a30df9: SIGNOFF FAIL, 20 pass, 9 fail, same figures | `signoff run signoff/mvm_top.toml --record`, clean clones of commits 063de40 and 7a30df9 with the layout of the flow of 063de40, runs/mvm_top_base_route.rst section 6.21; misses in signoff/pending |
 | Top power | measured on the workload (no limit) | 494.9 mW with the eight partitions at 57.22 mW each | same sign-off run |
 | IR drop, both levels added | at most 3% per rail | VDD 2.18% (0.40% + 1.78%), VSS 3.22% (0.35% + 2.87%): VSS misses | `scripts/check_ir_split.py` on the two levels' sign-off reports, section 6.21 |
 | Flat timing across the levels | no negative slack | func: setup -544.0 ps at SS (scan_in to a partition's SI pin, which the top's SDC cuts at the partition pin), hold -15.1 ps at SS and -96.3 ps at FF (total -46.8 ns); shift: setup met, hold as func | `scripts/flat_timing.sh` on the final netlists and SPEF of both levels, section 6.21 |
