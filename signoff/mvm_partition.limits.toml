@@ -24,3 +24,8 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: 51% utilization (206.064 x 118.800 um)
+[[goal]]
+figure = "die_area_um2"
+max = 24500

@@ -96,3 +96,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_rows_per_kcycle"
 min = 7920
+
+# Outline at RTL freeze: partitions at 51%, about 3.5:1 (887.3 x 250.0 um)
+[[goal]]
+figure = "die_area_um2"
+max = 222000
