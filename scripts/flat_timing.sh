@@ -211,7 +211,7 @@ for mode in $modes; do
         rm -rf "$session"
         mkdir -p "$session"
         start=$(date +%s)
-        FLAT_OUT=$session FLAT_SDC=${sdc[$mode]} FLAT_LIBS="${libs[$corner]} $memory_libs" \
+        FLAT_OUT=$session FLAT_MODE=$mode FLAT_SDC=${sdc[$mode]} FLAT_LIBS="${libs[$corner]} $memory_libs" \
         FLAT_TOP_NETLIST=$top_netlist FLAT_TOP_SPEF=$top_spef \
         FLAT_PARTITION_NETLIST=$partition_netlist FLAT_PARTITION_SPEF=$partition_spef \
             sta -no_init -no_splash -threads $threads -exit scripts/flat_timing.tcl >"$session/sta.log" 2>&1
@@ -267,6 +267,18 @@ for mode in $modes; do
         [ "${got[unannotated_unexplained]:-x}" = 0 ] \
             || problem $mode $corner "${got[unannotated_unexplained]:-?} unannotated drivers with loads, partly annotated ones included ($session/unexplained.txt)"
 
+        # Partition scan inputs, eight chains in each of eight partitions
+        if [ $mode = func ]; then
+            [ "${got[scan_in_pins]:-x}" = 64 ] \
+                || problem $mode $corner "${got[scan_in_pins]:-?} partition scan_in pins found, 64 expected"
+            [ "${got[scan_in_faults]:-x}" = 0 ] \
+                || problem $mode $corner "${got[scan_in_faults]:-?} partition scan_in endpoints are no SI pin held at 0 by scan_en ($session/scan_in_heads.txt)"
+            [ "${got[scan_in_heads]:-x}" = 64 ] \
+                || problem $mode $corner "scan_in false path set on ${got[scan_in_heads]:-?} SI pins, 64 expected ($session/scan_in_heads.txt)"
+            [ "${got[scan_in_paths]:-x}" = 0 ] \
+                || problem $mode $corner "${got[scan_in_paths]:-?} timed paths through partition scan_in pins"
+        fi
+
         # Clocks
         for clock in clk_core clk_fab; do
             [[ "${got[clock_$clock]:-missing}" =~ ^[1-9][0-9]*$ ]] || problem $mode $corner "$clock reaches no register"
@@ -307,9 +319,9 @@ for mode in $modes; do
                 "${worst[into_setup]}" "${worst[out_setup]}" "${worst[into_hold]}" "${worst[out_hold]}" "$(cat "$session/wall_s")")"
         done
         sessions="$sessions
-$(printf '%-6s %-5s %8s cells, %6s register clock pins, %5s unannotated drivers (%s without load), %s gate test enables held at 0' \
+$(printf '%-6s %-5s %8s cells, %6s register clock pins, %5s unannotated drivers (%s without load), %s gate test enables held at 0, %s chain heads untimed' \
     $mode $corner "${got[leaf_cells]:-?}" "${got[registers]:-?}" "${got[annotation_none]:-?}" \
-    "${got[unannotated_unloaded]:-?}" "${got[gate_test_enables]:-?}")"
+    "${got[unannotated_unloaded]:-?}" "${got[gate_test_enables]:-?}" "${got[scan_in_heads]:-no}")"
         unset got worst
     done
 done

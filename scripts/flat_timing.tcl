@@ -65,6 +65,106 @@ set memories {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_64x64}
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells $memories]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells $memories]
 
+# ---------------------------------------------------------------- partition scan inputs
+# The functional SDC's false path to u_partition_*/scan_in[*] names pins
+# that are no endpoints in a flat netlist, so it is set again at the SI pins
+# that those pins reach. The reason is the SDC's: each is the SI pin of a
+# scan flop whose SE comes from scan_en, which this mode holds at 0, so no
+# value on it is captured. The trace checks this as check_scan_in_func.sh
+# does, back to the top's scan_en port, and checks that each SE is at 0.
+
+# Cells that pass a signal on unchanged
+proc is_repeater {cell} {
+  return [regexp {^(BUF|INV|HB)} [get_property [get_lib_cells -of_objects $cell] name]]
+}
+
+# Pins that a net drives, followed through repeaters
+proc loads_of {net} {
+  set found {}
+  set nets [list $net]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach pin [get_pins -quiet -of_objects [lindex $nets $i] -filter "direction==input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[is_repeater $cell]} {
+        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+      } else {
+        lappend found $pin
+      }
+    }
+  }
+  return $found
+}
+
+# Where a pin's signal comes from, followed back through repeaters and out
+# of the partition. The top's scan_en tree is a long chain of repeaters.
+proc source_of {pin} {
+  for {set depth 0} {$depth < 4000} {incr depth} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} { return "" }
+    set ports [get_ports -quiet [get_full_name $net]]
+    if {[llength $ports]} { return [get_full_name [lindex $ports 0]] }
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {![llength $driver]} {
+      set pin [get_pins -quiet [get_full_name $net]]
+      if {[llength $pin] != 1} { return "" }
+      continue
+    }
+    if {[llength $driver] != 1} { return "" }
+    set cell [get_cells -of_objects $driver]
+    if {![is_repeater $cell]} { return [get_full_name $driver] }
+    set pin [get_pins -of_objects $cell -filter "direction==input"]
+  }
+  return ""
+}
+
+# Chain heads behind each partition's scan_in pins
+if {$::env(FLAT_MODE) eq "func"} {
+  set scan_in_pins {}
+  set chain_heads {}
+  set faults 0
+  set listing [open [file join $out scan_in_heads.txt] w]
+  foreach partition $partitions {
+    foreach pin [get_pins -quiet $partition/scan_in*] {
+      lappend scan_in_pins $pin
+      set name [get_full_name $pin]
+      set endpoints [loads_of [get_nets -quiet $name]]
+      if {![llength $endpoints]} {
+        puts $listing "fault $name reaches no cell"
+        incr faults
+      }
+      foreach endpoint $endpoints {
+        set select [get_pins -quiet -of_objects [get_cells -of_objects $endpoint] -filter "lib_pin_name==SE"]
+        if {[get_property $endpoint lib_pin_name] ne "SI" || [llength $select] != 1} {
+          puts $listing "fault $name reaches [get_full_name $endpoint], which is no scan input"
+          incr faults
+          continue
+        }
+        set source [source_of $select]
+        set value [sta::pin_sim_logic_value $select]
+        if {$source ne "scan_en" || $value ne "0"} {
+          puts $listing "fault $name reaches [get_full_name $endpoint], whose SE is driven from '$source' and is at $value"
+          incr faults
+          continue
+        }
+        puts $listing "head $name [get_full_name $endpoint]"
+        lappend chain_heads $endpoint
+      }
+    }
+  }
+  close $listing
+  figure scan_in_pins [llength $scan_in_pins]
+  figure scan_in_heads [llength $chain_heads]
+  figure scan_in_faults $faults
+
+  if {[llength $chain_heads]} {
+    set_false_path -through $scan_in_pins -to $chain_heads
+  }
+  if {[llength $scan_in_pins]} {
+    set timed [find_timing_paths -through $scan_in_pins -path_delay min_max -group_path_count 1 -endpoint_path_count 1]
+    figure scan_in_paths [llength $timed]
+  }
+}
+
 # ---------------------------------------------------------------- annotation
 # A driver without a load (a dummy clock load of the tree, an unused memory
 # output bit, an unused input port) has no net to annotate. Every other

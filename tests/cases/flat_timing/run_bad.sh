@@ -78,6 +78,16 @@ grep -v "^create_clock -name clk_fab" constraints/mvm_top_func.sdc >"$bad/mvm_to
 run_case no_clk_fab "$@" --func-sdc "$bad/mvm_top_func_no_fab.sdc"
 expect_fail no_clk_fab "sta stopped|clk_fab reaches no register"
 
+# ---------------------------------------------------------------- scan_en free in the functional mode
+sed 's/^set_case_analysis 0 \[get_ports {scan_en test_mode}\]$/set_case_analysis 0 [get_ports test_mode]/' \
+    constraints/mvm_top_func.sdc >"$bad/mvm_top_func_scan_en_free.sdc"
+if [ "$(diff constraints/mvm_top_func.sdc "$bad/mvm_top_func_scan_en_free.sdc" | grep -c '^>')" != 1 ]; then
+    echo "scan_en_free: the case analysis line of mvm_top_func.sdc was not found"
+    exit 1
+fi
+run_case scan_en_free "$@" --func-sdc "$bad/mvm_top_func_scan_en_free.sdc"
+expect_fail scan_en_free "no SI pin held at 0 by scan_en|false path set on 0 SI pins"
+
 echo "reference: $(tail -1 "$bad/reference.log")"
 if [ $failures = 0 ]; then
     echo "run_bad: every broken input failed for its own reason"
