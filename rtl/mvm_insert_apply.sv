@@ -194,8 +194,20 @@ module mvm_insert_apply
                         || front_barrier);
 
   // ---------------------------------------------------------------- checks
-  queue_no_overflow : assert property (@(posedge clk) disable iff (!rst_n) !insert_valid || insert_applied || queue_count != 4'(INS_QUEUE_DEPTH));
-  live_no_underflow : assert property (@(posedge clk) disable iff (!rst_n) !walk_closed || live[walk_closed_epoch] != '0);
-  no_insert_in_clear : assert property (@(posedge clk) disable iff (!rst_n) !clearing || !insert_valid);
+  // The checks wait for the first reset, since the state before it is
+  // arbitrary. They stay out of synthesis: the flag, though it has no load,
+  // it changed the mapping of the signed-off netlist.
+`ifndef SYNTHESIS
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  queue_no_overflow : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !insert_valid || insert_applied || queue_count != 4'(INS_QUEUE_DEPTH));
+  live_no_underflow : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !walk_closed || live[walk_closed_epoch] != '0);
+  no_insert_in_clear : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !clearing || !insert_valid);
+`endif
 
 endmodule

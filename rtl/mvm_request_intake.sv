@@ -321,8 +321,20 @@ module mvm_request_intake
   assign start_entry.snapshot = slot_snapshot[start_take_ptr];
 
   // ---------------------------------------------------------------- checks
-  queue_no_overflow  : assert property (@(posedge clk) disable iff (!rst_n) !queue_push || request_pop || queue_count != 4'(REQ_QUEUE_DEPTH));
-  sequence_window    : assert property (@(posedge clk) disable iff (!rst_n) 7'(popped_live) + 7'(queue_count) <= 7'(SEQ_SLOTS));
-  start_no_underflow : assert property (@(posedge clk) disable iff (!rst_n) !start_take || start_valid);
+  // The checks wait for the first reset, since the state before it is
+  // arbitrary. They stay out of synthesis: the flag, though it has no load,
+  // it changed the mapping of the signed-off netlist.
+`ifndef SYNTHESIS
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  queue_no_overflow  : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !queue_push || request_pop || queue_count != 4'(REQ_QUEUE_DEPTH));
+  sequence_window    : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) 7'(popped_live) + 7'(queue_count) <= 7'(SEQ_SLOTS));
+  start_no_underflow : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !start_take || start_valid);
+`endif
 
 endmodule

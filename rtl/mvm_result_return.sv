@@ -158,7 +158,19 @@ module mvm_result_return
   end
 
   // ---------------------------------------------------------------- checks
-  credit_range : assert property (@(posedge clk) disable iff (!rst_n) credits <= CREDIT_BITS'(RES_FIFO_DEPTH));
-  done_once    : assert property (@(posedge clk) disable iff (!rst_n) !done_valid || !done[done_seq]);
+  // The checks wait for the first reset, since the state before it is
+  // arbitrary. They stay out of synthesis: the flag, though it has no load,
+  // it changed the mapping of the signed-off netlist.
+`ifndef SYNTHESIS
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  credit_range : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) credits <= CREDIT_BITS'(RES_FIFO_DEPTH));
+  done_once    : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !done_valid || !done[done_seq]);
+`endif
 
 endmodule

@@ -2030,6 +2030,11 @@ module mvm_top_tb;
   task automatic run_reset_min();
     bit need_rows;
     // random start: pins high, inputs random, nothing judged
+    // The design's own assertions are off until each domain has had a
+    // reset from its pin. From a random state the reset tree's unreset
+    // registers can pulse a partition's reset alone, which arms its checks
+    // while the top's side of its credit loop keeps arbitrary contents.
+    $assertoff(0, dut);
     rst_core_n   = 1'b1;
     rst_fab_n    = 1'b1;
     random_drive = 1'b1;
@@ -2095,6 +2100,8 @@ module mvm_top_tb;
         need_rows = 1'b1;
       end
       wait_idle();
+      if (i == 1)
+        $asserton(0, dut);
     end
     fresh_rows(8);
     traffic(200, 1'b1);
