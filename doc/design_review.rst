@@ -9,7 +9,10 @@ Kumasi-MVM Design Review
 The plan was reviewed against the specification's targets by working
 concrete cases through it, and only faults shown by such a case are kept.
 DR-1 to DR-8 and the proposal not adopted come from the first review, and
-DR-9 to DR-13 from a second reading of the ordering and reset rules. The
+DR-9 to DR-13 from a second reading of the ordering and reset rules, and
+DR-14 to DR-18 from a review of the top's second clock distribution
+(specification, section on the top clock distribution), read against the
+requirements and that plan only. The
 following table gives each failing case, its severity, the fix now in the
 specifications or the reason for none, and the test or run that covers it.
 Bench runs are named by their ``test=`` argument.
@@ -139,6 +142,51 @@ Bench runs are named by their ``test=`` argument.
      - medium
      - The index is the XOR of the four bytes of the row ID (section 5).
      - test=ordering, rows of one lane over all 256 entries
+
+   * - DR-14
+     - Narrowed outline. Its channel between the middle columns lies near
+       x 434 um, so the clk_core pin kept at x 456.672 um stands over a
+       partition, where the input buffer and the root have no sites.
+     - high
+     - The input buffer stands in the spine below the pin, and the root and
+       every node are found by query in each outline.
+     - top tree stage of each outline (narrowed: not run yet)
+   * - DR-15
+     - A spine zone's clock gate drives 132 registers through a tree, its
+       zone buffer about 8. On one tap the gated registers came 101 ps (SS)
+       and 48 ps (FF) after the ungated ones, and a path from an ungated to
+       a gated register failed hold at FF by about 32 ps. Delay ahead of the
+       tap moves both alike.
+     - high
+     - Each branch of a tap (every gate and the zone buffer) is trimmed with
+       delay cells to the zone's latest branch at both corners. An
+       always-enabled gate in the buffer's place was not taken, because
+       OpenSTA passes no edge through an ICG whose enable is held at 1.
+     - scripts/top_clock_report.tcl on the tree stage and the routed top
+   * - DR-16
+     - Hung on the column node's output, a partition's registers came 35 ps
+       (SS) and 28 ps (FF) after the top's mean, and delay cells can only
+       make them later.
+     - medium
+     - The feed hangs on the column node's input net, one level ahead.
+     - scripts/top_clock_report.tcl, flat timing
+   * - DR-17
+     - The quarter-node legs (52.8 um), the tap legs and clk_fab's legs (up
+       to 112 um) still run along the spine. Doubled by a detour, one
+       clk_fab leg would take about 40 of its 60 ps skew budget.
+     - medium
+     - None in the trunk. The second balance trims both clocks' zones on
+       global-routing parasitics; the routed skew is measured.
+     - scripts/top_clock_report.tcl on the routed top
+   * - DR-18
+     - The plan's latency sum was wrong (730 ps, not 520 to 600 ps). The
+       trunk's double width halves its resistance, which the wire estimates
+       of the placement and global-routing stages do not see, so the tree
+       stage reads the taps 58 to 80 ps later than the extracted wires.
+     - low
+     - The sum is corrected in the specification. The difference between
+       the tree stage and the routed top is measured and recorded.
+     - runs/mvm_top_base_route.rst, clock section
 
 Section numbers without a document name refer to the Interface
 Specification.

@@ -280,6 +280,56 @@ insert path. The gate enable is forced on while the local reset is asserted,
 because the reset is synchronous and a gated register sees it only on a
 clock edge.
 
+7.5 Top Clock Distribution
+--------------------------
+
+Each clock of the top is split into zones, with one tap at the middle of a
+zone's sinks. Spine zones are 60 um of the spine's length and strip zones a
+quarter of the core's height. A fixed trunk of one cell type
+(BUFx16f_ASAP7_75t_L) carries clk_core from its pin to the taps. Its nets
+have a rule of double width and double spacing on M4 to M7. The trunk's
+horizontal wires cross the north partition row, where the top has M6 and M7
+to itself, because along the spine M6 and M7 carry the lanes' buses. The
+levels of the clk_core trunk are given in the following table (coordinates
+of the base outline; every node is found by query).
+
+=====  =========================  =====================  =====================
+Level  Cell                       Place (x, y in um)     Wire to next level
+=====  =========================  =====================  =====================
+0      input buffer               456.7, 124.9 (spine)   65 um on M7
+1      root                       456.7, 189.3           211 um each way on M6
+                                  (middle channel)
+2      west and east nodes        245.6 and 667.7, 189.3 under 5 um
+                                  (outer channels)
+3      three branches a side      beside the node        171 um to a column,
+                                                         292 um to the strip
+4      column nodes and strip     spine at the partition 53 um (spine) or
+       nodes                      clock pins, strips     65 um (strip)
+5      quarter nodes              spine, strips          up to 60 um
+6      zone tap                   middle of the zone     under 30 um
+7      clock gate or zone buffer  with its registers     tree builder's tree
+=====  =========================  =====================  =====================
+
+A tap drives its zone's clock gates and one zone buffer (BUFx4f) for the
+ungated registers, so that both reach the registers through the same number
+of levels. The tree builder builds only the nets below the gates and the
+zone buffers. Each partition's clock pin hangs on its column's level 3 net
+through a feed buffer, one level ahead of the top's registers, because the
+partition's own tree is the deeper one (229 ps of insertion at SS and
+146 ps at FF in its final views). clk_fab's root stands in the spine below
+its pin, and two nodes at the quarters of its registers' span drive its
+taps.
+
+The balance after the tree trims with delay cells, at the slow and the fast
+corner together: first the branches of each tap to the tap's latest branch,
+then the taps to the clock's latest zone, and then each partition pin to
+the registers' mean less the view's insertion delay at each corner. The
+delay added is the mean of the two corners' shortfalls, which keeps the
+larger error least. It runs once on the placement estimate and once more on
+global-routing parasitics with the routed partition's views. The estimates
+take the single-width M7 figures for clock wires, so they read the trunk
+slower than its extracted wires.
+
 8 Resets
 ========
 
@@ -426,8 +476,10 @@ The pins of the top are placed on the edges that the following table gives.
 ===================================  ========================  =====================================================
 Pins                                 Edge                      Placement
 ===================================  ========================  =====================================================
-req_*, res_*, clk_core, rst_core_n   west                      lane 0 northmost, each lane's request and result pins
+req_*, res_*, rst_core_n             west                      lane 0 northmost, each lane's request and result pins
                                                                together
+clk_core                             south                     x 456.672 um in both outlines, the middle of the base
+                                                               outline's middle channel
 scan ports of clk_core chains,       west                      below lane 7
 scan_en, test_mode
 ins_*                                east                      centred on the spine

@@ -16,10 +16,10 @@ set channel_max    10.0
 set tolerance      0.3
 set top_layer      M7
 set lower_layers   {M1 M2 M3 M4 M5}
-set west_patterns  {req_* res_* clk_core rst_core_n scan_en test_mode}
+set west_patterns  {req_* res_* rst_core_n scan_en test_mode}
 set east_patterns  {ins_*}
 set north_patterns {fab_in_data* clk_fab rst_fab_n}
-set south_patterns {fab_out_data*}
+set south_patterns {fab_out_data* clk_core}
 
 set failures 0
 proc fail {message} {

@@ -21,3 +21,7 @@ export TOP_SPINE        = 10.0
 # would move every north and south pin.
 export TOP_NARROWED_BY  = 0.0
 export TOP_PASS_WINDOW  = 208.522 625.566
+
+# clk_core keeps the base outline's place on the south edge, the middle of
+# the base outline's channel between its middle partition columns.
+export TOP_CLOCK_PIN_X  = 456.672

@@ -5,21 +5,24 @@
 # the SDC read. The zones that top_pre_cts.tcl made reach their registers
 # at different times, because the tree builder builds each one alone. Each
 # zone that is early gets delay buffers ahead of its tap until its mean
-# arrival meets the latest zone's as built. Each partition's clock pin then goes on
-# the trunk net that reaches it nearest its insertion delay (from its
-# slow-corner view) ahead of the registers' mean, through a buffer of its
-# own.
+# arrival meets the latest zone's as built. Each partition's clock pin then
+# goes on its column's trunk node through a buffer of its own and delay
+# buffers, so that it is clocked its insertion delay ahead of the
+# registers' mean. Zones and partitions are judged at the slow and the fast
+# corner: the delay added is the mean of the two corners' shortfalls, which
+# keeps the larger of the two errors least.
 
 # The flow sources this file inside a procedure, so the values that the
 # procedures below read are declared global.
-global block corner
+global block corner corners
 
 set block       [ord::get_db_block]
 set microns     [$block getDbUnitsPerMicron]
 set delay_cell  [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set coarse_cell [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
-set feed_cell   [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set feed_cell   [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set corner      slow
+set corners     {slow fast}
 set tolerance   8e-12
 
 # --------------------------------------------------------------- procs
@@ -29,7 +32,9 @@ set tolerance   8e-12
 # each measure. Otherwise it reads the placement estimate.
 proc top_estimate {} {
   if {[info exists ::top_routed_clock] && $::top_routed_clock} {
-    global_route -end_incremental
+    # An estimate only: the routing stage routes the whole design again,
+    # and a few overflows left by the added cells must not stop the stage
+    global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
     global_route -start_incremental
   } else {
@@ -42,11 +47,12 @@ proc sta_pin {iterm} {
 }
 
 # Mean clock arrival (seconds) at an instance pin, midway between early and late
-proc arrival {iterm} {
+proc arrival {iterm {at ""}} {
   global corner
+  if {$at ne ""} { set corner_name $at } else { set corner_name $corner }
   set times [::clock_arrival::at_vertex [lindex [[sta_pin $iterm] vertices] 0] rise 1]
   dict for {clock corners} $times {
-    if {[dict exists $corners $corner]} { return [dict get $corners $corner] }
+    if {[dict exists $corners $corner_name]} { return [dict get $corners $corner_name] }
   }
   return ""
 }
@@ -62,7 +68,7 @@ proc registers_below {net} {
       set master [[$inst getMaster] getName]
       if {[regexp {^(SDF|DFF)} $master]} {
         lappend found $iterm
-      } elseif {[regexp {^(BUF|INV|ICG)} $master]} {
+      } elseif {[regexp {^(BUF|INV|ICG|HB)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
         }
@@ -88,11 +94,11 @@ proc clock_root {output} {
   return ""
 }
 
-proc zone_mean {tap} {
+proc zone_mean {tap {at ""}} {
   set sum 0.0
   set count 0
   foreach iterm [registers_below [[$tap findITerm Y] getNet]] {
-    set time [arrival $iterm]
+    set time [arrival $iterm $at]
     if {$time ne ""} {
       set sum [expr {$sum + $time}]
       incr count
@@ -118,10 +124,84 @@ proc insert_before {pin master name} {
   return $inst
 }
 
-# --------------------------------------------------------------- zones
+# --------------------------------------------------------------- branches of a zone
 if {![info exists ::clock_zones]} {
   error "top_clock_balance: top_pre_cts.tcl did not run in this session"
 }
+# A tap drives its zone's clock gates and the zone buffer of its ungated
+# registers. A gate and the tree below it take longer than the buffer and
+# its few registers (about 100 ps at SS and 50 ps at FF in the plan's
+# review), and delay ahead of the tap cannot part them, so each branch
+# that is early gets delay buffers ahead of it until its registers' mean
+# meets the zone's latest branch.
+proc branch_mean {iterm at} {
+  set sum 0.0
+  set count 0
+  foreach output [[$iterm getInst] getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach register [registers_below [$output getNet]] {
+      set time [arrival $register $at]
+      if {$time ne ""} {
+        set sum [expr {$sum + $time}]
+        incr count
+      }
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+set branch_added 0
+for {set round 0} {$round < 3} {incr round} {
+  top_estimate
+  sta::worst_slack_cmd max
+  set changed 0
+  foreach zone $::clock_zones {
+    set tap [$block findInst [lindex $zone 1]]
+    set branches {}
+    foreach iterm [[[$tap findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set mean {}
+      foreach at $corners {
+        set value [branch_mean $iterm $at]
+        if {$value eq ""} break
+        lappend mean $value
+      }
+      if {[llength $mean] == [llength $corners]} { lappend branches [list $iterm $mean] }
+    }
+    if {[llength $branches] < 2} continue
+    set latest {}
+    foreach at $corners {
+      set index [lsearch $corners $at]
+      set value 0.0
+      foreach branch $branches {
+        set value [expr {max($value, [lindex $branch 1 $index])}]
+      }
+      lappend latest $value
+    }
+    foreach branch $branches {
+      lassign $branch iterm mean
+      set short 0.0
+      foreach target $latest value $mean {
+        set short [expr {$short + ($target - $value) / [llength $corners]}]
+      }
+      if {$short < $tolerance} continue
+      set coarse [expr {int($short / 100e-12 * 0.6)}]
+      set fine   [expr {$coarse ? 0 : max(1, int($short / 20e-12 * 0.6))}]
+      set pin $iterm
+      for {set i 0} {$i < $coarse + $fine} {incr i} {
+        set cell [expr {$i < $coarse ? $coarse_cell : $delay_cell}]
+        set pin [[insert_before $pin $cell [lindex $zone 1]_branch_delay_$branch_added] findITerm A]
+        incr branch_added
+      }
+      set changed 1
+    }
+  }
+  detailed_placement
+  if {!$changed} break
+}
+utl::info FLW 947 "$branch_added delay buffers ahead of the zones' branches."
+
+# --------------------------------------------------------------- zones
 # Each round adds buffers over a few passes and then legalizes, because
 # the detailed placer spreads a new chain and lengthens its wires.
 # The flow sources this file twice in one procedure's scope when the tree
@@ -139,12 +219,17 @@ for {set round 0} {$round < 4} {incr round} {
     set latest [dict create]
     foreach zone $::clock_zones {
       lassign $zone clock name
-      set mean [zone_mean [$block findInst $name]]
-      if {$mean eq ""} continue
-      dict set means $name [list $clock $mean]
-      if {![dict exists $latest $clock] || $mean > [dict get $latest $clock]} {
-        dict set latest $clock $mean
+      set mean {}
+      foreach at $corners {
+        set value [zone_mean [$block findInst $name] $at]
+        if {$value eq ""} break
+        lappend mean $value
+        if {![dict exists $latest $clock $at] || $value > [dict get $latest $clock $at]} {
+          dict set latest $clock $at $value
+        }
       }
+      if {[llength $mean] != [llength $corners]} continue
+      dict set means $name [list $clock $mean]
     }
     # The target is the latest zone as the tree builder left it, so that
     # a zone that the placer slows down does not raise it.
@@ -154,7 +239,10 @@ for {set round 0} {$round < 4} {incr round} {
     set changed 0
     dict for {name entry} $means {
       lassign $entry clock mean
-      set short [expr {[dict get $target_of $clock] - $mean}]
+      set short 0.0
+      foreach at $corners value $mean {
+        set short [expr {$short + ([dict get $target_of $clock $at] - $value) / [llength $corners]}]
+      }
       if {$short < $tolerance} continue
 
       # A hold buffer HB4 gives about 100 ps, a BUFx2 about 20 ps before
@@ -179,34 +267,41 @@ top_estimate
 sta::worst_slack_cmd max
 dict for {name entry} $means {
   lassign $entry clock mean
-  utl::info FLW 943 [format "%s %s: registers' mean arrival %.1f ps" $clock $name [expr {$mean * 1e12}]]
+  utl::info FLW 943 [format "%s %s: registers' mean arrival %.1f ps slow, %.1f ps fast" $clock $name \
+    [expr {[lindex $mean 0] * 1e12}] [expr {[lindex $mean 1] * 1e12}]]
 }
 utl::info FLW 944 "$added delay buffers ahead of the zones."
 
 # --------------------------------------------------------------- partitions
-# Insertion delay from the slow view, midway between its shortest and
-# longest clock path
+# Insertion delay from the slow and fast views, midway between the shortest
+# and longest clock path.
 # top_grt_balance.tcl names the final views' folder in ::top_balance_views.
 set views_dir [expr {[info exists ::top_balance_views] ? $::top_balance_views : $::env(PARTITION_VIEWS)}]
-set view [open [file join $views_dir mvm_partition_slow.lib]]
-set text [read $view]
-close $view
-set paths {}
-foreach kind {min max} {
-  set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
-  if {![regexp $pattern $text -> value]} {
-    error "top_clock_balance: no ${kind}_clock_tree_path in the partition's slow view"
-  }
-  lappend paths $value
-}
-set insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0 * 1e-12}]
 top_estimate
 sta::worst_slack_cmd max
-set mean [expr {[mean_clock_arrival clk_core $corner] * 1e-12}]
-set target [expr {$mean - $insertion}]
+set insertion [dict create]
+set target [dict create]
+set mean [dict create]
+foreach at $corners {
+  set view [open [file join $views_dir mvm_partition_${at}.lib]]
+  set text [read $view]
+  close $view
+  set paths {}
+  foreach kind {min max} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
+      error "top_clock_balance: no ${kind}_clock_tree_path in the partition's $at view"
+    }
+    lappend paths $value
+  }
+  dict set insertion $at [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0 * 1e-12}]
+  dict set mean $at [expr {[mean_clock_arrival clk_core $at] * 1e-12}]
+  dict set target $at [expr {[dict get $mean $at] - [dict get $insertion $at]}]
+}
 
 # Every net of the clk_core tree above the registers, driven by a buffer,
-# is a place to hang a partition on
+# is a place to hang a partition on. Where top_pre_cts.tcl built column
+# nodes, a partition hangs on its own column's node.
 set candidates {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [string match *_delay_* [$net getName]]} continue
@@ -222,19 +317,33 @@ foreach entry $::partition_clock_pins {
   }
   set box [$pin getBBox]
   set best ""
-  foreach candidate $candidates {
-    lassign $candidate net driver
-    set time [arrival $driver]
-    if {$time eq ""} continue
-    set place [[$driver getInst] getBBox]
-    set distance [expr {(abs([$place xMin] - [$box xMin]) + abs([$place yMin] - [$box yMin])) / double($microns)}]
-    # A feed buffer takes about 40 ps. The nearest net that is early
-    # enough wins, since delay buffers make up the rest, and a net that
-    # is late costs ten times its lateness.
-    set late [expr {max(0.0, $time + 40e-12 - $target)}]
-    set cost [expr {$distance * 1e-12 + 10 * $late}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $net $driver]
+  if {[array exists ::column_nodes]} {
+    foreach x [array names ::column_nodes] {
+      set distance [expr {abs($x - ([$box xMin] + [$box xMax]) / 2)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set net $::column_nodes($x)
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        set best [list $distance $net $driver]
+      }
+    }
+  } else {
+    foreach candidate $candidates {
+      lassign $candidate net driver
+      set time [arrival $driver]
+      if {$time eq ""} continue
+      set place [[$driver getInst] getBBox]
+      set distance [expr {(abs([$place xMin] - [$box xMin]) + abs([$place yMin] - [$box yMin])) / double($microns)}]
+      # A feed buffer takes about 40 ps. The nearest net that is early
+      # enough wins, since delay buffers make up the rest, and a net that
+      # is late costs ten times its lateness.
+      set late [expr {max(0.0, $time + 40e-12 - [dict get $target slow])}]
+      set cost [expr {$distance * 1e-12 + 10 * $late}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $net $driver]
+      }
     }
   }
   lassign $best cost net driver
@@ -257,7 +366,10 @@ for {set pass 0} {$pass < 6} {incr pass} {
   set changed 0
   foreach entry $::partition_clock_pins {
     set pin [lindex $entry 0]
-    set short [expr {$target - [arrival $pin]}]
+    set short 0.0
+    foreach at $corners {
+      set short [expr {$short + ([dict get $target $at] - [arrival $pin $at]) / [llength $corners]}]
+    }
     if {$short < $tolerance} continue
     set feed [$block findInst "[string map {\\ {}} [[$pin getInst] getName]]_clock_feed"]
     set input [$feed findITerm A]
@@ -276,8 +388,45 @@ foreach entry $::partition_clock_pins {
   if {$time eq ""} {
     error "top_clock_balance: no clock arrives at [[$pin getInst] getName]"
   }
-  utl::info FLW 945 [format "%s clock at %.1f ps, target %.1f ps (registers' mean %.1f, insertion %.1f)" \
-    [[$pin getInst] getName] [expr {$time * 1e12}] [expr {$target * 1e12}] \
-    [expr {$mean * 1e12}] [expr {$insertion * 1e12}]]
+  foreach at $corners {
+    utl::info FLW 945 [format "%s clock at %.1f ps %s, target %.1f ps (registers' mean %.1f, insertion %.1f)" \
+      [[$pin getInst] getName] [expr {[arrival $pin $at] * 1e12}] $at [expr {[dict get $target $at] * 1e12}] \
+      [expr {[dict get $mean $at] * 1e12}] [expr {[dict get $insertion $at] * 1e12}]]
+  }
+}
+
+# --------------------------------------------------------------- zones up to the partitions
+# The partitions' own tree scales less from SS to FF than the top's levels
+# (295 ps to 206 ps against 615 ps to 377 ps on the final views), and a
+# partition already hung on its column node's input can come out late at
+# both corners, which its feed's delay cells cannot undo. Every clk_core
+# zone then takes the partitions' mean lateness over the two corners.
+for {set pass 0} {$pass < 3} {incr pass} {
+  top_estimate
+  sta::worst_slack_cmd max
+  set late 0.0
+  foreach at $corners {
+    set top_mean [expr {[mean_clock_arrival clk_core $at] * 1e-12}]
+    set sum 0.0
+    foreach entry $::partition_clock_pins {
+      set sum [expr {$sum + [arrival [lindex $entry 0] $at] + [dict get $insertion $at]}]
+    }
+    set late [expr {$late + ($sum / [llength $::partition_clock_pins] - $top_mean) / [llength $corners]}]
+  }
+  utl::info FLW 948 [format "partitions' registers %.1f ps after the top's mean, over both corners" [expr {$late * 1e12}]]
+  if {$late < $tolerance} break
+  set coarse [expr {int($late / 100e-12 * 0.8)}]
+  set fine   [expr {$coarse ? 0 : max(1, int($late / 20e-12 * 0.8))}]
+  foreach zone $::clock_zones {
+    lassign $zone clock name
+    if {$clock ne "clk_core"} continue
+    set pin [[$block findInst $name] findITerm A]
+    for {set i 0} {$i < $coarse + $fine} {incr i} {
+      set cell [expr {$i < $coarse ? $coarse_cell : $delay_cell}]
+      set pin [[insert_before $pin $cell ${name}_delay_$added] findITerm A]
+      incr added
+    }
+  }
+  detailed_placement
 }
 utl::info FLW 946 "$added delay buffers on the clock in all."

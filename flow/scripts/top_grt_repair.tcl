@@ -35,6 +35,16 @@
 
 source [file join $::env(FLOW_SCRIPTS) top_pre_grt.tcl]
 
+# The clock trunk keeps its cells. The stage's repair put a wire repeater
+# of another cell type on a 292 um trunk net (run c3,
+# runs/mvm_top_base_clock.rst 3).
+foreach net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "CLOCK_TRUNK"} {
+    $net setDoNotTouch 1
+  }
+}
+
 source [file join $::env(FLOW_SCRIPTS) top_slew_repair.tcl]
 if {[info exists ::env(TOP_PRE_GRT_REPAIR)] && $::env(TOP_PRE_GRT_REPAIR)} {
   source [file join $::env(FLOW_SCRIPTS) top_hold_fix.tcl]
@@ -46,9 +56,16 @@ if {[info exists ::env(TOP_PRE_GRT_REPAIR)] && $::env(TOP_PRE_GRT_REPAIR)} {
   report_worst_slack -max
   report_worst_slack -min
 
+  # scan_en and test_mode are freed for the slew repair only, since the
+  # resizer leaves a constant net alone and their trees go stale once the
+  # tree stage has moved the clock gates.
+  unset_case_analysis [get_ports {scan_en test_mode}]
   set slow_nets [slow_signal_nets]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   hold_fix_pass
+  unset_case_analysis [get_ports {scan_en test_mode}]
   repair_slow_nets $slow_nets
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   top_legalize
 }
 

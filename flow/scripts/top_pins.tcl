@@ -78,7 +78,7 @@ set spine_mid  [expr {($spine_low + $spine_high) / 2}]
 # --------------------------------------------------------------- west edge
 # Lane 0 is northmost. Lanes 0 to 3 share the north half and lanes 4 to 7
 # the south half. Each lane keeps its request, result and partition scan
-# pins together. Clock, reset and test pins sit at the spine.
+# pins together. Reset and test pins sit at the spine.
 set north_low  $spine_high
 set north_high [$core yMax]
 set south_low  [$core yMin]
@@ -105,7 +105,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
   place_side west [spread $names $tracks]
 }
 
-set names {clk_core rst_core_n scan_en test_mode}
+set names {rst_core_n scan_en test_mode}
 lappend names {*}[bits scan_in 64 67] {*}[bits scan_out 64 67]
 set tracks [lreverse [tracks_between M4 $spine_low $spine_high]]
 place_side west [spread $names $tracks]
@@ -153,6 +153,42 @@ foreach track [tracks_between M7 $window_low $window_high] {
   }
   if {$clear} { lappend free $track }
 }
+
+# clk_core enters on the south edge at the middle of the channel between
+# the two middle partition columns, where its trunk starts (top_pre_cts.tcl).
+# The narrowed outline gives the base outline's x in TOP_CLOCK_PIN_X, so the
+# pin keeps its place. The M7 tracks within a micron of it are kept from the
+# pass-through pins for the trunk's wider rule.
+if {[info exists ::env(TOP_CLOCK_PIN_X)]} {
+  set clock_x [expr {round($::env(TOP_CLOCK_PIN_X) * $microns)}]
+} else {
+  set columns {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend columns [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+    }
+  }
+  set columns [lsort -integer -unique $columns]
+  if {[llength $columns] != 8} {
+    error "top_pins: expected four partition columns, found edges $columns"
+  }
+  set clock_x [expr {([lindex $columns 3] + [lindex $columns 4]) / 2}]
+}
+set clock_track ""
+foreach track $free {
+  if {$clock_track eq "" || abs($track - $clock_x) < abs($clock_track - $clock_x)} {
+    set clock_track $track
+  }
+}
+if {$clock_track eq "" || abs($clock_track - $clock_x) > $microns} {
+  error "top_pins: no free M7 track near x [to_microns $clock_x] for clk_core"
+}
+place_side south [list clk_core $clock_track]
+set kept {}
+foreach track $free {
+  if {abs($track - $clock_track) > $microns} { lappend kept $track }
+}
+set free $kept
 
 # fab_out_data[i] leaves on the south edge at the x of fab_in_data[i]. The
 # clock, reset and fab scan pins take the middle of the north edge.

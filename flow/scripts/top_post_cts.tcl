@@ -57,8 +57,20 @@ report_worst_slack -min
 report_clock_latency
 
 # --------------------------------------------------------------- design and timing repair
-# The tree step leaves slew and capacitance alone outside the clock nets
+# The tree step leaves slew and capacitance alone outside the clock nets.
+# scan_en and test_mode are freed for the repair, because the resizer leaves
+# a constant net alone: the tree step moves the clock gates, and their test
+# enables reached 1.785 ns of slew at sign-off when held
+# (runs/mvm_top_base_route.rst 6.21).
+foreach net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "CLOCK_TRUNK"} {
+    $net setDoNotTouch 1
+  }
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design_helper
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Every input port needs hold delay, because its budget counts from the
 # registers' mean arrival, and the early and late derates on a 600 ps tree

@@ -1,30 +1,31 @@
 # ==========================================================================
 # top_pre_cts.tcl  Clock trunks of the top, built before the tree builder
 # ==========================================================================
-# The core is 880 um wide and its clock sinks stand in a west strip, along
-# a 10 um spine and in an east strip. Built whole by the tree builder, the
-# clock reached the registers between 360 and 980 ps, because its long
-# branches were repaired with repeaters after balancing. Each clock is
-# therefore split here into zones of 60 um, each with a tap buffer at its
-# sinks, and the taps hang on a trunk that runs along the spine both ways
-# from the middle of the zones, with a repeater every 150 um. The tree
-# builder then builds only the zones and the gated nets below them, and
-# top_clock_balance.tcl evens out the zones once the tree is built.
+# Each clock is split into zones of 60 um, each with a tap at its sinks,
+# and the taps hang on a fixed trunk of one buffer type whose nodes stand in
+# the channels, the strips and the spine at points of equal depth. The
+# trunk's horizontal wires cross the north row of partitions, where the top
+# has M6 and M7 to itself, and its vertical wires run in the channels and
+# strips: laid along the spine, whose M6 and M7 carry the lanes' buses, the
+# previous trunk was routed up to twice its length and its zones moved by
+# 190 to 415 ps (runs/mvm_top_base_route.rst 6.7, 6.9). The trunk's nets get
+# a rule of double width and spacing. The tree builder then builds only the
+# nets below the clock gates and the zone buffers, and
+# top_clock_balance.tcl trims the zones and hangs the partitions.
 #
 # The partitions' clock pins are taken off first. The tree builder would
 # put them on a macro tree of its own with the clock gates, clustered
-# across hundreds of microns. top_clock_balance.tcl hangs each one on the
-# trunk where it is clocked its insertion delay ahead of the registers.
+# across hundreds of microns.
 
 # The flow sources this file inside a procedure, so the values that the
 # procedures below read are declared global.
-global block trunk_cell repeater_pitch
+global block trunk_cell
 
-set block          [ord::get_db_block]
-set microns        [$block getDbUnitsPerMicron]
-set trunk_cell     [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-set zone_size      [expr {round(60.0 * $microns)}]
-set repeater_pitch [expr {round(150.0 * $microns)}]
+set block      [ord::get_db_block]
+set microns    [$block getDbUnitsPerMicron]
+set trunk_cell [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set zone_cell  [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set zone_size  [expr {round(60.0 * $microns)}]
 
 # --------------------------------------------------------------- partitions
 set ::partition_clock_pins {}
@@ -43,39 +44,6 @@ if {![llength $::partition_clock_pins]} {
 proc pin_point {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# The net that reaches a point from the input net's driver, through
-# repeaters placed along the path where it is longer than the pitch
-proc repeaters_to {name x y input} {
-  set driver ""
-  foreach iterm [$input getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-  }
-  if {$driver eq ""} { return $input }
-  set box [$driver getBBox]
-  return [repeaters_along ${name}_repeat [$box xMin] [$box yMin] $x $y $input]
-}
-
-# Repeaters every pitch along a path from one point to another, first in
-# x, then in y. Returns the net at the far end.
-proc repeaters_along {name from_x from_y x y input} {
-  global repeater_pitch
-  set dx [expr {abs($x - $from_x)}]
-  set length [expr {$dx + abs($y - $from_y)}]
-  set count [expr {int($length / $repeater_pitch)}]
-  for {set i 1} {$i <= $count} {incr i} {
-    set along [expr {$i * $length / ($count + 1)}]
-    if {$along <= $dx} {
-      set at_x [expr {$from_x + ($x > $from_x ? $along : -$along)}]
-      set at_y $from_y
-    } else {
-      set at_x $x
-      set at_y [expr {$from_y + ($y > $from_y ? 1 : -1) * ($along - $dx)}]
-    }
-    set input [place_buffer ${name}_$i $at_x $at_y $input]
-  }
-  return $input
 }
 
 # A clock buffer at a point, driving a net of its own
@@ -132,6 +100,66 @@ proc gate_point {iterm} {
   return [pin_point $iterm]
 }
 
+# --------------------------------------------------------------- floorplan by query
+set core    [$block getCoreArea]
+set columns {}
+set rows    {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend columns [list [$box xMin] [$box xMax]]
+  lappend rows [list [$box yMin] [$box yMax]]
+}
+set columns [lsort -unique -integer -index 0 $columns]
+set rows    [lsort -unique -integer -index 0 $rows]
+if {[llength $columns] != 4 || [llength $rows] != 2} {
+  error "top_pre_cts: expected four columns and two rows of partitions"
+}
+set spine_y  [expr {([lindex $rows 0 1] + [lindex $rows 1 0]) / 2}]
+set trunk_y  [expr {([lindex $rows 1 0] + [lindex $rows 1 1]) / 2}]
+set south_y  [expr {([lindex $rows 0 0] + [lindex $rows 0 1]) / 2}]
+set channels {}
+for {set i 0} {$i < 3} {incr i} {
+  lappend channels [expr {([lindex $columns $i 1] + [lindex $columns [expr {$i + 1}] 0]) / 2}]
+}
+set west_x [expr {([$core xMin] + [lindex $columns 0 0]) / 2}]
+set spine_low  [lindex $rows 0 1]
+set spine_high [lindex $rows 1 0]
+set strip_zone [expr {[$core dy] / max(1, round([$core dy] / double($zone_size)))}]
+set east_x [expr {([lindex $columns 3 1] + [$core xMax]) / 2}]
+
+# The partitions' clock pins give the columns' trunk nodes
+set column_x {}
+foreach column $columns {
+  set found ""
+  foreach entry $::partition_clock_pins {
+    lassign [pin_point [lindex $entry 0]] x y
+    if {$x > [lindex $column 0] && $x < [lindex $column 1]} { set found $x }
+  }
+  if {$found eq ""} {
+    error "top_pre_cts: no partition clock pin in the column at [lindex $column 0]"
+  }
+  lappend column_x $found
+}
+set quarter [expr {([lindex $column_x 1] - [lindex $column_x 0]) / 4}]
+
+# --------------------------------------------------------------- trunk rule
+set ndr [$block findNonDefaultRule CLOCK_TRUNK]
+if {$ndr eq "NULL"} {
+  create_ndr -name CLOCK_TRUNK \
+    -width   {M1 *1 M2 *1 M3 *1 M4 *2 M5 *2 M6 *2 M7 *2} \
+    -spacing {M1 *1 M2 *1 M3 *1 M4 *2 M5 *2 M6 *2 M7 *2}
+  set ndr [$block findNonDefaultRule CLOCK_TRUNK]
+}
+set ::trunk_nets {}
+set ::pruned_nets {}
+proc trunk_buffer {name x y input} {
+  set net [place_buffer $name $x $y $input]
+  $net setNonDefaultRule [[ord::get_db_block] findNonDefaultRule CLOCK_TRUNK]
+  lappend ::trunk_nets $net
+  return $net
+}
+
 # --------------------------------------------------------------- zones and trunks
 set ::clock_zones {}
 set gated_nets {}
@@ -161,122 +189,168 @@ foreach clock {clk_core clk_fab} {
       set found 1
     }
   }
-  set sink_count [expr {[llength [$root getITerms]]}]
+  set sink_count [llength [$root getITerms]]
 
-  # Sinks by zone, in squares of zone_size. The clock gates of a square
-  # get a tap apart from its registers, because the registers behind a
-  # gate are reached a gate and a tree later.
-  set core [$block getCoreArea]
+  # Sinks by zone, in squares of zone_size
   set zones [dict create]
   foreach iterm [$root getITerms] {
     if {![$iterm isInputSignal]} continue
     set gate [string match ICG* [[[$iterm getInst] getMaster] getName]]
     if {$gate} {
       lassign [gate_point $iterm] x y
+      set gclk [[$iterm getInst] findITerm GCLK]
+      if {$gclk ne "NULL" && [$gclk getNet] ne "NULL"} {
+        lappend gated_nets [[$gclk getNet] getName]
+      }
     } else {
       lassign [pin_point $iterm] x y
     }
-    set key [list [expr {($x - [$core xMin]) / $zone_size}] [expr {($y - [$core yMin]) / $zone_size}] $gate]
-    dict lappend zones $key [list $x $y $iterm]
-    set gclk [[$iterm getInst] findITerm GCLK]
-    if {$gclk ne "NULL" && [$gclk getNet] ne "NULL"} {
-      lappend gated_nets [[$gclk getNet] getName]
+    # Zones run along the spine in x and along the strips in y, so that no
+    # zone boundary cuts the spine
+    set margin $microns
+    if {$x < [lindex $columns 0 0]} {
+      set key [list west [expr {int(($y - [$core yMin]) / $strip_zone)}]]
+    } elseif {$x > [lindex $columns 3 1]} {
+      set key [list east [expr {int(($y - [$core yMin]) / $strip_zone)}]]
+    } elseif {$y >= $spine_low - $margin && $y <= $spine_high + $margin} {
+      set key [list spine [expr {($x - [lindex $columns 0 0]) / $zone_size}]]
+    } else {
+      set key [list other [expr {($x - [$core xMin]) / $zone_size}] [expr {($y - [$core yMin]) / $zone_size}]]
+    }
+    dict lappend zones $key [list $x $y $iterm $gate]
+  }
+
+  # Trunk
+  set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_x [expr {min(max($pin_x, [$core xMin]), [$core xMax])}]
+  if {$clock eq "clk_core"} {
+    # Input buffer below the pin, root over the north row's middle in the
+    # middle channel, west and east nodes in the outer channels, three
+    # branches each to the columns and the strip, and two quarter nodes
+    # under every column and strip node.
+    set middle [lindex $channels 1]
+    # The input buffer stands in the spine below the pin, which the
+    # narrowed outline keeps at the base outline's x, over a partition.
+    set input [trunk_buffer ${clock}_input $pin_x $spine_y $root]
+    set origin [trunk_buffer ${clock}_root $middle $trunk_y $input]
+    set quarters {}
+    foreach side {west east} channel [list [lindex $channels 0] [lindex $channels 2]] \
+            targets [list [list [lindex $column_x 0] [lindex $column_x 1] $west_x] \
+                          [list [lindex $column_x 2] [lindex $column_x 3] $east_x]] {
+      set node [trunk_buffer ${clock}_${side} $channel $trunk_y $origin]
+      set index 0
+      foreach x $targets {
+        set offset [expr {round((1 - $index) * 1.5 * $microns)}]
+        set branch [trunk_buffer ${clock}_${side}_branch_$index $channel [expr {$trunk_y + $offset}] $node]
+        set column [trunk_buffer ${clock}_${side}_node_$index $x $spine_y $branch]
+        if {$x == $west_x || $x == $east_x} {
+          lappend quarters [list $x $trunk_y [trunk_buffer ${clock}_${side}_node_${index}_north $x $trunk_y $column]]
+          lappend quarters [list $x $south_y [trunk_buffer ${clock}_${side}_node_${index}_south $x $south_y $column]]
+        } else {
+          # The partitions hang on the column node's input, a level ahead
+          # of the top's registers, since their own tree is the deeper one
+          set ::column_nodes($x) $branch
+          lappend quarters [list [expr {$x - $quarter}] $spine_y [trunk_buffer ${clock}_${side}_node_${index}_west [expr {$x - $quarter}] $spine_y $column]]
+          lappend quarters [list [expr {$x + $quarter}] $spine_y [trunk_buffer ${clock}_${side}_node_${index}_east [expr {$x + $quarter}] $spine_y $column]]
+        }
+        incr index
+      }
+    }
+  } else {
+    # clk_fab's pin stands over a partition. Its root is in the spine below
+    # the pin, with two nodes at the quarters of its registers' span.
+    set low  [$core xMax]
+    set high [$core xMin]
+    dict for {key sinks} $zones {
+      foreach sink $sinks {
+        set low  [expr {min($low, [lindex $sink 0])}]
+        set high [expr {max($high, [lindex $sink 0])}]
+      }
+    }
+    set origin [trunk_buffer ${clock}_root $pin_x $spine_y $root]
+    set quarters {}
+    foreach side {west east} x [list [expr {$low + ($high - $low) / 4}] [expr {$low + 3 * ($high - $low) / 4}]] {
+      lappend quarters [list $x $spine_y [trunk_buffer ${clock}_${side} $x $spine_y $origin]]
     }
   }
 
-  # A tap buffer at the middle of each zone's sinks
-  set taps {}
+  # A tap at the middle of each zone's sinks, on its nearest quarter node.
+  # A clk_core tap drives the zone's clock gates and a zone buffer for the
+  # ungated registers, so that both see the same depth.
   set index 0
   dict for {key sinks} $zones {
     lassign [medoid $sinks] x y
+    set best ""
+    foreach node $quarters {
+      set distance [expr {abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance [lindex $node 2]] }
+    }
     set name ${clock}_tap_$index
-    set net [place_buffer $name $x $y $root]
+    set tap_net [trunk_buffer $name $x $y [lindex $best 1]]
+    set direct {}
     foreach sink $sinks {
       set iterm [lindex $sink 2]
       $iterm disconnect
-      $iterm connect $net
+      if {[lindex $sink 3]} {
+        $iterm connect $tap_net
+      } else {
+        lappend direct $iterm
+      }
     }
-    lappend taps [list $x $y [$block findInst $name]]
-    lappend ::clock_zones [list $clock $name [llength $sinks]]
-
-    # A tap drives a few clock gates directly, a tree only for more
-    if {[lindex $key 2] == 0 || [llength $sinks] > 16} {
+    if {$clock eq "clk_core" && [llength $direct]} {
+      set zone_inst [odb::dbInst_create $block $zone_cell ${name}_zone]
+      $zone_inst setLocation [expr {$x - [$zone_cell getWidth] / 2}] $y
+      $zone_inst setPlacementStatus PLACED
+      [$zone_inst findITerm A] connect $tap_net
+      set zone_net [odb::dbNet_create $block ${name}_zone_clk]
+      $zone_net setSigType CLOCK
+      [$zone_inst findITerm Y] connect $zone_net
+      foreach iterm $direct { $iterm connect $zone_net }
+      lappend zone_nets ${name}_zone_clk
+    } elseif {[llength $direct]} {
+      foreach iterm $direct { $iterm connect $tap_net }
       lappend zone_nets ${name}_clk
     }
+    lappend ::clock_zones [list $clock $name [llength $sinks]]
     incr index
   }
-
-
-  # The trunk runs along the spine from the middle of the taps' span, so
-  # that the registers at its two ends, the lanes' in the west strip and
-  # the insert stream's in the east strip, are reached through the same
-  # wire and the same repeaters at every corner. Fed from one end, the far
-  # end's wire delay scaled less than the near end's delay buffers, and the
-  # east registers were 84 ps early at SS and 116 ps late at FF against the
-  # ports' mean. A pin further than a repeater pitch from the middle gets a
-# buffer beside it and repeaters of its own.
-  set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set west_end [lindex $taps 0 0]
-  set east_end $west_end
-  foreach tap $taps {
-    set west_end [expr {min($west_end, [lindex $tap 0])}]
-    set east_end [expr {max($east_end, [lindex $tap 0])}]
-  }
-  set middle_x [expr {($west_end + $east_end) / 2}]
-  set trunk_y  [expr {([$core yMin] + [$core yMax]) / 2}]
-  set feed $root
-  if {abs($middle_x - $pin_x) + abs($trunk_y - $pin_y) > $repeater_pitch} {
-    set pin_x [expr {min(max($pin_x, [$core xMin]), [$core xMax])}]
-    set pin_y [expr {min(max($pin_y, [$core yMin]), [$core yMax])}]
-    set feed [place_buffer ${clock}_input $pin_x $pin_y $root]
-  }
-  set feed [repeaters_along ${clock}_feed $pin_x $pin_y $middle_x $trunk_y $feed]
-  set origin [place_buffer ${clock}_trunk $middle_x $trunk_y $feed]
-  set pin_x $middle_x
-  set nodes [list [list $pin_x $origin]]
-  foreach direction {1 -1} {
-    set reach $pin_x
-    foreach tap $taps {
-      set x [lindex $tap 0]
-      if {$direction > 0 ? $x > $reach : $x < $reach} { set reach $x }
-    }
-    set net $origin
-    set count [expr {abs($reach - $pin_x) / $repeater_pitch}]
-    for {set i 1} {$i <= $count} {incr i} {
-      set x [expr {$pin_x + $direction * $i * $repeater_pitch}]
-      set net [place_buffer ${clock}_trunk_[expr {$direction > 0 ? "east" : "west"}]_$i $x $trunk_y $net]
-      lappend nodes [list $x $net]
-    }
-  }
-
-  # The taps of a trunk repeater hang on a branch buffer beside it, so
-  # that the trunk itself drives only the next repeater and the branch.
-  set branches [dict create]
-  foreach tap $taps {
-    lassign $tap x y buffer
-    set best 0
-    for {set i 1} {$i < [llength $nodes]} {incr i} {
-      if {abs([lindex $nodes $i 0] - $x) < abs([lindex $nodes $best 0] - $x)} { set best $i }
-    }
-    if {![dict exists $branches $best]} {
-      lassign [lindex $nodes $best] node_x node_net
-      dict set branches $best [place_buffer ${clock}_branch_$best $node_x $trunk_y $node_net]
-    }
-    set net [repeaters_to [$buffer getName] $x $y [dict get $branches $best]]
-    set pin [$buffer findITerm A]
-    $pin disconnect
-    $pin connect $net
-  }
-  utl::info FLW 941 "$clock: $sink_count clock pins in [llength $taps] zones; $removed repair buffers taken off."
+  utl::info FLW 941 "$clock: $sink_count clock pins in [dict size $zones] zones; $removed repair buffers taken off."
 }
 
+# --------------------------------------------------------------- unused trunk nodes
+# A strip node whose strip has no zone of its own (the east strip's
+# registers hang on clock gates in the spine) is taken out with its branch.
+set pruned 0
+for {set found 1} {$found} {} {
+  set found 0
+  foreach net $::trunk_nets {
+    if {[lsearch -exact $::pruned_nets $net] >= 0} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { odb::dbInst_destroy [$iterm getInst] }
+    }
+    lappend ::pruned_nets $net
+    odb::dbNet_destroy $net
+    incr pruned
+    set found 1
+  }
+}
+set kept {}
+foreach net $::trunk_nets {
+  if {[lsearch -exact $::pruned_nets $net] < 0} { lappend kept $net }
+}
+set ::trunk_nets $kept
+
 # --------------------------------------------------------------- tree builder nets
-# Only the zones and the gated nets below them are built
+# Only the nets below the clock gates and the zone buffers are built
 set clock_nets $zone_nets
 lappend clock_nets {*}[lsort -unique $gated_nets]
 # The tree builder splits its -clk_nets at spaces and looks each name up
 # in the database as it stands, brackets escaped.
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $clock_nets " "]]]
-utl::info FLW 942 "[llength $::partition_clock_pins] partition clock pins off their nets, [llength $clock_nets] nets for the tree builder."
+utl::info FLW 942 "[llength $::partition_clock_pins] partition clock pins off their nets, [llength $::trunk_nets] trunk nets ($pruned unused taken out), [llength $clock_nets] nets for the tree builder."
