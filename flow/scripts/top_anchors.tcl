@@ -31,9 +31,15 @@ set net_fanout  4
 # --------------------------------------------------------------- port buffers
 # Inserted here rather than by the flow, so that they can be placed with
 # their registers. The flow's own buffer_ports is switched off.
+# buffer_ports skips a port whose net is constant, and the functional SDC
+# makes scan_out[63:0] constant (each is gated by scan_en, held at 0), so
+# 48 of them reached sign-off without a port buffer. The test controls are
+# freed while the buffers go in.
 set_dont_use $::env(DONT_USE_CELLS)
 remove_buffers
+unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # --------------------------------------------------------------- spine
 set partitions {}
@@ -324,6 +330,7 @@ foreach row [$block getRows] {
 # strip's own wiring. The density spreads the anchors over most of the
 # west strip's width, since the buffers added later fill the gaps.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set distance_limit [expr {round(40.0 * $microns)}]
 proc snap_down {x} {
   global core site_width
   return [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
@@ -341,26 +348,38 @@ foreach item [lsort -integer -index 0 $order] {
   set home  [expr {($y - [$core yMin]) / $row_height}]
   set span  [expr {$reach / $row_height}]
   set best  ""
-  for {set index [expr {$home - $span}]} {$index <= $home + $span} {incr index} {
-    if {![dict exists $segments $index]} continue
-    set number 0
-    foreach segment [dict get $segments $index] {
-      lassign $segment low high east_free west_free orient
-      if {$fill eq "west"} {
-        set at [snap_down [expr {min($x, $west_free) - $width}]]
-        set ok [expr {$at >= $low && $at >= $east_free}]
-        set cost [expr {$x - $at - $width}]
-      } else {
-        set at [snap_down [expr {max($x, $east_free) + $site_width - 1}]]
-        set ok [expr {$at + $width <= $high && $at + $width <= $west_free}]
-        set cost [expr {$at - $x}]
+  # Rows further up or down come before a segment across a partition: with
+  # the nearest rows of lane 7's band full, 28 of its result FIFO's skid
+  # registers went to the channel beside the next partition, 210 um east
+  # of the rest, and their clock gate's tree spread over 111 ps
+  # (runs/mvm_top_base_clock.rst 3). Only when no row within eight times
+  # the reach has room within the distance does a far segment serve.
+  foreach grow {1 2 4 8 0} {
+    set rows  [expr {$grow ? $grow * $span : $span}]
+    set limit [expr {$grow ? $distance_limit : -1}]
+    for {set index [expr {$home - $rows}]} {$index <= $home + $rows} {incr index} {
+      if {![dict exists $segments $index]} continue
+      set number 0
+      foreach segment [dict get $segments $index] {
+        lassign $segment low high east_free west_free orient
+        if {$fill eq "west"} {
+          set at [snap_down [expr {min($x, $west_free) - $width}]]
+          set ok [expr {$at >= $low && $at >= $east_free}]
+          set cost [expr {$x - $at - $width}]
+        } else {
+          set at [snap_down [expr {max($x, $east_free) + $site_width - 1}]]
+          set ok [expr {$at + $width <= $high && $at + $width <= $west_free}]
+          set cost [expr {$at - $x}]
+        }
+        if {$limit >= 0 && $cost > $limit} { set ok 0 }
+        set cost [expr {$cost + abs($index - $home) * $row_height}]
+        if {$ok && ($best eq "" || $cost < [lindex $best 0])} {
+          set best [list $cost $index $number $at $orient]
+        }
+        incr number
       }
-      set cost [expr {$cost + abs($index - $home) * $row_height}]
-      if {$ok && ($best eq "" || $cost < [lindex $best 0])} {
-        set best [list $cost $index $number $at $orient]
-      }
-      incr number
     }
+    if {$best ne ""} break
   }
   if {$best eq ""} {
     error "top_anchors: no room near [$inst getName]"
