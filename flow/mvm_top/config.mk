@@ -125,10 +125,13 @@ export PRE_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/top_detail_place.tcl
 # by band, before detailed placement (top_strip_spread.tcl): detailed
 # routing's violations lie where the strip's lane logic is packed at x 15
 # to 25 um while x 30 to 36 um stays nearly empty
-# (runs/mvm_top_base_route.rst 6.19). Off: in its trial the columns evened
-# out, but the routing stage ended with hold at -111.4 ps (total -56.3 ns)
-# and setup at -33.8 ps (6.20).
-export TOP_STRIP_SPREAD      ?= 0
+# (runs/mvm_top_base_route.rst 6.19). Its first trial lost hold (-111.4 ps
+# at the routing stage, 6.20) because the routing stage routed the old
+# trunk's west branch 92 um longer, which moved 7,300 registers 85 ps
+# later than the tree stage had balanced them, not because of the spread
+# (6.22). The trunk of the second clock distribution does not run along
+# the spine.
+export TOP_STRIP_SPREAD      ?= 1
 export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/connect_supplies.tcl
 
 # --------------------------------------------------------------- scan
@@ -136,11 +139,12 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export TOP_SCAN_CHAINS = clk_core:64:4 clk_fab:68:2
 
 # --------------------------------------------------------------- clock tree
-# Each clock is split into zones fed by a trunk of its own, the tree
-# builder builds the zones, and the partitions' clock pins go on the trunk
-# at their views' insertion delay ahead of the registers. Port budgets
-# count from the built tree, so the flow's own repair after the tree is
-# replaced by one that reads the SDC again.
+# Each clock is split into zones whose taps hang on a fixed trunk of one
+# buffer type (top_pre_cts.tcl, doc/spec.rst 7.5), the tree builder builds
+# the nets below the clock gates and zone buffers, and the partitions'
+# clock pins hang on their column's trunk node. Port budgets count from the
+# built tree, so the flow's own repair after the tree is replaced by one
+# that reads the SDC again.
 export LAYER_PARASITICS_FILE  = $(FLOW_SCRIPTS)/top_rc.tcl
 export TOP_SDC                = $(PROJECT_ROOT)/constraints/mvm_top_func.sdc
 export SETUP_SLACK_MARGIN     = 10
@@ -197,18 +201,19 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_detail_route.tcl
 # stopped halfway through its 0th iteration with DRT-1231 (pins of two
 # routed flops left without an access point), with 85,941 violations
 # counted (runs/mvm_top_base_route.rst 6.21). The routed design as the
-# router left it goes on to fill.
+# router left it goes on to fill. top_eco.tcl now keeps a site free beside
+# each new cell and routes again the nets of the routed cells next to
+# them; that version has not run yet.
 export TOP_ECO_AFTER_ROUTE   = 0
-# Detailed routing of the top is bounded at its 0th iteration, so that a
-# routed top, its GDS and a whole sign-off run fit in one session: with
-# twelve threads its 0th to 4th iterations took 3 h 4 min and left 8,551
-# violations (47,283 after the 0th), 8,538 of them in the west strip
-# (runs/mvm_top_base_route.rst 6.19). The ECO's second detailed routing is
-# bounded at its 0th iteration too, and the antenna repair after detailed
-# routing is skipped, since each would run the stage's iterations again
-# over the violations left. The antenna repair after global routing stays,
-# and the router's antenna check and sign-off report what is left.
-export DETAILED_ROUTE_END_ITERATION  = 0
+# Detailed routing runs the router's own iterations (the platform's
+# bound of 64). The ECO's second detailed routing is bounded at its 0th
+# iteration, and the antenna repair after detailed routing is skipped,
+# since each would run the stage's iterations again over the violations
+# left; the antenna repair after global routing stays, and the router's
+# antenna check and sign-off report what is left. Bounded at its 0th
+# iteration, the routing of the first routed top left 40,056 violations
+# (runs/mvm_top_base_route.rst 6.21); the iterations of the second clock
+# distribution's run are in runs/mvm_top_base_clock.rst.
 export TOP_ECO_ROUTE_END_ITERATION   = 0
 export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
 export TOP_ECO_HOLD_MARGIN   = 5

@@ -196,6 +196,7 @@ if {!$eco_trial} {
 # --------------------------------------------------------------- legalize the new cells
 set eco_locked {}
 set eco_new 0
+set eco_new_insts {}
 foreach inst [$eco_block getInsts] {
   if {[dict exists $eco_before [$inst getName]]} {
     lassign [dict get $eco_before [$inst getName]] master
@@ -205,7 +206,16 @@ foreach inst [$eco_block getInsts] {
     }
   } else {
     incr eco_new
+    lappend eco_new_insts $inst
   }
+}
+# A new cell that abuts a routed one can take the access points of its
+# pins: the ECO's detailed routing stopped with DRT-1231 on two flops next
+# to new hold cells (runs/mvm_top_base_route.rst 6.21). New cells keep a
+# site free on each side, and the nets of the routed cells beside them are
+# routed again below.
+if {[llength $eco_new_insts]} {
+  set_placement_padding -instances [lmap inst $eco_new_insts { $inst getName }] -left 1 -right 1
 }
 # Cells that the repair put over a partition go out to its edge first, as
 # in the stages before (top_evacuate.tcl): without that, the legalizer
@@ -235,7 +245,32 @@ foreach inst [$eco_block getInsts] {
     }
   }
 }
-utl::info FLW 991 "top_eco: $eco_new new cells, $eco_changed new, resized or moved, [dict size $eco_nets] nets to route again"
+# Routed cells within a micron of a new cell in its row lose their wires too
+set eco_reach [expr {[$eco_block getDbUnitsPerMicron]}]
+set eco_neighbours 0
+set eco_rows [dict create]
+foreach new_inst $eco_new_insts {
+  set box [$new_inst getBBox]
+  dict lappend eco_rows [$box yMin] [list [$box xMin] [$box xMax]]
+}
+foreach inst [$eco_block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {![dict exists $eco_rows [$box yMin]]} continue
+  foreach span [dict get $eco_rows [$box yMin]] {
+    lassign $span low high
+    if {[$box xMax] < $low - $eco_reach || [$box xMin] > $high + $eco_reach} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET SCAN} && ![dict exists $eco_nets [$net getName]]} {
+        dict set eco_nets [$net getName] $net
+        incr eco_neighbours
+      }
+    }
+    break
+  }
+}
+utl::info FLW 991 "top_eco: $eco_new new cells, $eco_changed new, resized or moved, [dict size $eco_nets] nets to route again ($eco_neighbours of them beside new cells)"
 
 global_route -end_incremental -allow_congestion
 
