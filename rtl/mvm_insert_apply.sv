@@ -196,7 +196,7 @@ module mvm_insert_apply
   // ---------------------------------------------------------------- checks
   // The checks wait for the first reset, since the state before it is
   // arbitrary. They stay out of synthesis: the flag, though it has no load,
-  // it changed the mapping of the signed-off netlist.
+  // changed the mapping of the signed-off netlist.
 `ifndef SYNTHESIS
   logic checks_armed = 1'b0;
 
