@@ -401,7 +401,7 @@ foreach entry $::partition_clock_pins {
 # partition already hung on its column node's input can come out late at
 # both corners, which its feed's delay cells cannot undo. Every clk_core
 # zone then takes the partitions' mean lateness over the two corners.
-for {set pass 0} {$pass < 3} {incr pass} {
+for {set pass 0} {$pass < 6} {incr pass} {
   top_estimate
   sta::worst_slack_cmd max
   set late 0.0
