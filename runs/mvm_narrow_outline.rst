@@ -214,8 +214,39 @@ entries then stayed 2,427,070. The narrowed partition has not been
 rebuilt with that fix, and the figures of this run are not entered in
 runs/signoff.csv, which keeps those of section 4's layout.
 
-9 Not Run
-=========
+9 Rebuilt with the Current Flow
+==============================
 
-Every stage of the narrowed top after its floorplan has not been run, and
-the narrow partition has no passing sign-off run.
+The narrowed partition was built again from synthesis with the flow of
+commit f39cdfa (the ECOs' extraction in a process of its own, the corner
+keep-out), four threads, while the top ran beside it: placement 16 min,
+the tree stage 3 min 22 s, the global-routing stage 16 min 27 s (445 hold
+buffers, clk_core slack +79.2 ps in the flow's report), detailed routing
+1 h 20 min with zero violations at the end, and the final report 4 min
+19 s; 2 h in all.
+
+Its sign-off from a clean clone of commit 1332fd7
+(`signoff run signoff/mvm_partition.toml -D outline=narrow --record`,
+three threads) passed 26 checks, among them routing, drc, lvs, slack,
+clocks, ir and gatesim, and failed two: design, on the walk engine's check
+flag under `ifndef SYNTHESIS` outside an assertion block (fixed in commit
+443f837), and electrical, only because its pending row for the 23 slew
+pins of the earlier layout no longer had anything under it (removed in
+commit e0bc953). The run from a clean clone of commit e0bc953 is given
+below.
+
+From a clean clone of commit e0bc953 the same layout gives SIGNOFF PASS
+with 28 checks (three threads, 43 min): setup +86.4 ps, hold +7.8 ps, no
+pin over the slew limit, routing, drc and lvs clean, power 57.0 mW, die
+area 23,095 um2 against the goal of 24,500 um2. Its figures are in
+runs/signoff.csv. The netlist of this layout was synthesized while the
+partition's assertion change was being made, from RTL in which three
+units carried the check flag outside `ifndef SYNTHESIS`: 29,528 cells,
+against 29,719 from the committed RTL. Sign-off's equivalence check
+passed it against the RTL of commit e0bc953 (6 of 6); a rebuild from a
+clean checkout will start from the 29,719-cell netlist.
+
+10 Not Run
+==========
+
+Every stage of the narrowed top after its floorplan has not been run.

@@ -38,7 +38,7 @@ typical-only memory views and are estimates.
 | Partition cells | about 23,000 (limit 46,000 x 1.5) | 29,719 synthesized, 38,343 routed | whole partition run, commit e5c4e29 |
 | Partition utilization | 51% at the floorplan | 50.0% after detailed placement, 55% routed | `make partition-place` and the flow's final report |
 | Narrowed partition utilization | near 54% at the floorplan | 53% (core 192.240 x 116.640 um) | `make partition-finish OUTLINE=narrow`, commit 96304f9, runs/mvm_narrow_outline.rst |
-| Sign-off, narrowed partition | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, electrical fails on slew (23 pins over 320 ps at SS, worst 343.4 ps; 26 at FF, worst 354.5 ps); drc, lvs, setup +103.0 ps and hold +9.8 ps pass (signoff/pending). With a 4 um keep-out beside the inner banks' corners (flow of commit 649d36d) detailed routing ends its 30 iterations with 1 violation (M3, bank 2's bottom edge); that layout's sign-off failed routing, drc and lvs because the ECO's extraction had rewritten its wires (fixed in commit 68d51d2, not rebuilt) and read 2 pins over the slew limit | `signoff run signoff/mvm_partition.toml -D outline=narrow --record`, layout built with the partition flow of commit 4d80bd1, runs/mvm_narrow_outline.rst sections 4 and 7; keep-out layout and its sign-off run (clean clone of commit 649d36d), section 8 |
+| Sign-off, narrowed partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +86.4 ps, hold +7.8 ps, no slew pin over, routing, drc and lvs clean, power 57.0 mW, die 23,095 um2; layout rebuilt with the current flow (0 router violations, 2 h at four threads); its netlist (29,528 cells) was synthesized from RTL with the check flag outside `ifndef SYNTHESIS` in three units and passes equivalence against the committed RTL | `signoff run signoff/mvm_partition.toml -D outline=narrow --record`, clean clone of commit e0bc953, runs/mvm_narrow_outline.rst section 9 |
 | Pin comparison of the outlines | north, south and west pins kept, east pins in order | pass on trial floorplans of both tops; the broken cases fail | `scripts/compare_pins.py`, runs/mvm_narrow_outline.rst section 3 |
 | Partition setup, func | no negative slack at SS | +24.9 ps (SS), +141.4 ps (TT), +204.7 ps (FF) | sign-off of the layout of commit 233047c, clean clone of commit a864e92 |
 | Partition hold | no negative slack at SS and FF | +32.2 ps (SS), +16.6 ps (TT), +5.1 ps (FF) | same run |
@@ -51,13 +51,14 @@ typical-only memory views and are estimates.
 | Top own cells | about 16,000 (limit 32,000 x 1.5) | 29,619 | top synthesis |
 | Top SLVT share | at most 25% | 17.5% of the synthesized netlist (5,169 of 29,595 cells); 8.8% of the routed one (4,758 of 54,373 cells) | `make check-slvt-synth`, CI dry run of commit 833b402; `scripts/check_slvt.py` on the final netlists, runs/mvm_top_base_route.rst 6.21 |
 | Top clk_core WNS at placement, SS | within about 5% (-55 ps) | +24.9 ps after repair (clk_fab +153.6 ps), with views of an earlier partition placement | `make top-place`, commit b5b8246 |
-| Top timing after the clock tree | no negative slack | setup -3.2 ps, hold +6.7 ps after the tree stage's repair (placement parasitics, early views), 5,841 hold buffers; the second balance on routed wires then brings clk_core's zones within 35 ps and the partitions within 8 ps of their target, and reads setup -194.2 ps and hold -113.1 ps before the routing stage | tree stage of the flow of commit 363534d (run Y; final views of the signed-off partition), runs/mvm_top_base_route.rst sections 6.13, 6.16; repeated exactly on the rebuild of commit 386712b (6.17) |
-| Top routing | M2 to M7, no overflow, clean | global routing without overflow; routing stage setup +9.7 ps, hold -20.6 ps at global-routing parasitics; detailed routing bounded at its 0th iteration (14 threads, 39 min): 40,056 violations in the router's report, 29,243 of them in the west strip and 9,112 in the spine (run with the flow's iterations to the 4th: 8,551); the ECO after it stopped with DRT-1231 and is off; final report setup -209.6 ps, hold -27.6 ps, 697 pins over the slew limit | tree and routing stages of the flow of commit 363534d (run Y, rebuilt with commit 386712b); detailed routing, fill and GDS with the flow of commit 063de40, runs/mvm_top_base_route.rst section 6.21 (iterations to the 4th: section 6.19) |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +24.9 ps, hold +5.1 ps, routing, drc and lvs clean, no slew over, power 57.2 mW (layout of the flow of commit 233047c, with the ECO after detailed routing) | `signoff run signoff/mvm_partition.toml --record`, clean clone of commit a864e92, runs/mvm_partition_base_route.rst section 14; repeated on a rebuild from an empty build folder, clean clone of commit 386712b (section 15) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass (bench, coverage, mutants, power, sdc, constrained, exceptions, levels and others); 13 fail: routing (36,937 router violations), drc (4,680 markers), lvs (2,064 shorts), slack (setup -209.6 ps at SS, hold -42.5 ps at FF), electrical (697 slew pins at SS), clocks (clock slew 222.9 ps on 4 pins), ir (VSS 2.87%), macros, gatesim, and four that the configuration then fixed (structure, crossings, equiv, rtl); a second whole run with the entries of commits 63f66e7 and 7a30df9: SIGNOFF FAIL, 20 pass, 9 fail, same figures | `signoff run signoff/mvm_top.toml --record`, clean clones of commits 063de40 and 7a30df9 with the layout of the flow of 063de40, runs/mvm_top_base_route.rst section 6.21; misses in signoff/pending |
+| Top timing after the clock tree | no negative slack | setup +26.0 ps, hold +5.6 ps after the tree stage's repair (placement parasitics, early views), 6,426 hold cells (previous flow: 8,045); after the second balance on global routes and final views, setup -55.0 ps and hold -64.2 ps before the routing stage (previous flow: -194.2 ps, -113.1 ps) | run c3: second clock distribution (flow of commit 771cfc0 without the later zone trim, trunk protection and anchor change), runs/mvm_top_base_clock.rst section 3 |
+| Top clock latency and skew | clk_core latency at most about 600 ps at SS; skew at most about 60 ps at SS and FF across top and partition registers, same for clk_fab | clk_core mean 618.0 ps (SS), 379.2 ps (FF), was 1,075 ps and 785 ps routed; top registers spread over 115.5 ps (SS) and 103.7 ps (FF), of which one clock gate's tree (lane 7's skid registers, half of them placed 210 um away) takes about 60 ps; partitions 24 ps (SS) and 52 ps (FF) after the top's mean; clk_fab spread 50.4 ps (SS), 34.4 ps (FF); means within 2 ps of the tree stage's | `scripts/top_clock_report.tcl` on run c3's routing stage database (global routes, final views), runs/mvm_top_base_clock.rst section 3; routed figures not measured yet |
+| Top routing | M2 to M7, no overflow, clean | run c3: global routing without overflow; routing stage setup -85.0 ps, hold -6.95 ps, 148 pins over the slew limit at global-routing parasitics; detailed routing with the router's own iterations started on that database (DRT_STATUS). First routed top (flow of commit 063de40): detailed routing bounded at its 0th iteration, 40,056 violations, 29,243 of them in the west strip | run c3, runs/mvm_top_base_clock.rst section 3; first routed top, runs/mvm_top_base_route.rst section 6.21 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +24.9 ps, hold +5.1 ps, routing, drc and lvs clean, no slew over, power 57.2 mW (layout of the flow of commit 233047c, with the ECO after detailed routing) | `signoff run signoff/mvm_partition.toml --record`, clean clone of commit a864e92, runs/mvm_partition_base_route.rst section 14; repeated on a rebuild from an empty build folder, clean clone of commit 386712b (section 15); run again on the same layout with the RTL of commit 443f837 (assertions waiting for the first reset, die-area goal in the limits): SIGNOFF PASS, 28 checks, same figures |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass (bench, coverage, mutants, power, sdc, constrained, exceptions, levels and others); 13 fail: routing (36,937 router violations), drc (4,680 markers), lvs (2,064 shorts), slack (setup -209.6 ps at SS, hold -42.5 ps at FF), electrical (697 slew pins at SS), clocks (clock slew 222.9 ps on 4 pins), ir (VSS 2.87%), macros, gatesim, and four that the configuration then fixed (structure, crossings, equiv, rtl); a second whole run with the entries of commits 63f66e7 and 7a30df9: SIGNOFF FAIL, 20 pass, 9 fail, same figures; gatesim then passes (22 of 22) on the same layout with the partition's assertions waiting for the first reset (`--only design,bench,gatesim`, commit 443f837) | `signoff run signoff/mvm_top.toml --record`, clean clones of commits 063de40 and 7a30df9 with the layout of the flow of 063de40, runs/mvm_top_base_route.rst section 6.21; misses in signoff/pending |
 | Top power | measured on the workload (no limit) | 494.9 mW with the eight partitions at 57.22 mW each | same sign-off run |
-| IR drop, both levels added | at most 3% per rail | VDD 2.18% (0.40% + 1.78%), VSS 3.22% (0.35% + 2.87%): VSS misses | `scripts/check_ir_split.py` on the two levels' sign-off reports, section 6.21 |
-| Flat timing across the levels | no negative slack | func: setup -544.0 ps at SS (scan_in to a partition's SI pin, which the top's SDC cuts at the partition pin), hold -15.1 ps at SS and -96.3 ps at FF (total -46.8 ns); shift: setup met, hold as func | `scripts/flat_timing.sh` on the final netlists and SPEF of both levels, section 6.21 |
+| IR drop, both levels added | at most 3% per rail | first routed top: VDD 2.18% (0.40% + 1.78%), VSS 3.22% (0.35% + 2.87%): VSS misses. The grid of commit 71f2e5d (M3 stitches, M5 offset by query) reads VSS 1.12% and VDD 1.20% at the top in an estimate on that layout | `scripts/check_ir_split.py` on the two levels' sign-off reports, runs/mvm_top_base_route.rst 6.21; estimate by analyze_power_grid, runs/mvm_top_base_clock.rst section 5 |
+| Flat timing across the levels | no negative slack | func: setup -209.6 ps at SS (a lane path through channel repeaters), hold -15.1 ps at SS and -96.3 ps at FF (total -46.8 ns); shift: setup met, hold as func. The scan_in false path is set at the 64 chain-head SI pins that the partitions' scan_in pins reach (checked back to scan_en at 0), which took the func SS setup from -544.0 ps | `scripts/flat_timing.sh` (commit b60c6e8) on the final netlists and SPEF of the first routed top, runs/mvm_top_base_route.rst 6.21 |
 | Top scan | 70 chains, shift through every chain | all 70 chains pass on the routed top with its eight partitions at gate level (4 x 2,489 and 2 x 549 top flops, 64 partition chains of 982 or 983); with chain 65 cut, chain 65 alone fails | `scripts/top_scan_shift_sim.sh`, section 6.21 |
 
 ## State
@@ -77,36 +78,23 @@ session each) are written by the top's flow, early ones from the
 clock-tree database and final ones from the routed database and its
 SPEF.
 
-Open: the top's routing and closure. The top reads early views of the
-partition (from its clock-tree database) up to its placement and the
-final views (from the routed partition) from the end of its tree stage
-on (flow/mvm_top/config.mk). Its tree stage balances clk_core's zones
-within 35 ps and the partitions within 8 ps of target on global-routed
-clock wires and reads the SDC again on the balanced clock; its routing
-stage repairs slow nets and puts hold cells in before it routes
-(top_grt_repair.tcl) and ends without overflow at setup +9.7 ps and hold
--20.6 ps on global-routing parasitics (runs/mvm_top_base_route.rst
-6.12 to 6.17). Detailed routing does not converge within a session: run
-to its 4th iteration it still had 8,551 violations, 8,538 of them in the
-west strip, whose columns at x 15 to 25 um are 69% to 78% full (6.19);
-a cell padding and a spread of the strip's cells evened the density out
-but cost the clock or the routing stage's hold and setup (6.17, 6.20).
-So that the top reaches GDS and a whole sign-off run, detailed routing
-is now bounded at its 0th iteration (40,056 violations), and the ECO
-after it, whose own detailed routing stopped with DRT-1231, is off
-(6.21). That layout, built with the flow of commit 063de40, is the first
-routed top: its sign-off run (both modes, all corners) fails 13 checks,
-four of them on entries missing from the configuration, which were then
-added and pass; routing, drc and lvs fail on the unfinished detailed
-routing, slack on setup -209.6 ps (a lane path through channel
-repeaters) and hold -42.5 ps at FF, electrical on 697 slew pins (the
-clock gates' test enables worst), clocks on four register clock pins at
-222.9 ps, ir on VSS 2.87% against the top's 2%, macros on the M5
-obstruction of the partition's abstract, and gatesim on the partition
-model's assertions before reset (6.21, signoff/pending). Flat timing
-across the levels reads hold -96.3 ps at FF (total -46.8 ns), where the
-partitions' clocks spread over 103 ps, and the levels' IR drops add to
-3.22% on VSS. The top is not signed off.
+Open: the top's closure. The first routed top (flow of commit 063de40,
+detailed routing bounded at its 0th iteration) failed its sign-off on
+routing, drc, lvs, slack, electrical, clocks, ir and macros
+(runs/mvm_top_base_route.rst 6.21, signoff/pending). Its clock reached the
+registers about 1,075 ps after the pin and moved by 65 to 135 ps whenever
+the design was routed again, which drove the hold cells, the west strip's
+density and the flat hold miss. The top now has a second clock
+distribution (doc/spec.rst 7.5, reviewed as DR-14 to DR-18): the clk_core
+pin on the south edge, a fixed trunk of one buffer type with a double
+rule whose wires cross the north partition row, and a balance at SS and
+FF together. Its first run (c3) reaches the registers at 618 ps at SS and
+kept the clock's means within 2 ps through the routing stage's new route;
+it also carries a new power grid (VSS estimated at 1.12%), port buffers on
+scan_out[63:0], free test controls for slew repair and the west strip
+spread. Its detailed routing with the router's own iterations was started
+and had not finished when these records were written; it has no GDS and
+no sign-off run (runs/mvm_top_base_clock.rst).
 
 Partition: signed off. The layout that `make` builds (flow of commit
 233047c) gives SIGNOFF PASS with 27 checks from a clean clone of commit
@@ -153,8 +141,10 @@ that layout's sign-off failed routing, drc and lvs, because the
 partition's ECO had extracted parasitics in the routing session, which
 rewrites the wires, and, changing nothing, did not route again before the
 database was written. Both ECOs now extract a copy in a process of their
-own (eco_extract.tcl, commit 68d51d2); the narrowed partition has not been
-rebuilt since (section 8). The narrowed top has not run past its floorplan.
+own (eco_extract.tcl, commit 68d51d2). Rebuilt with the current flow, the
+narrowed partition routes with no violation and is signed off (SIGNOFF
+PASS, 28 checks, clean clone of commit e0bc953, section 9). The narrowed
+top has not run past its floorplan.
 
 RTL freeze: the RTL is frozen at commit b6085ad (rtl/ and models/ as of
 that commit). From then on an RTL change needs a reason from a report, a
@@ -166,21 +156,23 @@ review or a failing test, written in its commit message.
   obstruction is a routing obstruction of the top instead. The flow's final
   report deletes the top's routing obstructions before it writes the DEF,
   so the final DEF does not show that M5 is closed over the partitions.
-- After the top's clock tree, hold repair adds 5,841 buffers, because the
-  port budgets count from the registers' mean clock arrival and input min
-  delays are 0. The tree stage's repair works on the placement estimate
-  and the early views, and the second balance that ends the stage changes
-  the clock on which it repaired. Registers behind clock gates can still
-  arrive about 120 ps after their zone's mean, since the balance evens
-  out zone means only (runs/mvm_top_base_route.rst, section 6.12).
-- The top's clock is balanced at SS only. Its zones and partition feeds
-  are evened out with delay cells, whose delay halves from SS to FF while
-  the trunk's wired buffers lose a fifth: at FF the zones spread over
-  100 ps (68 ps at SS), and two partitions' clocks run 60 to 90 ps ahead
-  of the other six (section 6.13).
-- The top's clock is balanced on the tree stage's global routes, which
-  the routing stage does not keep; its own route moved the lane zones
-  117 to 135 ps later (section 6.14).
+- After the top's clock tree, hold repair adds 6,426 buffers (run c3),
+  because the port budgets count from the registers' mean clock arrival
+  and input min delays are 0; 4,955 of them stand in the west strip.
+- The partitions' own tree scales less from SS to FF than the top's
+  levels, so with delay cells alone their registers cannot meet the top's
+  mean at both corners: 24 ps after it at SS and 52 ps at FF in run c3.
+  The committed balance trims every clk_core zone up to the partitions'
+  mean lateness (run c4: -14 ps at SS, +32 ps at FF, latency 654 ps at SS).
+- One clock gate's tree in the west strip spans 210 um, since global
+  placement's anchors put 28 of lane 7's result FIFO skid registers in the
+  channel beside partition 5; the anchor change that keeps them in the
+  strip (commit d0ea48d) has run through placement only in run c5.
+- The spine's zone legs and clk_fab's legs still run along the spine and
+  moved by up to 26 ps with the routing stage's route (DR-17).
+- The placement and global-routing estimates take single-width M7 for
+  clock wires, while the trunk has a double width rule, so the tree stage
+  reads the trunk slower than the extracted wires will (DR-18).
 - The SDC that a stage writes names the ports' reference register
   (at_mean_arrival) when it was read. The tree stage now reads it again
   after its second balance (section 6.16), but the routing stage's route
@@ -205,18 +197,9 @@ review or a failing test, written in its commit message.
   run again on a saved routed database.
 - The top's functional SDC sets a false path to the partitions' scan_in
   pins. `scripts/check_scan_in_func.sh` shows on the partition netlist that
-  those ports reach only SI pins selected by scan_en; that scan_en reaches
-  the partitions' scan_en pins through buffers alone at the top is not
-  checked by a script. Flat timing cannot apply that false path (the pin
-  is no endpoint in a flat netlist), so its worst setup in functional
-  mode, -544.0 ps, is such a scan_in path.
-- The assertions inside the partition's units still act from the first edge,
-  before reset; only the top's units wait for the first reset. The
-  partition's own gate-level runs are not affected, because its netlists
-  carry no assertions, but the top's gate-level runs use the partition's
-  RTL as its model, and there the assertions fire at the first edge from
-  a random start (sign-off gatesim of the top fails every test,
-  runs/mvm_top_base_route.rst 6.21).
+  those ports reach only SI pins selected by scan_en. Flat timing sets the
+  same false path at the chain heads' SI pins and checks each SE back to
+  scan_en at 0; the top's own flow does not check that trace.
 - The flat timing script holds every clock gate's SE pin at 0 in both
   modes, because OpenSTA passes no clock edge through an ICG whose SE is 1,
   so shift mode is timed with functional gating.
@@ -227,19 +210,19 @@ review or a failing test, written in its commit message.
 - The partition's power and IR drop rest on the memories' Liberty and the
   specification's memory power figures.
 - The partition's global-routing stage takes 2 h 13 min, nearly all of it
-  in the resizer's hold repair (604 endpoints at the 15 ps margin), and
+  in the resizer's hold repair (604 endpoints at the 15 ps margin, 1,188
+  buffers at 5.75 s each, every one with an incremental global route), and
   its detailed routing about 1 h 30 min, so that a build from an empty
   build folder reaches the top's tree stage after about four hours
-  (runs/mvm_partition_base_route.rst section 15).
-- The top's west strip is the most crowded part of the core: after the
-  tree stage its columns from x 0 to 25 um are 49% to 75% full, with 88
-  squares of 5 um over 80%, while x 25 to 35 um is 22% to 32% full, and
-  detailed routing's violations stay there (x 15 to 25 um). Padding
-  every cell by one site cut the hot squares but slowed the clock and
-  added 2,000 hold buffers (runs/mvm_top_base_route.rst section 6.17);
-  spreading the strip's cells evens the columns out but adds 2,100 hold
-  buffers and leaves the routing stage far short of hold and setup
-  (section 6.20).
+  (runs/mvm_partition_base_route.rst section 15). The misses come from
+  the clock wire estimate of the repair after the tree (M5 figures, a
+  median 7.6 ps early); the fix is on trial and not in the flow
+  (runs/mvm_top_base_clock.rst section 6).
+- The top's west strip is the most crowded part of the core, and
+  detailed routing's violations stayed there (x 15 to 25 um) in the first
+  routed top. The spread of the strip's cells is on again (run c3), since
+  its trial had lost hold to the old trunk's new route, not to the spread
+  (runs/mvm_top_base_clock.rst section 4).
 - The top's ECO after detailed routing (top_eco.tcl) is off. On the
   routed top it put in 315 cells, and its own detailed routing stopped
   with DRT-1231, two routed flops' pins left without an access point next
@@ -247,14 +230,14 @@ review or a failing test, written in its commit message.
   routes it also left pins over the slew limit that it does not repair:
   the clock gates' test enables and the partitions' test_mode pins (held
   constant in both modes), one clock branch's tap inputs, and nets of its
-  own buffers (section 6.18).
-- The top's detailed routing is bounded at its 0th iteration so that a
-  routed top and a whole sign-off run fit in one session; its layout
-  carries 40,056 router violations (section 6.21).
-- The clock gates' test enables (scan_en) are the top's worst slew pins
-  (1.785 ns at SS): the repairs skip nets that the modes hold constant.
-  scan_out[63:0] leave through their scan_en gates with no port buffer
-  (sign-off, electrical).
+  own buffers (section 6.18). It now keeps a site free beside each new
+  cell and reroutes its neighbours' nets; that has not run.
+- The clock gates' test enables (scan_en) were the top's worst slew pins
+  at sign-off (1.785 ns at SS), because the repairs skip nets that the
+  modes hold constant; the tree and routing stages now free the test
+  controls for slew repair, and run c3's routing stage still read SE pins
+  at 408 ps among its 148 slew pins. scan_out[63:0] now get port buffers
+  (none missing in run c3).
 - The top's scan stitch leaves a tie cell on a net that keeps a scan_out
   port's name where the port was tied directly; the fill stage takes such
   ties out (top_dangling_ties.tcl). Until then a netlist written from the
