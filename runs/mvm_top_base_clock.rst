@@ -62,7 +62,9 @@ branch trims found congestion, and the balance's estimate step did not
 allow it. The estimate now allows congestion, since the routing stage
 routes the whole design again.
 
-Run c3 added the power grid change of section 6 and the west strip spread
+Run c3 (flow of commit 771cfc0 without the zone trim up to the partitions,
+the trunk's protection from the resizer and the anchor change) added the
+power grid change of section 5 and the west strip spread
 (TOP_STRIP_SPREAD = 1, section 4). Floorplan 2 min, placement 8 min
 (14,962 of the strip's 20,525 cells moved east by 3.76 um on average),
 tree stage 45 min. The floorplan check passed.
@@ -176,6 +178,52 @@ trades 37 ps at SS for 20 ps at FF and raises the latency to 654 ps at SS.
 The tree stage of c4 ended at setup -95.6 ps and hold -105.2 ps before the
 routing stage (c3: -55.0 and -64.2 ps), because its hold cells were sized
 on the first balance's clock.
+
+Run c5 (flow of commit 771cfc0) took c3's floorplan and ran placement with the anchors bound to the
+strip (all 72 of lane 7's skid registers stayed in it, x at most 34.6 um;
+c3 had 25 at x 244 um), then the tree stage with the zone trim up to the
+partitions (stopped after its three passes at +14.6 ps; it now takes up to
+six) and the routing stage with the trunk kept from the resizer; four
+threads, placement 9 min, tree stage 44 min, routing stage 54 min. The
+routing stage read 1,481 slow nets and 838 endpoints below the hold margin
+(838 cells) before routing, and its final report reads setup +17.1 ps (no
+violating endpoint), hold -1.25 ps (7 endpoints) and 57 pins over the
+slew limit; 6,716 hold cells, 4,755 of them in the west strip.
+
+=======================  ==================  ==================
+Group                    c3 routing stage,   c5 routing stage,
+                         SS / FF (ps)        SS / FF (ps)
+=======================  ==================  ==================
+clk_core top, mean       618.0 / 379.2       664.2 / 408.9
+all clk_core registers,  115.5 / 103.7       50.3 / 60.2
+top and partitions,
+spread
+west strip gated,        111.7 / 100.8       29.1 / 22.0
+spread
+spine gated, spread      75.3 / 63.5         35.5 / 26.9
+partitions less top      +23.6 / +51.9       -19.2 / +25.4
+mean
+clk_fab, spread          50.4 / 34.4         73.5 / 41.8
+setup / hold, final      -85.0 / -6.95       +17.1 / -1.25
+report (ps)
+pins over slew limit     148                 57
+=======================  ==================  ==================
+
+With the skid registers in the strip the spread across every clk_core
+register of both levels is 50.3 ps at SS and 60.2 ps at FF on global
+routes. The latency (664 ps at SS) is over the 600 ps aimed at, on an
+estimate that takes the trunk at single width, and clk_fab's spread at SS
+(73.5 ps) is over 60 ps; its legs still run along the spine (DR-17).
+
+Detailed routing with the router's own iterations (no bound) started on
+c3's routing-stage database at 04:13, eight threads, on a machine loaded
+with the other runs. Its 0th iteration ended with 40,519 violations after
+about 80 min (the first routed top's: 40,056 at fourteen threads), so the
+new clock and the spread did not by themselves make the strip routable;
+c3 still had lane 7's skid registers in channel c1. The 1st iteration was
+running when this record was written, and detailed routing of c5's
+database (six threads) had been started at 05:35. Neither has a result
+here.
 
 4 Why the Spread Trial Lost Hold
 ================================

@@ -71,5 +71,7 @@ date,commit,level,outline,stage,sdc,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area
 2026-12-25,063de40,mvm_top,base,flat,func,-544.0,-14672.3,-96.3,,,,,"flat timing on final netlists and SPEF of both levels: setup worst at SS (scan_in to a partition SI pin, cut only at the partition pin), hold worst at FF (res_tready to result FIFO skid, total -46.8 ns); shift setup met; IR split VDD 2.18%, VSS 3.22% (fails 3%)"
 2026-12-26,771cfc0,mvm_top,base,4_cts,func,-55.0,,-64.2,0,,,,"run c3, second clock distribution (without the later zone trim, trunk protection and anchor change), new grid, strip spread: tree stage 45 min; clk_core mean 616.5 ps SS / 377.8 ps FF on its global routes, zones within 21 ps, partitions +23 / +52 ps; 6,426 hold cells; figures after the second balance, before the routing stage"
 2026-12-26,771cfc0,mvm_top,base,5_1_grt,func,-85.0,-166.7,-6.95,0,,,,"run c3 routing stage (54 min): global routing without overflow; 2,154 repair buffers; 148 pins over the slew limit; clk_core means within 2 ps of the tree stage's; worst setup on lane 7's skid registers placed in channel c1"
-2026-12-26,d0ea48d,mvm_top,base,4_cts,func,-112.8,,-97.2,,,,,"run c5: c3's floorplan, placement with the strip-bound anchors (all 72 lane 7 skid registers in the strip), zone trim up to the partitions stopped after 3 passes at +14.6 ps; figures after the second balance"
+2026-12-26,771cfc0,mvm_top,base,4_cts,func,-112.8,,-97.2,,,,,"run c5: c3's floorplan, placement with the strip-bound anchors (all 72 lane 7 skid registers in the strip), zone trim up to the partitions stopped after 3 passes at +14.6 ps; figures after the second balance"
 2026-12-26,e0bc953,mvm_partition,narrow,6_final,func,,,,0,0,,,"narrowed partition rebuilt with the current flow (4 threads, 2 h): global-routing stage 16 min (445 hold buffers), detailed routing to 0 violations in 1 h 20 min; sign-off of clean clone 1332fd7 failed only design (fixed in 443f837) and a stale pending row"
+2026-12-26,771cfc0,mvm_top,base,5_1_grt,func,17.1,0,-1.25,0,,,,"run c5 routing stage (54 min, 4 threads): no violating setup endpoint, hold -1.25 ps (7 endpoints), 57 slew pins, 6,716 hold cells; clk_core spread over all registers of both levels 50.3 ps SS / 60.2 ps FF on global routes, mean 664 ps SS; clk_fab spread 73.5 ps SS"
+2026-12-26,771cfc0,mvm_top,base,5_2_route,func,,,,,40519,,,"run c3 detailed routing with the router's own iterations (8 threads): 0th iteration 40,519 violations after about 80 min; later iterations in runs/mvm_top_base_clock.rst"

@@ -51,9 +51,9 @@ typical-only memory views and are estimates.
 | Top own cells | about 16,000 (limit 32,000 x 1.5) | 29,619 | top synthesis |
 | Top SLVT share | at most 25% | 17.5% of the synthesized netlist (5,169 of 29,595 cells); 8.8% of the routed one (4,758 of 54,373 cells) | `make check-slvt-synth`, CI dry run of commit 833b402; `scripts/check_slvt.py` on the final netlists, runs/mvm_top_base_route.rst 6.21 |
 | Top clk_core WNS at placement, SS | within about 5% (-55 ps) | +24.9 ps after repair (clk_fab +153.6 ps), with views of an earlier partition placement | `make top-place`, commit b5b8246 |
-| Top timing after the clock tree | no negative slack | setup +26.0 ps, hold +5.6 ps after the tree stage's repair (placement parasitics, early views), 6,426 hold cells (previous flow: 8,045); after the second balance on global routes and final views, setup -55.0 ps and hold -64.2 ps before the routing stage (previous flow: -194.2 ps, -113.1 ps) | run c3: second clock distribution (flow of commit 771cfc0 without the later zone trim, trunk protection and anchor change), runs/mvm_top_base_clock.rst section 3 |
-| Top clock latency and skew | clk_core latency at most about 600 ps at SS; skew at most about 60 ps at SS and FF across top and partition registers, same for clk_fab | clk_core mean 618.0 ps (SS), 379.2 ps (FF), was 1,075 ps and 785 ps routed; top registers spread over 115.5 ps (SS) and 103.7 ps (FF), of which one clock gate's tree (lane 7's skid registers, half of them placed 210 um away) takes about 60 ps; partitions 24 ps (SS) and 52 ps (FF) after the top's mean; clk_fab spread 50.4 ps (SS), 34.4 ps (FF); means within 2 ps of the tree stage's | `scripts/top_clock_report.tcl` on run c3's routing stage database (global routes, final views), runs/mvm_top_base_clock.rst section 3; routed figures not measured yet |
-| Top routing | M2 to M7, no overflow, clean | run c3: global routing without overflow; routing stage setup -85.0 ps, hold -6.95 ps, 148 pins over the slew limit at global-routing parasitics; detailed routing with the router's own iterations started on that database (DRT_STATUS). First routed top (flow of commit 063de40): detailed routing bounded at its 0th iteration, 40,056 violations, 29,243 of them in the west strip | run c3, runs/mvm_top_base_clock.rst section 3; first routed top, runs/mvm_top_base_route.rst section 6.21 |
+| Top timing after the clock tree | no negative slack | run c3: setup +26.0 ps, hold +5.6 ps after the tree stage's repair (placement parasitics, early views), 6,426 hold cells (previous flow: 8,045); after the second balance on global routes and final views, setup -55.0 ps and hold -64.2 ps before the routing stage (previous flow: -194.2 ps, -113.1 ps); run c5, with the zone trim up to the partitions: -112.8 ps and -97.2 ps there, repaired by the routing stage (row below) | runs c3 and c5, runs/mvm_top_base_clock.rst section 3 |
+| Top clock latency and skew | clk_core latency at most about 600 ps at SS; skew at most about 60 ps at SS and FF across top and partition registers, same for clk_fab | run c5: clk_core registers of both levels within 50.3 ps (SS) and 60.2 ps (FF); mean 664.2 ps (SS), 408.9 ps (FF), against 1,075 ps and 785 ps on the first routed top; partitions 19 ps before (SS) and 25 ps after (FF) the top's mean; clk_fab spread 73.5 ps (SS, misses) and 41.8 ps (FF); the means moved under 2 ps between the tree stage's and the routing stage's routes (run c3) | `scripts/top_clock_report.tcl` on the routing stage databases of runs c3 and c5 (flow of commit 771cfc0; global routes, final views), runs/mvm_top_base_clock.rst section 3; extracted figures not measured yet |
+| Top routing | M2 to M7, no overflow, clean | run c5: global routing without overflow; routing stage setup +17.1 ps, hold -1.25 ps (7 endpoints), 57 pins over the slew limit at global-routing parasitics. Run c3 (before the anchor change): detailed routing with the router's own iterations at eight threads, 40,519 violations after its 0th iteration (about 80 min, as many as the first routed top's), still in its 1st iteration when these records were written. First routed top (flow of commit 063de40): bounded at its 0th iteration, 40,056 violations | runs c3 and c5, runs/mvm_top_base_clock.rst section 3; first routed top, runs/mvm_top_base_route.rst section 6.21 |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +24.9 ps, hold +5.1 ps, routing, drc and lvs clean, no slew over, power 57.2 mW (layout of the flow of commit 233047c, with the ECO after detailed routing) | `signoff run signoff/mvm_partition.toml --record`, clean clone of commit a864e92, runs/mvm_partition_base_route.rst section 14; repeated on a rebuild from an empty build folder, clean clone of commit 386712b (section 15); run again on the same layout with the RTL of commit 443f837 (assertions waiting for the first reset, die-area goal in the limits): SIGNOFF PASS, 28 checks, same figures |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass (bench, coverage, mutants, power, sdc, constrained, exceptions, levels and others); 13 fail: routing (36,937 router violations), drc (4,680 markers), lvs (2,064 shorts), slack (setup -209.6 ps at SS, hold -42.5 ps at FF), electrical (697 slew pins at SS), clocks (clock slew 222.9 ps on 4 pins), ir (VSS 2.87%), macros, gatesim, and four that the configuration then fixed (structure, crossings, equiv, rtl); a second whole run with the entries of commits 63f66e7 and 7a30df9: SIGNOFF FAIL, 20 pass, 9 fail, same figures; gatesim then passes (22 of 22) on the same layout with the partition's assertions waiting for the first reset (`--only design,bench,gatesim`, commit 443f837) | `signoff run signoff/mvm_top.toml --record`, clean clones of commits 063de40 and 7a30df9 with the layout of the flow of 063de40, runs/mvm_top_base_route.rst section 6.21; misses in signoff/pending |
 | Top power | measured on the workload (no limit) | 494.9 mW with the eight partitions at 57.22 mW each | same sign-off run |
@@ -88,13 +88,19 @@ density and the flat hold miss. The top now has a second clock
 distribution (doc/spec.rst 7.5, reviewed as DR-14 to DR-18): the clk_core
 pin on the south edge, a fixed trunk of one buffer type with a double
 rule whose wires cross the north partition row, and a balance at SS and
-FF together. Its first run (c3) reaches the registers at 618 ps at SS and
-kept the clock's means within 2 ps through the routing stage's new route;
-it also carries a new power grid (VSS estimated at 1.12%), port buffers on
-scan_out[63:0], free test controls for slew repair and the west strip
-spread. Its detailed routing with the router's own iterations was started
-and had not finished when these records were written; it has no GDS and
-no sign-off run (runs/mvm_top_base_clock.rst).
+FF together. Its first run (c3) reached the registers at 618 ps at SS and
+kept the clock's means within 2 ps through the routing stage's new route.
+The flow of commit 771cfc0 (run c5) adds anchors that keep lane logic in
+the west strip and a trim of the top's zones up to the partitions: at the
+end of its routing stage every clk_core register of both levels lies
+within 50.3 ps (SS) and 60.2 ps (FF), setup is met and hold is -1.25 ps
+on global routes. The runs also carry a new power grid (VSS estimated at
+1.12%), port buffers on scan_out[63:0], free test controls for slew
+repair and the west strip spread. Detailed routing with the router's own
+iterations ran on c3's database (40,519 violations after the 0th
+iteration, as many as the first routed top's) and was started on c5's;
+neither had finished when these records were written, so the new flow has
+no routed top, GDS or sign-off run yet (runs/mvm_top_base_clock.rst).
 
 Partition: signed off. The layout that `make` builds (flow of commit
 233047c) gives SIGNOFF PASS with 27 checks from a clean clone of commit
@@ -123,7 +129,7 @@ Narrowed outline: the outline files of both levels, the pin comparison
 done (runs/mvm_narrow_outline.rst). The narrowed partition of commit
 4d80bd1 is routed with no violation and its sign-off run passes 26 checks
 and fails one: 23 pins over the slew limit (worst 343.4 ps against 320 ps
-at SS); that miss stands in signoff/pending. A repair of slew on the
+at SS). A repair of slew on the
 routed design (flow/scripts/eco_slew.tcl, not in the flow) was tried once
 and made the router read 843,189 violations. With the flow of commit
 a1e35d2 (slew margin 30) the flow's own final report read no pin over the
