@@ -212,9 +212,9 @@ configuration (snapshot S, status C) is defined as follows.
    result is B.
 
 Only one version is merged onto the base. A slot that no version write has
-reached since the last power-up has undefined content, and a chain that
-reaches such a slot gives an undefined value (never an undefined tag or a
-lost result).
+reached since the last power-up or shift session has undefined content,
+and a chain that reaches such a slot gives an undefined value (never an
+undefined tag or a lost result).
 
 7 Ordering Rules
 ================
@@ -271,7 +271,8 @@ defines.
 --------------------------
 
 ins_ready gives the only ordering between the insert stream and the request
-lanes. A barrier is accepted like any other insert. ins_ready then stays 0
+lanes. A barrier is accepted like any other insert. ins_ready is 0 in the
+cycle after the barrier is accepted, even with nothing pending, and stays 0
 until every insert accepted before the barrier has been applied in every
 partition. A request accepted on any lane at an edge later than the first
 edge at which ins_ready is 1 again sees every insert accepted before the
@@ -309,15 +310,17 @@ insert stream          inserts of different partitions    free, except across a 
 ========================
 
 With every lane offered a request in every cycle, res_tready held at 1,
-two-hop chains, no inserts and snapshots between the two commit timestamps,
-the block returns at least 7,920 rows per 1,000 clk_core cycles on all
-lanes together. This holds whether the transaction engine draws slots at
-random or allocates them in sequence.
+two-hop chains, no inserts, snapshots between the two commit timestamps,
+and each lane requesting its partition's rows at random or in the order in
+which they were written, the block returns at least 7,920 rows per 1,000
+clk_core cycles on all lanes together. This holds whether the transaction
+engine draws slots at random or allocates them in sequence, with a row's
+versions in consecutive slots or every older version first.
 
 A context issues its next hop exactly five cycles after its previous one
 when no other context contends for the bank, whatever version writes are
 pending. The latency of a lone request therefore grows by exactly five
-cycles per hop.
+cycles per hop, however the walk ends.
 
 Each partition has 16 walk contexts. A request that finds none free waits
 at the request intake. When n walks contend for one bank, with n at least
@@ -332,8 +335,11 @@ each other.
 --------------------
 
 clk_core (900 MHz) and clk_fab (1.0 GHz) are asynchronous to each other,
-and no signal passes between them. In functional mode scan_en and
-test_mode are 0. In shift mode both are 1 and both clocks run at 100 MHz.
+and no signal passes between them. Either clock may stop while the other
+runs. In functional mode scan_en and test_mode are 0. With test_mode 1 and
+scan_en 0 (scan capture) the block works as in functional mode, with the
+synchronizers bypassed. In shift mode both are 1 and both clocks run at
+100 MHz.
 
 9.2 Core Reset
 --------------
@@ -354,8 +360,10 @@ every other clk_core control register       cleared at edge 6
 Control registers are the valid bits, pointers, counters, credit counters,
 state registers and the lane configuration. Data registers (values, tags,
 timestamps and pointers held beside a valid bit) are not reset, because the
-control registers that qualify them are. A transfer that completes at edge
+control registers that qualify them are. A request that completes at edge
 5 or earlier and has no result before edge 6 is dropped without a result.
+An insert accepted at edge 5 or earlier may or may not be applied, unless
+a barrier after it has completed.
 No port completes a transfer at or after the edge that resets the stage
 behind it.
 
@@ -364,8 +372,8 @@ After rst_core_n rises, every clk_core register leaves reset at edge 9
 clears its 256 head-table entries, one per cycle. req_tready, ins_ready and
 res_tvalid stay 0 until the clear has ended in every partition, and
 req_tready and ins_ready rise no earlier than edge 265 and no later than
-edge 300 after rst_core_n rises, so the first transfer can complete at
-edge 266. In test mode the synchronizer is bypassed, and every latency
+edge 300 after rst_core_n rises (this design raises them at edge 268, so
+its first transfer can complete at edge 269). In test mode the synchronizer is bypassed, and every latency
 after a release is three edges shorter. A transfer is accepted in the first cycle in which ready
 is 1. The lane configuration registers return to their reset values. The
 delta banks are not cleared.
@@ -404,8 +412,9 @@ In clk_fab it has one more stage to the pass-through registers. In test
 mode (test_mode 1) the synchronizer is bypassed and the pin drives the
 resampling registers directly.
 
-Every clock gate is enabled while its reset is asserted, so that gated
-registers are cleared at the edges that section 9.2 gives.
+Gated registers hold data and have no reset, except the lane configuration
+registers. Their clock gate is enabled while their reset is asserted, so
+that they are cleared at the edges that section 9.2 gives.
 
 9.5 Pass-Through
 ----------------
@@ -429,7 +438,8 @@ scan_in[69:68]     top, 2 chains               clk_fab
 
 scan_out uses the same numbering. Scan chains are stitched after
 placement, and every chain is non-inverting from its scan_in to its
-scan_out. At the top, scan_out is 0 whenever scan_en is 0.
+scan_out. At the top, scan_out is 0 whenever scan_en is 0. A shift session
+leaves the contents of every memory undefined.
 
 11 Partition Ports
 ==================
@@ -443,9 +453,10 @@ Port           Dir  Width  Function
 =============  ===  =====  ===================================================
 clk            in   1      clk_core
 rst_n          in   1      synchronous reset from the top's first tree
-                           stage, active low; registered at the pin as the
-                           second stage, which drives the port registers,
-                           and again as the third for all other registers
+                           stage, active low, low for at least four cycles.
+                           It is registered at the pin as the second stage,
+                           which drives the port registers, and again as
+                           the third for all other registers
 req_valid      in   1      request or nothing, one cycle
 req_data       in   146    row_id [31:0], base [95:32], tag [103:96],
                            snapshot [143:104], status [145:144]
@@ -456,12 +467,17 @@ res_credit     in   1      one entry of the top's result FIFO freed
 ins_valid      in   1      insert beat, one cycle
 ins_data       in   154    insert beat bits [159:8] as [153:2], kind as [1:0]
 ins_credit     out  1      one insert applied
-ready          out  1      head-table clear done, partition accepts work
+ready          out  1      head-table clear done, partition accepts work.
+                           First 1 at edge 259, edge 1 being the first edge
+                           that samples rst_n high
 scan_en        in   1      scan shift enable
 test_mode      in   1      test mode
 scan_in        in   8      scan chain inputs
 scan_out       out  8      scan chain outputs
 =============  ===  =====  ===================================================
+
+Transfers that arrive while rst_n is low are dropped with all work in
+flight, and a dropped version write may or may not have reached its bank.
 
 The credit depths are shared parameters of mvm_pkg: 8 request-queue
 entries and 8 insert-queue entries in each partition, and 8 result-FIFO

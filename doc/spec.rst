@@ -260,15 +260,21 @@ FF      0.77 V    0 C          min    hold
 7.3 Modes
 ---------
 
-There are two modes, given in the following table. Capture runs at the
-functional clocks and is therefore covered by ``func``.
+There are two timing modes, ``func`` and ``shift``. The settings of the
+test pins and the mode that times each are given in the following table.
 
-=====  =======  =========  ===========================================
-Mode   scan_en  test_mode  Use
-=====  =======  =========  ===========================================
-func   0        0          functional operation and scan capture
-shift  1        1          scan shift, both clocks at the shift period
-=====  =======  =========  ===========================================
+============  =======  =========  ===========
+Operation     scan_en  test_mode  Timing mode
+============  =======  =========  ===========
+functional    0        0          func
+scan capture  0        1          func
+scan shift    1        1          shift
+============  =======  =========  ===========
+
+Scan capture works as functional operation with the reset synchronizers
+bypassed, and it runs at the functional clocks. ``func`` therefore times
+it, except the path from each reset pin through the bypass, which
+``shift`` times at the shift period.
 
 7.4 Clock Gates
 ---------------
@@ -276,9 +282,10 @@ shift  1        1          scan shift, both clocks at the shift period
 Clock gating uses the wrapper mvm_clock_gate around the kit's ICG cell, with
 its test enable on scan_en so that every register shifts in shift mode. A
 gate is placed on each walk context, on each lane stage of the top and on the
-insert path. The gate enable is forced on while the local reset is asserted,
-because the reset is synchronous and a gated register sees it only on a
-clock edge.
+insert path. Gated registers have no reset, except the lane configuration
+registers, whose gate enable is forced on while the local reset is
+asserted, because the reset is synchronous and a gated register sees it
+only on a clock edge.
 
 7.5 Top Clock Distribution
 --------------------------
@@ -293,22 +300,22 @@ to itself, because along the spine M6 and M7 carry the lanes' buses. The
 levels of the clk_core trunk are given in the following table (coordinates
 of the base outline; every node is found by query).
 
-=====  =========================  =====================  =====================
-Level  Cell                       Place (x, y in um)     Wire to next level
-=====  =========================  =====================  =====================
-0      input buffer               456.7, 124.9 (spine)   65 um on M7
-1      root                       456.7, 189.3           211 um each way on M6
+=====  =========================  ========================  =====================
+Level  Cell                       Place (x, y in um)        Wire to next level
+=====  =========================  ========================  =====================
+0      input buffer               456.7, 124.9 (spine)      65 um on M7
+1      root                       456.7, 189.3              211 um each way on M6
                                   (middle channel)
-2      west and east nodes        245.6 and 667.7, 189.3 under 5 um
+2      west and east nodes        245.6 and 667.7, 189.3    under 5 um
                                   (outer channels)
-3      three branches a side      beside the node        171 um to a column,
-                                                         292 um to the strip
-4      column nodes and strip     spine at the partition 53 um (spine) or
-       nodes                      clock pins, strips     65 um (strip)
-5      quarter nodes              spine, strips          up to 60 um
-6      zone tap                   middle of the zone     under 30 um
-7      clock gate or zone buffer  with its registers     tree builder's tree
-=====  =========================  =====================  =====================
+3      three branches a side      beside the node           171 um to a column,
+                                                            292 um to the strip
+4      column nodes and strip     spine at the partition    53 um (spine) or
+       nodes                      clock pins, strips        65 um (strip)
+5      quarter nodes              spine, strips             up to 60 um
+6      zone tap                   middle of the zone        under 30 um
+7      clock gate or zone buffer  with its registers        tree builder's tree
+=====  =========================  ========================  =====================
 
 A tap drives its zone's clock gates and one zone buffer (BUFx4f) for the
 ungated registers, so that both reach the registers through the same number
@@ -685,11 +692,12 @@ Run            Content
 =============  ======================================================================
 workload       256 rows per partition with two-version chains written through the
                insert stream, slots at random over all 1,024, snapshots between the
-               two commit timestamps, a request on every lane in every cycle and
-               res_tready high. Counts results over the 10,000 cycles after the
-               first and prints FIGURE rows_per_kcycle (goal 7,920). Its activity
-               gives the power.
-workload_seq   the same with slots allocated in sequence, same figure and goal
+               two commit timestamps, a request on every lane in every cycle for a
+               row drawn at random, and res_tready high. Counts results over the
+               10,000 cycles after the first and prints FIGURE rows_per_kcycle
+               (goal 7,920). Its activity gives the power.
+workload_seq   the same with each row's two versions in consecutive slots, same
+               figure and goal
 concurrent     80 rounds of unlink (by a head write or a version write), fence and
                reuse of the freed slot as another row's newest version, sent back
                to back. Heavy rounds put long walks on every lane with short
