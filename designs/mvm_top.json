@@ -65,7 +65,8 @@
       "+test=reset_alone",
       "+test=reset_min",
       "+test=passthrough",
-      "+test=ordering"
+      "+test=ordering",
+      "+test=scan_session"
     ]
   },
   "spec": "doc/spec.rst",

@@ -235,8 +235,10 @@ wait has ended. Two writes to the same slot or index therefore leave the
 later one.
 
 A head write takes the head table ahead of the request intake in the cycle
-in which it is applied. A request sees exactly the head writes applied
-before its own head-table read.
+in which it is applied. The intake's read that lost the port then takes it
+in the next cycle, and a head write at the front of the queue waits for that
+cycle. A request sees exactly the head writes applied before its own
+head-table read.
 
 A version write waits at the front of the partition's insert queue for a
 cycle in which its bank issues no hop. Hops always take precedence, so an

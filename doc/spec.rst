@@ -709,7 +709,12 @@ ordering       rows of one lane over all 256 entries, barrier visibility with th
                context walks and a request waits, unlink, fence and reuse with the
                head's bank busy, the fence offset sweep (unlink, fence and reuse at
                14 cycle offsets against sparse walks, with and without the fence),
-               and each counterexample of the protocol models (section 15.2)
+               each counterexample of the protocol models (section 15.2), and a
+               head-write storm after resets at their minimum length: one head
+               write offered to partition 0 at 1.0, 0.95, 0.8 and 0.5 per cycle
+               against a request on every lane in every cycle. Lane 0 must return
+               half a row per cycle less 50 rows a window, the other lanes 99% of
+               one row per cycle.
 stalls         res_tready dropped for 1, 3 and 10,000 cycles at random points,
                ins_valid and req_tvalid gaps, every tag returned once and in order,
                the other lanes at full rate during the long stall
@@ -740,7 +745,14 @@ reset_min      both resets at their minimum length, alone and together, from a
                random start state and at 16 cycle offsets of a full-rate stream
 passthrough    fab_out_data against fab_in_data two clk_fab cycles earlier, with
                random data, all ones, all zeros and a fabric reset
+scan_session   2,000 cycles of random traffic on every lane and the insert stream,
+               then 300 to 500 cycles of shift mode entered between clock edges
+               (10 ns clocks, random scan_in, functional inputs at 0) with the
+               assertions on, then both resets at their minimum length and fresh
+               rows checked from the first ready cycle
 =============  ======================================================================
+
+In every run scan_out must be 0 while scan_en is 0.
 
 15.2 Protocol Models
 --------------------

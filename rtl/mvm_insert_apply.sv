@@ -18,6 +18,7 @@ module mvm_insert_apply
   output logic                     head_write,
   output logic [INDEX_BITS-1:0]    head_write_index,
   output head_entry_t              head_write_entry,
+  input  logic                     head_read_owed,
 
   output logic                     version_valid,
   output logic [SLOT_BITS-1:0]     version_slot,
@@ -117,7 +118,12 @@ module mvm_insert_apply
   assign clear_done = !clearing;
 
   // ---------------------------------------------------------------- head writes
-  assign head_write              = clearing || front_head;
+  // A head write at the front waits one cycle when the intake's read is owed
+  // the port. The clear after reset never waits.
+  logic head_write_held;
+
+  assign head_write_held         = front_head && head_read_owed;
+  assign head_write              = clearing || (front_head && !head_read_owed);
   assign head_write_index        = clearing ? clear_index : front[INS_INDEX_LSB +: INDEX_BITS];
   assign head_write_entry.valid  = !clearing && front[INS_HEAD_VALID];
   assign head_write_entry.head   = clearing ? '0 : front[INS_HEAD_LSB +: SLOT_BITS];
@@ -188,26 +194,29 @@ module mvm_insert_apply
   // A barrier is never addressed to a partition, and one that arrives is
   // applied at once so that its credit returns.
   assign insert_applied = !clearing
-                       && (front_head
+                       && ((front_head && !head_write_held)
                         || (front_version && version_accept)
                         || (front_fence && fence_ready)
                         || front_barrier);
 
   // ---------------------------------------------------------------- checks
-  // The checks wait for the first reset, since the state before it is
-  // arbitrary. They stay out of synthesis: the flag, though it has no load,
-  // changed the mapping of the signed-off netlist.
+  // The checks are off from power-up, and from scan shift, until the next
+  // reset, since the state in between is arbitrary. They stay out of
+  // synthesis: the flag, though it has no load, changed the mapping of
+  // the signed-off netlist.
 `ifndef SYNTHESIS
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (scan_en)
+      checks_armed <= 1'b0;
+    else if (!rst_n)
       checks_armed <= 1'b1;
   end
 
-  queue_no_overflow : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !insert_valid || insert_applied || queue_count != 4'(INS_QUEUE_DEPTH));
-  live_no_underflow : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !walk_closed || live[walk_closed_epoch] != '0);
-  no_insert_in_clear : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !clearing || !insert_valid);
+  queue_no_overflow : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || scan_en) !insert_valid || insert_applied || queue_count != 4'(INS_QUEUE_DEPTH));
+  live_no_underflow : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || scan_en) !walk_closed || live[walk_closed_epoch] != '0);
+  no_insert_in_clear : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || scan_en) !clearing || !insert_valid);
 `endif
 
 endmodule

@@ -106,12 +106,15 @@ module mvm_insert_east
   end
 
   // ---------------------------------------------------------------- check arming
-  // The checks wait for the first reset, since the state before it is
-  // arbitrary. The flag has no load in the netlist.
+  // The checks are off from power-up, and from scan shift, until the next
+  // reset, since the state in between is arbitrary. The flag has no load
+  // in the netlist.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (scan_en)
+      checks_armed <= 1'b0;
+    else if (!rst_n)
       checks_armed <= 1'b1;
   end
 
@@ -127,7 +130,7 @@ module mvm_insert_east
         credit_count[p] <= credit_count[p] - CREDIT_BITS'(part_valid[p]) + CREDIT_BITS'(part_credit[p]);
     end
 
-    credit_in_range : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) credit_count[p] <= CREDIT_BITS'(INS_QUEUE_DEPTH));
+    credit_in_range : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || scan_en) credit_count[p] <= CREDIT_BITS'(INS_QUEUE_DEPTH));
   end
 
   assign part_data = {main_data[KEEP_BITS-1:5], main_data[1:0]};
@@ -163,6 +166,6 @@ module mvm_insert_east
 
   // ---------------------------------------------------------------- checks
   no_take_in_reset : assert property (@(posedge clk) disable iff (!checks_armed) rst_n || !take);
-  no_skid_overrun  : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !store_in || !skid_valid);
+  no_skid_overrun  : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || scan_en) !store_in || !skid_valid);
 
 endmodule

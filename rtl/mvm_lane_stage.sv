@@ -127,17 +127,20 @@ module mvm_lane_stage
   assign part_data  = {status, snapshot, main_data};
 
   // ---------------------------------------------------------------- checks
-  // The checks wait for the first reset, since the state before it is
-  // arbitrary. The flag has no load in the netlist.
+  // The checks are off from power-up, and from scan shift, until the next
+  // reset, since the state in between is arbitrary. The flag has no load
+  // in the netlist.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (scan_en)
+      checks_armed <= 1'b0;
+    else if (!rst_n)
       checks_armed <= 1'b1;
   end
 
-  credit_in_range : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) credit_count <= CREDIT_BITS'(REQ_QUEUE_DEPTH));
+  credit_in_range : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || scan_en) credit_count <= CREDIT_BITS'(REQ_QUEUE_DEPTH));
   no_take_in_reset : assert property (@(posedge clk) disable iff (!checks_armed) rst_n || !take);
-  no_overwrite     : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !take || !main_valid || consume);
+  no_overwrite     : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || scan_en) !take || !main_valid || consume);
 
 endmodule

@@ -89,6 +89,7 @@ module mvm_partition
   logic                  head_write;
   logic [INDEX_BITS-1:0] head_write_index;
   head_entry_t           head_write_entry;
+  logic                  head_read_owed;
   logic                  walk_stall;
   logic                  epoch;
   logic                  start_valid;
@@ -137,6 +138,7 @@ module mvm_partition
     .head_write       (head_write),
     .head_write_index (head_write_index),
     .head_write_entry (head_write_entry),
+    .head_read_owed   (head_read_owed),
     .walk_stall       (walk_stall),
     .epoch            (epoch),
     .start_valid      (start_valid),
@@ -214,6 +216,7 @@ module mvm_partition
     .head_write        (head_write),
     .head_write_index  (head_write_index),
     .head_write_entry  (head_write_entry),
+    .head_read_owed    (head_read_owed),
     .version_valid     (version_valid),
     .version_slot      (version_slot),
     .version_word      (version_word),

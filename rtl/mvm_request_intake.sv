@@ -23,6 +23,7 @@ module mvm_request_intake
   input  logic                     head_write,
   input  logic [INDEX_BITS-1:0]    head_write_index,
   input  head_entry_t              head_write_entry,
+  output logic                     head_read_owed,
 
   input  logic                     walk_stall,
   input  logic                     epoch,
@@ -147,14 +148,15 @@ module mvm_request_intake
   // always find a free number on arrival.
   logic [5:0]  popped_live;
   logic [2:0]  start_reserved;
+  logic        pop_allowed;
   logic        head_port_free;
 
-  assign head_port_free = !head_write || !front_walk;
-  assign request_pop    = front_valid
+  assign pop_allowed    = front_valid
                        && popped_live != 6'(POP_LIMIT)
                        && start_reserved != 3'(START_QUEUE_DEPTH)
-                       && !walk_stall
-                       && head_port_free;
+                       && !walk_stall;
+  assign head_port_free = !head_write || !front_walk;
+  assign request_pop    = pop_allowed && head_port_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -165,7 +167,18 @@ module mvm_request_intake
   end
 
   // ---------------------------------------------------------------- head-table port
-  // Head writes take the port ahead of the intake's read.
+  // A head write takes the port ahead of the intake's read, and a read that
+  // lost the port is owed the next cycle, in which the insert queue holds
+  // its head write back. Back-to-back head writes would starve the walks
+  // otherwise.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_read_owed <= 1'b0;
+    end else begin
+      head_read_owed <= pop_allowed && front_walk && head_write;
+    end
+  end
+
   logic                  head_enable_q;
   logic                  head_write_q;
   logic [INDEX_BITS-1:0] head_address_q;
@@ -321,20 +334,23 @@ module mvm_request_intake
   assign start_entry.snapshot = slot_snapshot[start_take_ptr];
 
   // ---------------------------------------------------------------- checks
-  // The checks wait for the first reset, since the state before it is
-  // arbitrary. They stay out of synthesis: the flag, though it has no load,
-  // changed the mapping of the signed-off netlist.
+  // The checks are off from power-up, and from scan shift, until the next
+  // reset, since the state in between is arbitrary. They stay out of
+  // synthesis: the flag, though it has no load, changed the mapping of
+  // the signed-off netlist.
 `ifndef SYNTHESIS
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (scan_en)
+      checks_armed <= 1'b0;
+    else if (!rst_n)
       checks_armed <= 1'b1;
   end
 
-  queue_no_overflow  : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !queue_push || request_pop || queue_count != 4'(REQ_QUEUE_DEPTH));
-  sequence_window    : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) 7'(popped_live) + 7'(queue_count) <= 7'(SEQ_SLOTS));
-  start_no_underflow : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !start_take || start_valid);
+  queue_no_overflow  : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || scan_en) !queue_push || request_pop || queue_count != 4'(REQ_QUEUE_DEPTH));
+  sequence_window    : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || scan_en) 7'(popped_live) + 7'(queue_count) <= 7'(SEQ_SLOTS));
+  start_no_underflow : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || scan_en) !start_take || start_valid);
 `endif
 
 endmodule

@@ -148,16 +148,19 @@ module mvm_result_fifo
   end
 
   // ---------------------------------------------------------------- checks
-  // The checks wait for the first reset, since the state before it is
-  // arbitrary. The flag has no load in the netlist.
+  // The checks are off from power-up, and from scan shift, until the next
+  // reset, since the state in between is arbitrary. The flag has no load
+  // in the netlist.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (scan_en)
+      checks_armed <= 1'b0;
+    else if (!rst_n)
       checks_armed <= 1'b1;
   end
 
-  no_overflow     : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !write_store || read_store || count != COUNT_BITS'(STORE_DEPTH));
+  no_overflow     : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || scan_en) !write_store || read_store || count != COUNT_BITS'(STORE_DEPTH));
   no_pop_in_reset : assert property (@(posedge clk) disable iff (!checks_armed) rst_n || !pop);
 
 endmodule

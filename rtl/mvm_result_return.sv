@@ -158,19 +158,22 @@ module mvm_result_return
   end
 
   // ---------------------------------------------------------------- checks
-  // The checks wait for the first reset, since the state before it is
-  // arbitrary. They stay out of synthesis: the flag, though it has no load,
-  // changed the mapping of the signed-off netlist.
+  // The checks are off from power-up, and from scan shift, until the next
+  // reset, since the state in between is arbitrary. They stay out of
+  // synthesis: the flag, though it has no load, changed the mapping of
+  // the signed-off netlist.
 `ifndef SYNTHESIS
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (scan_en)
+      checks_armed <= 1'b0;
+    else if (!rst_n)
       checks_armed <= 1'b1;
   end
 
-  credit_range : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) credits <= CREDIT_BITS'(RES_FIFO_DEPTH));
-  done_once    : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !done_valid || !done[done_seq]);
+  credit_range : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || scan_en) credits <= CREDIT_BITS'(RES_FIFO_DEPTH));
+  done_once    : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || scan_en) !done_valid || !done[done_seq]);
 `endif
 
 endmodule

@@ -427,20 +427,23 @@ module mvm_walk_engine
       end
     end
 
-    // The checks wait for the first reset, since the state before it is
-    // arbitrary. They stay out of synthesis: the flag, though it has no
-    // load, changed the mapping of the signed-off netlist.
+    // The checks are off from power-up, and from scan shift, until the next
+    // reset, since the state in between is arbitrary. They stay out of
+    // synthesis: the flag, though it has no load, changed the mapping of
+    // the signed-off netlist.
 `ifndef SYNTHESIS
     logic checks_armed = 1'b0;
 
     always_ff @(posedge clk) begin
-      if (!rst_n)
+      if (scan_en)
+        checks_armed <= 1'b0;
+      else if (!rst_n)
         checks_armed <= 1'b1;
     end
 
-    single_state  : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) state_bits != '0 && (state_bits & (state_bits - 1'b1)) == '0);
-    one_hop_ahead : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) (hop_places & (hop_places - 1'b1)) == '0);
-    wait_has_hop  : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) context_wait[i] == (hop_places != '0));
+    single_state  : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || scan_en) state_bits != '0 && (state_bits & (state_bits - 1'b1)) == '0);
+    one_hop_ahead : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || scan_en) (hop_places & (hop_places - 1'b1)) == '0);
+    wait_has_hop  : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || scan_en) context_wait[i] == (hop_places != '0));
 `endif
   end
 
@@ -449,12 +452,14 @@ module mvm_walk_engine
     logic checks_armed = 1'b0;
 
     always_ff @(posedge clk) begin
-      if (!rst_n)
+      if (scan_en)
+        checks_armed <= 1'b0;
+      else if (!rst_n)
         checks_armed <= 1'b1;
     end
 
-    one_hop_per_bank : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) (bank_grant[b] & (bank_grant[b] - 1'b1)) == '0);
-    lone_request     : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !bank_busy[b] || bank_grant[b] != '0);
+    one_hop_per_bank : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || scan_en) (bank_grant[b] & (bank_grant[b] - 1'b1)) == '0);
+    lone_request     : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || scan_en) !bank_busy[b] || bank_grant[b] != '0);
 `endif
   end
 

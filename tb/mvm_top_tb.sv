@@ -281,6 +281,7 @@ module mvm_top_tb;
     logic [1:0]  kind;
     logic [9:0]  slot;
     logic [7:0]  index;
+    logic        repeated;
     version_t    version;
     head_t       head;
   } log_entry_t;
@@ -308,6 +309,7 @@ module mvm_top_tb;
   // log until no outstanding request can still see the older contents.
   version_t    slot_state  [LANES][SLOTS];
   head_t       head_state  [LANES][HEAD_ENTRIES];
+  head_t       head_latest [LANES][HEAD_ENTRIES];
   log_entry_t  insert_log  [LANES][$];
   int          log_base    [LANES];
   int          accepted    [LANES];
@@ -325,8 +327,10 @@ module mvm_top_tb;
     for (int p = 0; p < LANES; p++) begin
       for (int s = 0; s < SLOTS; s++)
         slot_state[p][s] = '0;
-      for (int e = 0; e < HEAD_ENTRIES; e++)
-        head_state[p][e] = '0;
+      for (int e = 0; e < HEAD_ENTRIES; e++) begin
+        head_state[p][e]  = '0;
+        head_latest[p][e] = '0;
+      end
       log_base[p]      = 0;
       accepted[p]      = 0;
       committed[p]     = 0;
@@ -466,8 +470,10 @@ module mvm_top_tb;
       position = log_base[partition] + i;
       if (position < int'(request.low) || position > high)
         continue;
+      // A head write that repeats the entry's content starts no walk that
+      // the nearest earlier start does not already allow.
       if (insert_log[partition][i].kind == KIND_HEAD && int'(insert_log[partition][i].index) == entry
-          && position < high)
+          && position < high && !insert_log[partition][i].repeated)
         starts.push_back(position + 1);
       if (insert_log[partition][i].kind == KIND_FENCE)
         starts.push_back(position);
@@ -516,8 +522,10 @@ module mvm_top_tb;
       insert_log[p].delete();
       log_base[p]  = accepted[p];
       committed[p] = accepted[p];
-      for (int e = 0; e < HEAD_ENTRIES; e++)
-        head_state[p][e] = '0;
+      for (int e = 0; e < HEAD_ENTRIES; e++) begin
+        head_state[p][e]  = '0;
+        head_latest[p][e] = '0;
+      end
       outstanding[p].delete();
       lane_snapshot[p] = '0;
       lane_status[p]   = '0;
@@ -536,6 +544,7 @@ module mvm_top_tb;
   bit               insert_enable   = 1'b1;
   bit               insert_holding  = 1'b0;
   bit               random_drive    = 1'b0;
+  bit               ports_quiet     = 1'b0;
 
   initial
     for (int k = 0; k < LANES; k++)
@@ -551,6 +560,14 @@ module mvm_top_tb;
       res_tready <= 8'(random64());
       ins_valid  <= 1'(random64());
       ins_data   <= {random64(), random64(), random64()};
+    end
+    else if (ports_quiet) begin
+      req_tvalid <= '0;
+      req_tuser  <= '0;
+      req_tdata  <= '0;
+      res_tready <= '0;
+      ins_valid  <= 1'b0;
+      ins_data   <= '0;
     end
     else begin
       for (int k = 0; k < LANES; k++) begin
@@ -588,6 +605,17 @@ module mvm_top_tb;
       fab_in_data <= word;
     end
   end
+
+  // ---------------------------------------------------------------- scan data
+  random_source scan_source = new(64'h6A09_E667_F3BC_C908);
+
+  always @(negedge clk_core)
+    if (scan_en)
+      scan_in[67:0] <= {4'(scan_source.next()), scan_source.next()};
+
+  always @(negedge clk_fab)
+    if (scan_en)
+      scan_in[69:68] <= 2'(scan_source.next());
 
   // ==========================================================================
   // Core monitor: handshakes, results, barriers and core reset
@@ -730,6 +758,10 @@ module mvm_top_tb;
     entry.head.valid             = beat[26];
     entry.head.row_id            = beat[63:32];
     entry.head.head_pointer      = beat[25:16];
+    if (entry.kind == KIND_HEAD) begin
+      entry.repeated = head_latest[partition][entry.index] == entry.head;
+      head_latest[partition][entry.index] = entry.head;
+    end
     insert_log[partition].push_back(entry);
     accepted[partition]++;
   endfunction
@@ -741,6 +773,9 @@ module mvm_top_tb;
       fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_limit));
       finish_run();
     end
+
+    if (!scan_en && scan_out !== '0)
+      fail($sformatf("scan_out %h with scan_en 0", scan_out));
 
     // core reset timing
     if (core_episode) begin
@@ -1067,6 +1102,18 @@ module mvm_top_tb;
     core_reset_rise();
     fab_reset_rise();
     wait_core_recovered();
+  endtask
+
+  // Both pins fall at one instant clear of both clocks and each rises after
+  // four cycles of its own clock.
+  task automatic reset_both_minimum();
+    wait_clear_of_edges(1'b1, 1'b1);
+    core_reset_fall();
+    fab_reset_fall();
+    #(4.0 * fab_period_ns);
+    fab_reset_rise();
+    #(4.0 * (core_period_ns - fab_period_ns));
+    core_reset_rise();
   endtask
 
   // ==========================================================================
@@ -2184,11 +2231,266 @@ module mvm_top_tb;
     end
   endtask
 
+  // Every lane asks for one row in every cycle while the insert stream offers
+  // the same head write to partition 0 at a given rate. A head read that
+  // loses the port to a head write takes the next cycle, so lane 0 keeps at
+  // least one read in two cycles, and lanes 1 to 7 one row per cycle. The
+  // bound allows 50 rows for the results in flight at the window's ends.
+  localparam int STORM_SLOT    = 10;
+  localparam int STORM_WARM_UP = 100;
+  localparam int STORM_EDGE    = 50;
+
+  logic [31:0] storm_row;
+
+  task automatic storm_cycles(int cycles, int permille);
+    repeat (cycles) begin
+      for (int k = 0; k < LANES; k++)
+        while (lane_queue[k].size() < 2)
+          send_request(k, storm_row, random64());
+      while (insert_queue.size() < 2)
+        send_head(0, storm_row, STORM_SLOT, 1'b1);
+      insert_enable = below(1000) < permille;
+      step();
+    end
+  endtask
+
+  task automatic head_write_storm();
+    int rates   [4];
+    int windows [4];
+    reset_both_minimum();
+    wait_core_recovered();
+
+    storm_row = row_for_index(below(HEAD_ENTRIES));
+    send_version(0, STORM_SLOT, 40'd1, 8'hFF, random64(), 0, 1'b0);
+    send_head(0, storm_row, STORM_SLOT, 1'b1);
+    barrier_and_wait();
+    for (int k = 0; k < LANES; k++)
+      send_config(k, 40'd5, STATUS_SNAPSHOT);
+
+    rates   = '{1000, 950, 800, 500};
+    windows = '{2000, 1000, 1000, 1000};
+    for (int phase = 0; phase < 4; phase++) begin
+      longint seen_before [LANES];
+      longint rows        [LANES];
+      longint lowest;
+      int     writes;
+      storm_cycles(STORM_WARM_UP, rates[phase]);
+      for (int k = 0; k < LANES; k++)
+        seen_before[k] = results_seen[k];
+      writes = accepted[0];
+      storm_cycles(windows[phase], rates[phase]);
+      writes = accepted[0] - writes;
+      lowest = windows[phase];
+      for (int k = 0; k < LANES; k++) begin
+        rows[k] = results_seen[k] - seen_before[k];
+        if (k > 0 && rows[k] < lowest)
+          lowest = rows[k];
+      end
+      $display("head write storm: offered %0d per 1,000 cycles, %0d head writes taken, lane 0 %0d rows and lanes 1 to 7 at least %0d in %0d cycles",
+               rates[phase], writes, rows[0], lowest, windows[phase]);
+      if (rows[0] < windows[phase] / 2 - STORM_EDGE)
+        fail($sformatf("head write storm: lane 0 returned %0d rows in %0d cycles with head writes offered at %0d per 1,000, expected at least %0d",
+                       rows[0], windows[phase], rates[phase], windows[phase] / 2 - STORM_EDGE));
+      if (lowest < (windows[phase] * 99) / 100)
+        fail($sformatf("head write storm: a lane of 1 to 7 returned %0d rows in %0d cycles",
+                       lowest, windows[phase]));
+
+      // the writes stop and every request must still be answered
+      insert_enable = 1'b1;
+      wait_idle(4000);
+      barrier_and_wait(4000);
+    end
+    for (int k = 0; k < LANES; k++)
+      repeat (20)
+        send_request(k, storm_row, random64());
+    wait_idle();
+  endtask
+
   task automatic run_ordering();
     power_up();
     run_script("tests/cases/ordering.hex");
     replay_write_beside_hop();
     fence_outlives_walk();
+    head_write_storm();
+  endtask
+
+  // ---------------------------------------------------------------- scan session
+  // Two-version rows, 16-hop rows whose walks are under way when shift
+  // starts, and slots that no chain reaches for version writes of random
+  // content.
+  localparam int SCAN_LONG_HOPS = 16;
+
+  int scratch_slots [LANES][$];
+
+  task automatic build_mixed_rows();
+    for (int p = 0; p < LANES; p++) begin
+      lane_view[p] = {2'b01, 38'(random64())};
+      row_list[p].delete();
+      row_head[p].delete();
+      scratch_slots[p].delete();
+      shuffle_slots(1'b0);
+      for (int r = 0; r < 24; r++) begin
+        logic [31:0] row_id;
+        row_id = row_for_index(8 * r + p);
+        send_version(p, slot_order[2*r], lane_view[p] - 40'(1 + below(1 << 20)), 8'(random64()),
+                     random64(), 0, 1'b0);
+        send_version(p, slot_order[2*r+1], lane_view[p] + 40'(1 + below(1 << 20)), 8'(random64()),
+                     random64(), slot_order[2*r], 1'b1);
+        send_head(p, row_id, slot_order[2*r+1], 1'b1);
+        row_list[p].push_back(row_id);
+        row_head[p].push_back(slot_order[2*r+1]);
+      end
+      for (int r = 0; r < 8; r++) begin
+        logic [31:0] row_id;
+        int          first;
+        first  = 48 + SCAN_LONG_HOPS * r;
+        row_id = row_for_index(8 * (24 + r) + p);
+        for (int h = SCAN_LONG_HOPS - 1; h >= 0; h--)
+          send_version(p, slot_order[first + h],
+                       h == SCAN_LONG_HOPS - 1 ? lane_view[p] - 40'd7 : lane_view[p] + 40'(1 + h),
+                       8'(random64()), random64(),
+                       h == SCAN_LONG_HOPS - 1 ? 0 : slot_order[first + h + 1], h != SCAN_LONG_HOPS - 1);
+        send_head(p, row_id, slot_order[first], 1'b1);
+        row_list[p].push_back(row_id);
+        row_head[p].push_back(slot_order[first]);
+      end
+      for (int s = 300; s < 400; s++)
+        scratch_slots[p].push_back(slot_order[s]);
+    end
+  endtask
+
+  // Requests of present and absent rows and configuration beats of every
+  // status, inserts that leave every chain as it is, fences and barriers.
+  task automatic mixed_traffic(int cycles);
+    repeat (cycles) begin
+      valid_gaps();
+      for (int k = 0; k < LANES; k++)
+        while (lane_queue[k].size() < 3) begin
+          int choice;
+          choice = below(16);
+          if (choice == 0)
+            send_config(k, below(4) == 0 ? TS_ONES : lane_view[k] + 40'(below(40)) - 40'd20,
+                        2'(below(4)));
+          else if (choice == 1)
+            send_request(k, row_for_index(below(HEAD_ENTRIES)), random64());
+          else
+            send_request(k, row_list[k][below(row_list[k].size())], random64());
+        end
+      if (insert_queue.size() < 3) begin
+        int p;
+        int choice;
+        p      = below(LANES);
+        choice = below(20);
+        if (choice < 10) begin
+          int r;
+          r = below(row_list[p].size());
+          send_head(p, row_list[p][r], row_head[p][r], 1'b1);
+        end
+        else if (choice < 17)
+          send_version(p, scratch_slots[p][below(scratch_slots[p].size())], 40'(random64()),
+                       8'(random64()), random64(), below(SLOTS), 1'(random64()));
+        else if (choice < 19)
+          send_fence(p);
+        else begin
+          insert_queue.push_back(barrier_beat());
+          barriers_sent++;
+        end
+      end
+      step();
+    end
+    lane_enable   = '1;
+    insert_enable = 1'b1;
+  endtask
+
+  real core_functional_ns = 1.111;
+  real fab_functional_ns  = 1.000;
+
+  task automatic set_clock_periods(real core_ns, real fab_ns);
+    core_period_ns = core_ns;
+    core_high_ns   = $itor($rtoi(core_ns * 500.0 + 0.5)) / 1000.0;
+    core_low_ns    = core_ns - core_high_ns;
+    fab_period_ns  = fab_ns;
+  endtask
+
+  // Shift mode starts and ends between clock edges, and both reset pins stay
+  // high through it. The pins reach only the synchronizers, which are off the
+  // chains, and in test mode a low pin would hold the logic in reset rather
+  // than leave it in the state that the shift produces.
+  task automatic enter_shift();
+    @(posedge clk_core);
+    #(core_period_ns * (0.2 + 0.6 * real'(below(100)) / 100.0));
+    wait_clear_of_edges(1'b1, 1'b1);
+    ports_quiet   = 1'b1;
+    scoreboard_on = 1'b0;
+    req_tvalid    = '0;
+    req_tuser     = '0;
+    req_tdata     = '0;
+    res_tready    = '0;
+    ins_valid     = 1'b0;
+    ins_data      = '0;
+    fabric_random = 1'b0;
+    fab_checking  = 1'b0;
+    fab_in_data   = '0;
+    scan_en       = 1'b1;
+    test_mode     = 1'b1;
+    set_clock_periods(10.0, 10.0);
+
+    // queued beats are withdrawn, and every slot may have been written
+    for (int k = 0; k < LANES; k++)
+      lane_queue[k].delete();
+    insert_queue.delete();
+    barriers_sent = barriers_accepted;
+    stall_percent = 0;
+    for (int p = 0; p < LANES; p++)
+      for (int s = 0; s < SLOTS; s++)
+        slot_state[p][s].known = 1'b0;
+  endtask
+
+  task automatic leave_shift();
+    @(posedge clk_core);
+    #(core_period_ns / 4.0);
+    wait_clear_of_edges(1'b1, 1'b1);
+    scan_en   = 1'b0;
+    test_mode = 1'b0;
+    scan_in   = '0;
+    set_clock_periods(core_functional_ns, fab_functional_ns);
+    fabric_random = 1'b1;
+  endtask
+
+  task automatic run_scan_session();
+    int shift_cycles;
+    int idle_cycles;
+    core_functional_ns = core_period_ns;
+    fab_functional_ns  = fab_period_ns;
+    power_up();
+    build_mixed_rows();
+    barrier_and_wait();
+    for (int k = 0; k < LANES; k++)
+      send_config(k, lane_view[k], STATUS_SNAPSHOT);
+    stall_percent = 4;
+    mixed_traffic(2000);
+
+    shift_cycles = 300 + below(201);
+    idle_cycles  = 4 + below(40);
+    $display("scan session: shift for %0d cycles from core cycle %0d, then %0d functional cycles before the resets",
+             shift_cycles, core_cycle, idle_cycles);
+    enter_shift();
+    wait_cycles(shift_cycles);
+    leave_shift();
+    wait_cycles(idle_cycles);
+
+    reset_both_minimum();
+    while (!core_quiet)
+      step();
+    ports_quiet = 1'b0;
+    offer_after_reset();
+    wait_core_recovered();
+    check_first_access();
+    wait_idle();
+
+    fresh_rows(16);
+    traffic(800, 1'b1);
+    wait_idle();
   endtask
 
   // ---------------------------------------------------------------- pass-through
@@ -2236,6 +2538,7 @@ module mvm_top_tb;
       "reset_min":    begin watchdog_limit = 60000;  run_reset_min(); end
       "passthrough":  begin watchdog_limit = 20000;  run_passthrough(); end
       "ordering":     begin watchdog_limit = 60000;  run_ordering(); end
+      "scan_session": begin watchdog_limit = 20000;  run_scan_session(); end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     wait_idle();
