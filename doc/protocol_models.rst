@@ -141,8 +141,12 @@ one insert and one request per cycle.
 Stage               Behaviour at an edge
 ==================  ==========================================================
 intake              one request register, sequence slot taken on arrival
+head write          applied at the queue front, except at an edge at which
+                    the head read is owed the port (head_read_owed)
 head read           reads the head table unless a head write is applied at
-                    this edge or new walks are held, then waits for a context
+                    this edge or new walks are held, then waits for a
+                    context. A read that loses the port to a head write is
+                    owed it at the next edge
 context allocation  gives a context freed before this edge, unless held
 bank arbiter        one per bank, round robin between the two contexts
 hop loop            grant to bank address (edge 1), SRAM read (edge 2), read
@@ -172,6 +176,8 @@ issue spacing   a context that is the only requester of its bank is granted
                 in that cycle, so its next hop issues exactly five cycles
                 after the last
 order           results return in request order
+progress        a head read that new walks are not held for waits at most
+                one edge for the port
 deadlock        no state holds a fence that waits on a walk waiting for a
                 context while a version write behind that fence holds
                 context allocation (invariant), and the liveness property
@@ -211,6 +217,8 @@ pipeline_noreorder       RETURN_IN_ORDER=false             order: result returne
 pipeline_nosnapshot      WALK_USES_SNAPSHOT=false          data: hit newer than the snapshot
 pipeline_stuckfence      END_RELEASES_FENCE=false,         partition can drain (liveness)
                          LAST_COMMIT=1
+pipeline_noowed          OWED_READ_FIRST=false             progress: head read starved for two
+                                                           edges
 =======================  ================================  =====================================
 
 The switches have the following meaning when they are set away from the
@@ -228,46 +236,48 @@ main model.
   recorded the walk, so the fence never leaves the queue.
 - COUNT_FROM_ARRIVAL, WRITE_BEFORE_HOP and RETURN_IN_ORDER select the rules
   of sections 5.3 to 5.5.
+- OWED_READ_FIRST=false. A head write takes the port at every edge, and a
+  head read that lost it is not owed the next edge (section 5.9).
 
 4.2 Runs
 --------
 
 The following table gives the last run of ``make -C model`` on two
-threads (363 s for all runs, then 236 s for the pipeline runs after the
-last change to the pipeline model). With two threads the order of
-exploration varies, so the state count of a failing run changes from run
-to run, and rumur can count two errors when both threads find one before
-it stops. A main run explores its whole state space, so its count is
-fixed.
+threads (392 s for all runs, compilation included). With two threads the
+order of exploration varies, so the state count of a failing run changes
+from run to run, and rumur can count two errors when both threads find one
+before it stops. A main run explores its whole state space, so its count
+is fixed.
 
 =======================  ==========  =======  ========  ===========
 Run                      States      Time     Memory    Outcome
 =======================  ==========  =======  ========  ===========
 messages                 1,222,506   31 s     77 MB     no error
-messages_nofence         5,207       0 s      2 MB      fails
-messages_arrival         28,468      0 s      4 MB      fails
-messages_nofence_owner   4,884       0 s      2 MB      fails
-messages_arrival_owner   28,561      0 s      4 MB      fails
+messages_nofence         3,395       0 s      2 MB      fails
+messages_arrival         27,341      0 s      4 MB      fails
+messages_nofence_owner   4,515       0 s      2 MB      fails
+messages_arrival_owner   29,096      0 s      4 MB      fails
 messages_older           57          0 s      2 MB      fails
-messages_nosnapshot      53          0 s      2 MB      fails
-messages_stuckfence      1,259,818   68 s     79 MB     fails
-pipeline                 4,708,377   88 s     296 MB    no error
-pipeline_arrival         23,612,261  109 s    1.5 GB    fails
-pipeline_writefirst      558         0 s      2 MB      fails
-pipeline_noreorder       591         0 s      2 MB      fails
-pipeline_nosnapshot      13,836      0 s      3 MB      fails
-pipeline_stuckfence      18,189      1 s      3 MB      fails
+messages_nosnapshot      60          0 s      2 MB      fails
+messages_stuckfence      1,259,818   73 s     79 MB     fails
+pipeline                 5,236,791   92 s     322 MB    no error
+pipeline_arrival         26,642,875  126 s    2.1 GB    fails
+pipeline_writefirst      437         0 s      2 MB      fails
+pipeline_noreorder       493         0 s      2 MB      fails
+pipeline_nosnapshot      2,712       0 s      2 MB      fails
+pipeline_stuckfence      20,646      1 s      3 MB      fails
+pipeline_noowed          579         0 s      2 MB      fails
 =======================  ==========  =======  ========  ===========
 
 The pipeline run with three commit stamps (the size at which a reuse can
-follow a two-version chain) was stopped at 300 s after 68.4 million states
+follow a two-version chain) was stopped at 300 s after 60.2 million states
 without an error and is not counted as a pass. The main pipeline run uses
 two commit stamps, so its slot reuse follows a delete or an eviction, and
 truncation with reuse of the truncated slot is covered by the message model
 alone.
 
 The liveness proof of rumur is slow on a large set of stuck states.
-pipeline_stuckfence at two commit stamps explored 6.4 million states and
+pipeline_stuckfence at two commit stamps explored 6.9 million states and
 was stopped at 300 s during the liveness proof, so the Makefile runs it
 with one commit stamp.
 
@@ -410,6 +420,31 @@ insert behind it stay in the queue and the queue never empties. This is a
 fault of the model, not of the specification, and shows that the liveness
 property fails once a state cannot drain.
 
+5.9 Head Writes Back to Back
+----------------------------
+
+Run pipeline_noowed gives every head write the port and fails with
+``progress: head read starved for two edges``. All requests are for row A
+with snapshot 0.
+
+====  =========================================================================
+Edge  Event
+====  =========================================================================
+1     version write slot 1 (A, commit 1, chain end) takes bank 1, request r0
+      misses on the empty head entry
+2     slot 1 written, r1 misses
+3     head write (A, slot 1) applied, r2 loses the port
+4     head delete applied, r2 loses the port again
+====  =========================================================================
+
+With the owed read (run pipeline) the delete waits at edge 4, r2 reads the
+head (A, slot 1), and the delete is applied at edge 5. With one head-table
+entry the engine cannot send more than a head write and a delete in a row,
+because its next head write needs a version write ahead of it. The model
+therefore bounds the wait at two edges. In the partition, head writes to
+other entries can follow each other in every cycle, and without the owed
+read they hold a request at the intake for as long as they come.
+
 6 Decisions
 ===========
 
@@ -440,17 +475,23 @@ credits and the request queue depth, result back-pressure, resets and
 looped chains longer than three hops. The pipeline model folds completion
 into the walk end and runs with two commit stamps, as given in section 4.
 The liveness check of rumur asks only that a drained state stays reachable
-from every state. The request source and the engine can always stop, so a
-version write that loses its bank to an endless stream of hops is not a
-violation, and the bound of the 16-cycle rule on such starvation is not
-checked by either model. The liveness property was seen to fail only on
-the unreleased fence of section 5.8. The deadlock of section 5.3 is caught
-by its invariant. A run without the invariant, to show the liveness
-property failing on it, would need three commit stamps and would be as
-large as the three-stamp pipeline run, which did not finish, so it was not
-made.
-At two commit stamps the arrival rule gives no error (4,726,539 states,
-86 s).
+from every state. The request source and the engine can always stop, so
+starvation is not a violation of it. Starvation of the head read is caught
+instead by the progress check, an assertion on a one-edge history
+(read_waited). A version write that loses its bank to an endless stream of
+hops is not checked, and neither is the bound of the 16-cycle rule on it.
+
+The intake's other pop conditions (the sequence window and the start queue)
+are not modelled, and new walks are never held at an edge at which the head
+read is owed the port. The edge in which a head write waits for a read that
+can no longer be made is therefore not reached.
+
+The liveness property was seen to fail only on the unreleased fence of
+section 5.8. The deadlock of section 5.3 is caught by its invariant. A run
+without the invariant, to show the liveness property failing on it, would
+need three commit stamps and would be as large as the three-stamp pipeline
+run, which did not finish, so it was not made. At two commit stamps the
+arrival rule gives no error (5,254,953 states, 98 s).
 
 The ownership check of the pipeline model, the order check of the message
 model (inserts in stream order) and the model consistency assertions (for
@@ -461,7 +502,9 @@ variant.
 ================================
 
 The interface rules pass both models, including the hold of section 7.2 on
-head reads and context allocation. The deadlock of section 5.3 shows why
+head reads and context allocation, and the head-table port rule of the same
+section, by which a head read that lost the port to a head write is owed
+the next cycle. The deadlock of section 5.3 shows why
 the count must run only at the queue front. Two sentences can be made
 exact.
 

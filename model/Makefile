@@ -19,7 +19,7 @@ RUNS     := messages messages_nofence messages_arrival \
             messages_nofence_owner messages_arrival_owner \
             messages_older messages_nosnapshot messages_stuckfence \
             pipeline pipeline_arrival pipeline_writefirst pipeline_noreorder \
-            pipeline_nosnapshot pipeline_stuckfence
+            pipeline_nosnapshot pipeline_stuckfence pipeline_noowed
 
 REUSED   := data: walk read a slot reused after its head read
 OWNER    := ownership: walk returned another row's version
@@ -86,6 +86,10 @@ pipeline_nosnapshot_FAILS       := data: hit newer than the snapshot
 pipeline_stuckfence_SOURCE      := mvm_pipeline.m
 pipeline_stuckfence_SET         := END_RELEASES_FENCE=false LAST_COMMIT=1
 pipeline_stuckfence_FAILS       := $(DRAIN)
+
+pipeline_noowed_SOURCE          := mvm_pipeline.m
+pipeline_noowed_SET             := OWED_READ_FIRST=false
+pipeline_noowed_FAILS           := progress: head read starved for two edges
 
 # ---------------------------------------------------------------- targets
 

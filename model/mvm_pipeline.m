@@ -18,6 +18,7 @@ const
   RETURN_IN_ORDER     : true;
   END_RELEASES_FENCE  : true;
   WALK_USES_SNAPSHOT  : true;
+  OWED_READ_FIRST     : true;
 
 type
   SlotId        : 0..SLOT_COUNT-1;
@@ -100,6 +101,7 @@ var
   -- intake, walk engine and return
   intake_state    : IntakeState;
   intake          : Walk;
+  head_read_owed  : boolean;
   contexts        : array [ContextId] of Context;
   last_grant      : array [BankId] of ContextId;
   done            : array [SequenceId] of boolean;
@@ -113,6 +115,9 @@ var
   pending_slot    : SlotId;
   pending_row     : RowId;
   next_commit     : 1..LAST_COMMIT+1;
+
+  -- checker
+  read_waited     : boolean;
 
 -- ============================================================================
 -- Engine view: the partition state once every queued insert is applied
@@ -427,6 +432,7 @@ var
   write_wins    : boolean;
   head_written  : boolean;
   held          : boolean;
+  read_ready    : boolean;
   free_context  : boolean;
   chosen        : ContextId;
   requesters    : 0..CONTEXT_COUNT;
@@ -460,9 +466,13 @@ begin
   if queued > 0 then
     switch queue[0].kind
     case HEAD_WRITE:
-      head := queue[0].head;
-      head_written := true;
-      pop();
+      -- A head read that lost the port at the last edge is owed it now, so
+      -- the head write waits one edge.
+      if !(head_read_owed & OWED_READ_FIRST) then
+        head := queue[0].head;
+        head_written := true;
+        pop();
+      end;
     case FENCE:
       if !fence_sampled then
         fence_sampled := true;
@@ -602,7 +612,9 @@ begin
   end;
 
   -- head-table read, after any head write of this edge
-  if intake_state = ARRIVED & !head_written & !held then
+  read_ready := intake_state = ARRIVED & !held;
+  head_read_owed := read_ready & head_written;
+  if read_ready & !head_written then
     walk := intake;
     if head.valid & head.row = walk.row then
       walk.pointer := head.pointer;
@@ -618,6 +630,12 @@ begin
       intake_state := EMPTY;
     end;
   end;
+
+  -- head read progress
+  if read_ready & intake_state = ARRIVED then
+    assert !read_waited "progress: head read starved for two edges";
+  end;
+  read_waited := read_ready & intake_state = ARRIVED;
 
   -- reorder return
   if RETURN_IN_ORDER then
@@ -668,6 +686,7 @@ begin
   insert_taken := false;
   intake_state := EMPTY;
   undefine intake;
+  head_read_owed := false;
   for c: ContextId do
     undefine contexts[c];
     contexts[c].state := FREE;
@@ -681,6 +700,7 @@ begin
   undefine pending_slot;
   undefine pending_row;
   next_commit := 1;
+  read_waited := false;
 end;
 
 -- The circular wait of a fence on a walk that waits for a context, while a
