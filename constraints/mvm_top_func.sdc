@@ -93,25 +93,16 @@ set_output_delay {*}$fab  -min 0   $fab_scan_out
 set_false_path -to [get_pins {u_partition_*/scan_in[*]}]
 
 # ---------------------------------------------------------------- resets
-set_input_delay  {*}$core -max 550 [get_ports rst_core_n]
+# Every reset latency holds for a pin change at least 200 ps before an edge
+# and at least 100 ps after the edge before it. The maximum delay is that
+# window's, and the minimum is 0 as at every port, which covers it. The pin
+# clears the synchronizer asynchronously. Recovery and removal at the clear
+# pins time the release, and the path through the cleared flops into the
+# resampling register times the assertion. The timer skips clear-to-output
+# arcs unless told to take them, and these synchronizers hold the only flops
+# with a clear.
+set ::sta_preset_clear_arcs_enabled 1
+set_input_delay  {*}$core -max [expr {$core_period - 200}] [get_ports rst_core_n]
 set_input_delay  {*}$core -min 0   [get_ports rst_core_n]
-set_input_delay  {*}$fab  -max 550 [get_ports rst_fab_n]
+set_input_delay  {*}$fab  -max [expr {$fab_period - 200}]  [get_ports rst_fab_n]
 set_input_delay  {*}$fab  -min 0   [get_ports rst_fab_n]
-
-# rst_core_n clears the synchronizer asynchronously and its release is
-# resampled there, so the clear needs only a bound and no removal check.
-# The pin's own delay counts from the registers' mean clock arrival, so the
-# bound is two periods: one for that arrival and the pin's budget, one for
-# the route. The test-mode bypass into the resampling register stays a
-# timed clk_core path.
-set core_clears [all_registers -async_pins -clock clk_core]
-set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports rst_core_n] -to $core_clears
-# Removal at the synchronizer is meaningless for an asynchronous pin
-set_false_path -hold -from [get_ports rst_core_n] -to $core_clears
-
-# rst_fab_n clears its synchronizer in the same way, bounded by two clk_fab
-# periods.
-set fab_clears [all_registers -async_pins -clock clk_fab]
-set_max_delay [expr {2 * $fab_period}] -ignore_clock_latency -from [get_ports rst_fab_n] -to $fab_clears
-# Removal at the synchronizer is meaningless for an asynchronous pin
-set_false_path -hold -from [get_ports rst_fab_n] -to $fab_clears

@@ -483,12 +483,12 @@ The pins of the top are placed on the edges that the following table gives.
 ===================================  ========================  =====================================================
 Pins                                 Edge                      Placement
 ===================================  ========================  =====================================================
-req_*, res_*, rst_core_n             west                      lane 0 northmost, each lane's request and result pins
-                                                               together
+req_*, res_*, scan ports of          west                      lane 0 northmost, each lane's request, result and
+chains 0 to 63                                                 partition scan pins together
 clk_core                             south                     x 456.672 um in both outlines, the middle of the base
                                                                outline's middle channel
-scan ports of clk_core chains,       west                      below lane 7
-scan_en, test_mode
+rst_core_n, scan_en, test_mode,      west                      at the spine, between lanes 3 and 4
+scan ports of chains 64 to 67
 ins_*                                east                      centred on the spine
 fab_in_data, clk_fab, rst_fab_n,     north                     x within the middle half of the narrowed outline
 scan ports of clk_fab chains
@@ -497,7 +497,7 @@ partition pins                       south (spine side)        lane pins at the 
                                                                end, clock in the middle
 ===================================  ========================  =====================================================
 
-The west edge carries 1,588 pins over 224 um, about one pin per three M4
+The west edge carries 1,587 pins over 224 um, about one pin per three M4
 tracks. The middle half of the narrowed outline spans x = 208.522 to
 625.566 um (a quarter and three quarters of 0.94 x 887.328 um). It holds
 the 544 pass-through bits and the six clk_fab pins of the north edge at
@@ -571,11 +571,19 @@ ins_valid, ins_data               in     clk_core    550 ps
 ins_ready                         out    clk_core    400 ps
 fab_in_data                       in     clk_fab     500 ps
 fab_out_data                      out    clk_fab     450 ps
+rst_core_n (max, min)             in     clk_core    911, 0 ps
+rst_fab_n (max, min)              in     clk_fab     800, 0 ps
 every port                        both   shift       4.0 ns
 ================================  =====  ==========  ========
 
 Every top port is registered next to its pin, so the part left inside the
 block (561 ps at the tightest input, ins_data) covers one buffered pin route.
+The reset pins' maximum delays give the window in which Interface
+Specification sections 9.2 and 9.3 give exact latencies (a change at least
+200 ps before an edge), and their minimum of 0 covers its other side (at
+least 100 ps after the edge before it). The release is timed
+by recovery and removal at the synchronizer's clear pins, and the assertion
+through the cleared flops into the first resampling register.
 
 11.2 Partition Ports
 --------------------
@@ -788,6 +796,9 @@ version write ahead of a hop    a lone three-hop walk with a version write to it
                                 offsets, latency equal to that of the walk alone
 return without reorder          a 30-hop walk followed by misses and a base-only read on the
                                 same lane
+head writes back to back        the head-write storm: one head write offered in every cycle
+                                against a request in every cycle, lane 0 to keep half a row per
+                                cycle
 hit only below the snapshot     a commit equal to the snapshot, behind a miss
 walk without a snapshot         snapshot 0 against a commit of 1, behind a miss
 fence never released            head deleted under walks, fence, reuse, then a barrier that must

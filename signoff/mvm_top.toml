@@ -45,7 +45,8 @@ model = ["rtl/mvm_partition.sv"]
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in[64]", "scan_in[65]", "scan_in[66]", "scan_in[67]", "scan_in[68]", "scan_in[69]",
+          "scan_out[64]", "scan_out[65]", "scan_out[66]", "scan_out[67]", "scan_out[68]", "scan_out[69]"]
 stage  = "layout"
 reason = "the top's own chains (scan_in[69:64] to scan_out[69:64], which the RTL ties low) are stitched by location after placement (top_scan_stitch.tcl), and their flops' SI and SE pins are wired then"
 
@@ -58,8 +59,9 @@ reason = "ins_data[7:5] carry the insert header's reserved bits [7:5], which are
 # ---------------------------------------------------------------- crossings
 # rst_core_n and rst_fab_n are asynchronous resets. Each reaches only the
 # clear pins of its own synchronizer (mvm_reset_sync, three stages on its
-# clock), whose release is resampled there; the SDC bounds the clear by
-# two periods and takes no removal check at those pins.
+# clock), whose release is resampled there. The functional SDC times
+# recovery and removal at those pins, the shift SDC bounds the clear by one
+# period.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n"]

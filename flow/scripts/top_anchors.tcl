@@ -207,6 +207,46 @@ foreach partition $partitions {
   }
 }
 
+# --------------------------------------------------------------- reset synchronizers
+# A reset pin may change 200 ps before an edge, which leaves no time for a
+# wire between the synchronizer and its first resampling register. Each
+# synchronizer, with its tie cells and the test-mode bypass gates behind it,
+# therefore goes to that register's target, beside the pin.
+foreach {prefix resample} {u_core_reset_sync core_resample_1_n u_fab_reset_sync fab_resample_1_n} {
+  set entry ""
+  dict for {name candidate} $targets {
+    if {[string match ${resample}* $name]} { set entry $candidate }
+  }
+  if {$entry eq ""} {
+    error "top_anchors: $resample is not anchored"
+  }
+  lassign $entry - x y fill
+  set synchronizer {}
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}.* [$inst getName]]} { lappend synchronizer $inst }
+  }
+  if {[llength $synchronizer] < 3} {
+    error "top_anchors: $prefix has [llength $synchronizer] cells"
+  }
+  set frontier $synchronizer
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach inst $frontier {
+      add_target $inst $x $y $fill
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        if {[llength [signal_sinks [$output getNet]]] > $net_fanout} continue
+        foreach sink [signal_sinks [$output getNet]] {
+          set gate [$sink getInst]
+          if {[[$gate getMaster] isBlock] || [is_register $gate] || [dict exists $targets [$gate getName]]} continue
+          lappend next $gate
+        }
+      }
+    }
+    set frontier $next
+  }
+}
+
 # --------------------------------------------------------------- lane logic
 # Lane k's band is the span of its west-edge anchors. Its other named
 # cells go into that band, each level with the anchors that it reaches
