@@ -4,18 +4,16 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 OUTLINE   ?= base
+OUTLINES   = base narrow
 export TMPDIR := /tmp
 
 ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OUTLINE=$(OUTLINE)
-PARTITION = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mvm_partition/config.mk WORK_HOME=$(CURDIR)/build/flow
 TOP       = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mvm_top/config.mk WORK_HOME=$(CURDIR)/build/flow_top
 
 TOP_RESULTS       = build/flow_top/results/asap7/mvm_top/$(OUTLINE)
 
-.PHONY: all model cases bench mutants ci signoff signoff-partition signoff-top \
-        partition-synth partition-floorplan partition-gpl partition-place partition-cts \
-        partition-route partition-finish partition-views \
-        top-synth top-floorplan top-place top-cts top-route top-finish \
+.PHONY: all model cases bench mutants ci signoff signoff-outline signoff-partition signoff-top \
+        top-synth top-floorplan top-place top-cts top-route top-finish top-views views \
         check-floorplan check-floorplan-bad early-partition early-top \
         check-reset-x check-reset-x-bad check-slvt-synth check-slvt-final check-slvt-bad \
         check-ir-split check-ir-split-bad top-check-floorplan top-check-floorplan-bad coverage \
@@ -43,15 +41,6 @@ coverage:
 
 # ---------------------------------------------------------------- partition flow
 include flow/partition.mk
-
-partition-cts:
-	$(PARTITION) cts
-
-partition-route:
-	$(PARTITION) route
-
-partition-finish:
-	$(PARTITION) finish
 
 # ---------------------------------------------------------------- top flow
 # The top reads the partition's early views (from its clock-tree database)
@@ -105,7 +94,7 @@ check-slvt-final: partition-finish top-finish
 check-slvt-bad:
 	scripts/check_slvt_bad.sh
 
-check-ir-split:
+check-ir-split: partition-finish top-finish
 	OUTLINE=$(OUTLINE) scripts/check_ir_split.py
 
 check-ir-split-bad:
@@ -118,10 +107,10 @@ top-check-floorplan-bad:
 	OUTLINE=$(OUTLINE) scripts/check_floorplan_top_bad.sh
 
 flat-timing: partition-finish top-finish
-	scripts/flat_timing.sh
+	OUTLINE=$(OUTLINE) scripts/flat_timing.sh
 
 flat-timing-estimate:
-	scripts/flat_timing.sh --estimate
+	OUTLINE=$(OUTLINE) scripts/flat_timing.sh --estimate
 
 flat-timing-bad:
 	tests/cases/flat_timing/run_bad.sh --estimate
@@ -163,12 +152,51 @@ compare-abstracts-bad:
 ci:
 	scripts/ci.sh
 
+# ---------------------------------------------------------------- hand-off views
+# The top's timing views are written one corner a session, each on the
+# partition's final view of that corner. The views of both levels go to
+# build/views/OUTLINE.
+top-views: $(TOP_RESULTS)/6_final.odb
+	for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
+	    $(TOP) run TOP_VIEW_SET=final RUN_SCRIPT=$(CURDIR)/scripts/top_views.tcl \
+	      RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
+	done
+	for mode in func shift; do \
+	  VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) \
+	  VIEW_SDC=$(CURDIR)/constraints/mvm_top_$$mode.sdc \
+	    $(TOP) run TOP_VIEW_SET=final RUN_SCRIPT=$(CURDIR)/scripts/mode_sdc.tcl \
+	      RUN_LOG_NAME_STEM=7_sdc_$$mode || exit 1; \
+	done
+	$(call signoff_spef,mvm_top,$<)
+	cp $(TOP_RESULTS)/6_final.odb $(VIEWS_DIR)/mvm_top.odb
+	cp $(TOP_RESULTS)/6_final.gds $(VIEWS_DIR)/mvm_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(VIEWS_DIR)/mvm_top.v
+	ls -l $(VIEWS_DIR)
+
+views: partition-views top-views
+
 # ---------------------------------------------------------------- sign-off
 signoff-partition: partition-finish
-	signoff run signoff/mvm_partition.toml -D outline=$(OUTLINE)
+	signoff run signoff/mvm_partition.toml -D outline=$(OUTLINE) --out build/signoff/mvm_partition-$(OUTLINE)
 
 signoff-top: top-finish
-	signoff run signoff/mvm_top.toml -D outline=$(OUTLINE)
+	signoff run signoff/mvm_top.toml -D outline=$(OUTLINE) --out build/signoff/mvm_top-$(OUTLINE)
 
-signoff: signoff-partition signoff-top
-	$(MAKE) check-slvt-final check-ir-split top-check-floorplan check-reset-x check-scan-in-func flat-timing
+# Sign-off of one outline, in this order
+signoff-outline: signoff-partition signoff-top partition-check-floorplan top-check-floorplan \
+                 partition-scan-sim top-scan-sim check-scan-in-func check-slvt-final \
+                 check-ir-split flat-timing
+.NOTPARALLEL: signoff-outline
+
+# Each outline runs under make -k, so a failed step skips only the steps
+# that need what it builds, and every other step still runs. make signoff
+# then exits non-zero if any step of either outline or of the last two
+# failed.
+signoff:
+	failed=""; \
+	for outline in $(OUTLINES); do \
+	  $(MAKE) -k OUTLINE=$$outline signoff-outline || failed="$$failed $$outline"; \
+	done; \
+	$(MAKE) -k compare-pins check-reset-x || failed="$$failed compare-pins/check-reset-x"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed in$$failed"; exit 1; fi
