@@ -7,6 +7,9 @@ source [file join $::env(FLOW_SCRIPTS) drc_repair.tcl]
 if {[info exists ::env(ECO_AFTER_ROUTE)] && $::env(ECO_AFTER_ROUTE)} {
   source [file join $::env(FLOW_SCRIPTS) partition_eco.tcl]
 }
+if {[info exists ::env(CLOCK_ECO_AFTER_ROUTE)] && $::env(CLOCK_ECO_AFTER_ROUTE)} {
+  source [file join $::env(FLOW_SCRIPTS) partition_clock_eco.tcl]
+}
 # The top: hold and slew repair on the extracted wires, in this session
 # (top_eco.tcl). The routed design is written first, so that it stays at
 # hand if the repair stops.

@@ -47,6 +47,18 @@ global_route -start_incremental
 # --------------------------------------------------------------- tree stage's balance out
 # A cell between an input net and an output net is taken out: its loads
 # go back onto the input net.
+# The trunk's nets are kept from the resizer (top_post_cts.tcl). The
+# balance takes its delay buffers off them and hangs new feeds on them,
+# which a kept net refuses (ODB-0373), so the mark is lifted until the
+# balance is done.
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend kept_nets [$net getName]
+    $net setDoNotTouch 0
+  }
+}
+
 proc bypass {inst} {
   set in_net [[$inst findITerm A] getNet]
   set out_net [[$inst findITerm Y] getNet]
@@ -99,6 +111,10 @@ utl::info FLW 970 "top_grt_balance: $removed delay buffers and [llength $::parti
 set ::top_routed_clock 1
 set ::top_balance_views $::env(TOP_BALANCE_VIEWS)
 source [file join $::env(FLOW_SCRIPTS) top_clock_balance.tcl]
+foreach name $kept_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { $net setDoNotTouch 1 }
+}
 source [file join $::env(FLOW_SCRIPTS) top_evacuate.tcl]
 detailed_placement
 global_route -end_incremental -allow_congestion
