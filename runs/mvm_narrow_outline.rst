@@ -86,8 +86,7 @@ them), lvs, slack (setup +103.0 ps, hold +9.8 ps), ir, power (57.1 mW),
 gatesim, bench, coverage, mutants among them. The slew repair at global
 routing keeps a margin of 20%, and the routed wires of these nets came
 out slower still. Section 5 gives a repair on the routed design that was
-tried. runs/mvm_partition_narrow_routed.png is this layout
-(scripts/layout_png.py on its 6_final.gds); most of it is metal fill.
+tried.
 
 5 Routed Repair of Slew, Tried
 ==============================

@@ -3,34 +3,34 @@ mvm_partition-base,bench_cycles,16550
 mvm_partition-base,bench_rows_per_kcycle,7983.7
 mvm_partition-base,bench_window_end_ns,18327.1
 mvm_partition-base,bench_window_start_ns,7217.1
-mvm_partition-base,cell_area_um2,6128.47
+mvm_partition-base,cell_area_um2,6041.46
 mvm_partition-base,core_area_um2,23783.4
 mvm_partition-base,die_area_um2,24480.4
 mvm_partition-base,excepted_endpoints,0
 mvm_partition-base,exceptions,1
-mvm_partition-base,hold_slack_ns,0.005055
+mvm_partition-base,hold_slack_ns,0.007845
 mvm_partition-base,period_ns,1.111
-mvm_partition-base,power_mw,57.2206
-mvm_partition-base,setup_slack_ns,0.024946
-mvm_partition-base,synth_cells,29719
-mvm_partition-base,timed_endpoints,33222
-mvm_partition-base,wire_length_um,416407
+mvm_partition-base,power_mw,57.0355
+mvm_partition-base,setup_slack_ns,0.028333
+mvm_partition-base,synth_cells,29766
+mvm_partition-base,timed_endpoints,33226
+mvm_partition-base,wire_length_um,395729
 mvm_partition-narrow,bench_cycles,16550
 mvm_partition-narrow,bench_rows_per_kcycle,7983.7
 mvm_partition-narrow,bench_window_end_ns,18327.1
 mvm_partition-narrow,bench_window_start_ns,7217.1
-mvm_partition-narrow,cell_area_um2,5985.26
+mvm_partition-narrow,cell_area_um2,6016.36
 mvm_partition-narrow,core_area_um2,22422.9
 mvm_partition-narrow,die_area_um2,23094.7
 mvm_partition-narrow,excepted_endpoints,0
 mvm_partition-narrow,exceptions,1
-mvm_partition-narrow,hold_slack_ns,0.007826
+mvm_partition-narrow,hold_slack_ns,-0.015515
 mvm_partition-narrow,period_ns,1.111
-mvm_partition-narrow,power_mw,57.0203
-mvm_partition-narrow,setup_slack_ns,0.086358
-mvm_partition-narrow,synth_cells,29528
-mvm_partition-narrow,timed_endpoints,33222
-mvm_partition-narrow,wire_length_um,397017
+mvm_partition-narrow,power_mw,57.0564
+mvm_partition-narrow,setup_slack_ns,0.025174
+mvm_partition-narrow,synth_cells,29766
+mvm_partition-narrow,timed_endpoints,33226
+mvm_partition-narrow,wire_length_um,397136
 mvm_top-base,bench_cycles,16550
 mvm_top-base,bench_rows_per_kcycle,7983.7
 mvm_top-base,bench_window_end_ns,18327.1

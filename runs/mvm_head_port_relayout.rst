@@ -1,0 +1,160 @@
+==========================================================
+Head-Table Port, Shift Checks and Reset Window: New Layout
+==========================================================
+
+1 Cause and Fix
+===============
+
+A walk request at the intake's front lost the head-table port to every
+head write, with no bound. With the same head write offered to partition
+0 in every cycle and a request on every lane in every cycle, lane 0
+returned 0 rows in 2,000 cycles (47 and 201 rows in 1,000 cycles at 0.95
+and 0.8 writes per cycle). The intake now sets head_read_owed when a
+request that was ready to pop lost the port, and the insert apply holds
+its front head write for that cycle. Every other arbitration point of the
+RTL was read for the same fault and none was found.
+
+Every unit's check flag was set at the first reset and never cleared, so
+a shift session entered from traffic fired done_once in
+u_partition_5.u_result_return. The flag is now cleared while scan_en is 1,
+and scan_en disables the assertions. The checks stay out of the netlist.
+
+Both rules got a test in the project's testbench (the head-write storm at
+the end of the run ordering, and the new run scan_session), and the
+pipeline model got the port rule and a progress check.
+
+==============================  ====================  ====================
+Bench figure                    RTL of commit af758c0 RTL of commit c563197
+==============================  ====================  ====================
+Lane 0 rows, writes at 1.0      0 of 2,000            1,000 of 2,000
+Lane 0 rows, writes at 0.95     47 of 1,000           500 of 1,000
+Lane 0 rows, writes at 0.8      201 of 1,000          500 of 1,000
+scan_session                    done_once fails       passes, 0 errors
+Bench items                     14 of 16              16 of 16
+workload rows per 1,000 cycles  7,983.7               7,983.7
+==============================  ====================  ====================
+
+The change adds one flop and one gate between head_write and request_pop,
+so both outlines of the partition were laid out again and the top was
+built again on their views.
+
+2 Partition, Both Outlines
+==========================
+
+Both outlines ran from synthesis side by side, six threads each, with the
+committed flow (`make partition-finish`). The base outline took 64 min:
+the tree stage 2 min 18 s, the global-routing stage 17 min 30 s (623 hold
+buffers), detailed routing 32 min 45 s to zero violations, the final
+report 2 min 46 s. The narrowed outline took 58 min and also ended with
+zero violations.
+
+=====================  ==========================  ==========================
+Sign-off figure        Base                        Narrowed, first layout
+=====================  ==========================  ==========================
+Verdict                SIGNOFF PASS, 28 checks     SIGNOFF FAIL, 27 pass
+Setup, SS              +28.3 ps                    +25.2 ps
+Hold                   +7.8 ps                     +2.2 ps
+Clock slew, TT         within 60 ps                64.5 ps on 8 of 7,860 pins
+Power                  57.04 mW                    57.06 mW
+Synthesized cells      29,766                      29,766
+Die area               24,480 um2                  23,095 um2
+=====================  ==========================  ==========================
+
+Both runs used `signoff run signoff/mvm_partition.toml -D outline=OUTLINE
+--record -j 4` in the build folder of the checkout at commit b67068c, with
+the working tree holding the flow changes of the next commits.
+
+3 Narrowed Partition: Clock Slew
+================================
+
+The eight pins over 60 ps at TT are registers of write_word_q behind the
+walk engine's write gate. Their leaf buffer
+(clkbuf_4_10__f_u_walk_engine.u_write_gate.gated_clk, BUFx24) drives 14
+registers at x 161 to 172 um from x 140 um, where the tree builder put it
+(its place is the same in 4_cts.odb, 5_1_grt.odb and 6_final.odb). The
+slew is set by the wire: on sign-off's SPEF, write_word_q[19] reads
+63.2 ps at TT and 65.1 ps at SS. The base partition's worst register clock slew is
+39.0 ps at TT and 41.8 ps at SS.
+
+flow/scripts/partition_clock_eco.tcl runs after detailed routing in the
+routing session: on extracted wires, each clock net with a register pin
+above 50 ps at SS has its driving buffer moved to the middle of its
+registers, legalized with every other cell locked, its two nets routed
+again. The base partition has no pin above the limit, so nothing changes
+there.
+
+Its first run moved two memory clock buffers as well, since the memories'
+clock pins count as register clock pins in the timer and the centre of a
+memory is not where its pin is. It was stopped; the script now leaves
+memories out and takes the middle of the register pins. Its second run
+(the narrowed outline's detailed routing again from 5_1_grt.odb, six
+threads, its 0th iteration again 22,183 violations and its last 0, as in
+the first layout) read a worst flop clock slew of 66.3 ps at SS, moved the
+two leaf buffers of the write gate's tree (14 registers, from x 140.13 to
+164.05 um; 11 registers, from x 142.83 to 149.74 um), and its incremental
+detailed routing began at 100 violations and ended at 0.
+
+======================  ==========================  ==========================
+Sign-off figure         Narrowed, first layout      Narrowed, after the ECO
+======================  ==========================  ==========================
+Verdict                 FAIL: clocks                FAIL: slack
+Clock slew, TT          64.5 ps on 8 pins           within 60 ps
+Hold                    +2.2 ps                     -15.5 ps (FF), -7.5 ps (TT)
+Setup, SS               +25.2 ps                    +25.2 ps
+Checks passed           27                          27
+======================  ==========================  ==========================
+
+The hold miss lies on one scan path, write_word_q[14] to the SI pin of
+write_word_q[8], whose capture clock the move made later. The ECO repairs
+no hold, and the miss is listed in signoff/pending. The picture
+runs/mvm_partition_narrow_routed.png is this layout (scripts/layout_png.py
+on its 6_final.gds). The narrowed partition's scan shift simulation was
+run after its sign-off (section 5).
+
+4 Top, Base Outline
+===================
+
+The top was built again from synthesis on the new partition's views, with
+the reset window's constraints (section 6) and six threads up to global
+routing. Synthesis gives 29,525 cells (19.0% SLVT). The floorplan check
+passed. Placement took 8 min.
+
+The first tree stage stopped after 35 min with ODB-0373: the second
+balance took its delay buffers off the trunk and hung the partitions'
+feeds on it, and the trunk's nets had been made dont-touch after the first
+balance. The balance now lifts that mark while it works (commit 832cb01),
+and the stage, run again from a new placement, took 41 min.
+
+==========================================  ================  ================
+Figure                                      Run c5            This run
+==========================================  ================  ================
+Hold cells after the tree                   6,716 in all      5,998
+Delay buffers on the clock                                    156
+Setup / hold before the routing stage       -112.8 / -97.2    -146.5 / -97.4
+Routing stage, setup / hold (flow report)   +17.1 / -1.25     -132.2 / 6 pins
+Routing stage, pins over the slew limit     57                326
+Routing stage, time                         54 min            50 min
+==========================================  ================  ================
+
+The routing stage's worst setup paths are the reset pins' (section 6):
+fab_resample_1_n at -132.2 ps, and its TNS of -552.8 ps is on 12
+endpoints. 159 of the 326 slew pins are scan enable pins of the result
+and pass-through registers.
+
+scripts/top_clock_report.tcl on the routing stage's database (global
+routes, final views) gives the following (ps).
+
+================================  ===============  ===============
+Group                             SS               FF
+================================  ===============  ===============
+clk_core, all registers           619.6 mean,      382.7 mean,
+(top and partitions)              52.2 spread      72.8 spread
+partitions' registers             626.7 mean       423.1 mean
+west gated                        48.4 spread      24.2 spread
+clk_fab                           393.8 mean,      234.9 mean,
+                                  49.1 spread      21.9 spread
+================================  ===============  ===============
+
+At FF the partitions' registers are 40 ps after the top's, so the spread
+over both levels (72.8 ps) misses the 60 ps aimed at, where run c5 had
+60.2 ps. At SS the spread and clk_fab's (49.1 ps) are within it.

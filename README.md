@@ -15,11 +15,7 @@ result FIFOs, insert stream, pass-through and the eight partitions, 56 macros).
 
 ![Partition, base outline, routed](runs/mvm_partition_base_routed.png)
 
-*mvm_partition routed to GDS (layout of the flow of commit 233047c, SIGNOFF PASS from a clean clone of commit a864e92, built again and signed off with the same figures from a clean clone of commit 386712b; picture by scripts/layout_png.py from its 6_final.gds): four delta banks along the
-north edge with their pins facing the context array, the reorder and base
-stashes in the south corners below the outer banks, and the head table
-over a channel without rows just east of the lane pins. Most of the
-picture is metal fill.*
+*mvm_partition, base outline, routed to GDS with the flow of commit b67068c (SIGNOFF PASS, runs/mvm_head_port_relayout.rst section 2); picture by scripts/layout_png.py from its 6_final.gds. The memories are the dark blocks, and most of the rest of the picture is metal fill.*
 
 ## Targets and results
 
@@ -31,30 +27,30 @@ typical-only memory views and are estimates.
 |---|---|---|---|
 | Throughput, random slots | at least 7,920 rows per 1,000 cycles | 7,983.7 | `signoff --only design,bench`, bench run workload, commit b058c21 |
 | Throughput, slots in sequence | at least 7,920 | 8,000.0 | bench run workload_seq, same run |
-| Testbench | every run passes | 11 of 11 runs pass (13.5 s) | `signoff --only design,bench`, commit 288991a |
-| Coverage | 90% of lines and branches | 100% (562 lines, 191 branches) | `signoff --only coverage`, commit 288991a |
-| Mutants, top configuration | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | `signoff --only mutants`, commit 288991a |
-| Mutants, partition configuration | same | 100% (30 of 30), 100% (20 of 20) | `signoff --only mutants`, commit 288991a |
-| Partition cells | about 23,000 (limit 46,000 x 1.5) | 29,719 synthesized, 38,343 routed | whole partition run, commit e5c4e29 |
+| Testbench | every run passes | 12 of 12 runs pass (17.9 s), among them the head-write storm in ordering and scan_session; on the RTL of commit af758c0 both fail | `signoff --only lock,design,bench`, commit c563197, runs/mvm_head_port_relayout.rst section 1 |
+| Coverage | 90% of lines and branches | 100% (603 lines, 211 branches) | `signoff --only coverage`, commit b67068c |
+| Mutants, top configuration | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | `signoff --only mutants`, commit c563197 |
+| Mutants, partition configuration | same | 100% (30 of 30), 100% (20 of 20) | partition sign-off run, commit b67068c |
+| Partition cells | about 23,000 (limit 46,000 x 1.5) | 29,766 synthesized, 37,473 routed (base) | partition build and sign-off run, commit b67068c |
 | Partition utilization | 51% at the floorplan | 50.0% after detailed placement, 55% routed | `make partition-place` and the flow's final report |
 | Narrowed partition utilization | near 54% at the floorplan | 53% (core 192.240 x 116.640 um) | `make partition-finish OUTLINE=narrow`, commit 96304f9, runs/mvm_narrow_outline.rst |
-| Sign-off, narrowed partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +86.4 ps, hold +7.8 ps, no slew pin over, routing, drc and lvs clean, power 57.0 mW, die 23,095 um2; layout rebuilt with the current flow (0 router violations, 2 h at four threads); its netlist (29,528 cells) was synthesized from RTL with the check flag outside `ifndef SYNTHESIS` in three units and passes equivalence against the committed RTL | `signoff run signoff/mvm_partition.toml -D outline=narrow --record`, clean clone of commit e0bc953, runs/mvm_narrow_outline.rst section 9 |
+| Sign-off, narrowed partition | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass, slack fails: hold -15.5 ps at FF on one scan path (write_word_q[14] to write_word_q[8] SI) after the clock ECO that took the clock slew from 64.5 ps (8 pins at TT, the first layout's only miss) to within 60 ps; setup +25.2 ps, routing, drc and lvs clean, power 57.06 mW, die 23,095 um2; listed in signoff/pending | `signoff run signoff/mvm_partition.toml -D outline=narrow --record`, layout of the flow of commit 832cb01, runs/mvm_head_port_relayout.rst section 3 |
 | Pin comparison of the outlines | north, south and west pins kept, east pins in order | pass on trial floorplans of both tops; the broken cases fail | `scripts/compare_pins.py`, runs/mvm_narrow_outline.rst section 3 |
-| Partition setup, func | no negative slack at SS | +24.9 ps (SS), +141.4 ps (TT), +204.7 ps (FF) | sign-off of the layout of commit 233047c, clean clone of commit a864e92 |
-| Partition hold | no negative slack at SS and FF | +32.2 ps (SS), +16.6 ps (TT), +5.1 ps (FF) | same run |
-| Partition clock slew | at most 60 ps at TT | 35.4 ps | same run |
+| Partition setup, func | no negative slack at SS | +28.3 ps (SS), +198.1 ps (TT), +241.2 ps (FF) | base partition sign-off, commit b67068c, runs/mvm_head_port_relayout.rst section 2 |
+| Partition hold | no negative slack at SS and FF | +28.5 ps (SS), +18.8 ps (TT), +7.8 ps (FF) | same run |
+| Partition clock slew | at most 60 ps at TT | 40.2 ps | same run |
 | Partition IR drop | 1% (the partition's share of 3%) | 0.40% (VDD), 0.35% (VSS) | same run |
 | Partition slew limit | Liberty's 320 ps | no pin over | same run |
 | Partition DRC, LVS | clean | clean | same run |
-| Partition SLVT share | at most 25% | 0% of the synthesized netlist; 0% of the routed one (38,408 cells) | `scripts/check_slvt.py` on the synthesized and the final netlist (partition layout of the flow of commit 233047c) |
-| Partition scan | 8 chains, shift through every chain | 8 x 982 flops, passes on the routed netlist of e5c4e29 | `make partition-scan-sim` |
-| Top own cells | about 16,000 (limit 32,000 x 1.5) | 29,619 | top synthesis |
+| Partition SLVT share | at most 25% | 0% of the synthesized netlist; 0% of the routed one (37,473 cells) | `scripts/check_slvt.py` on the base partition's netlists, commit b67068c |
+| Partition scan | 8 chains, shift through every chain | 4 x 983 and 4 x 982 flops, passes on the routed base partition | `scripts/scan_shift_sim.sh` on the base layout of commit b67068c |
+| Top own cells | about 16,000 (limit 32,000 x 1.5) | 29,525 synthesized (19.0% SLVT) | top synthesis, commit b67068c |
 | Top SLVT share | at most 25% | 17.5% of the synthesized netlist (5,169 of 29,595 cells); 8.8% of the routed one (4,758 of 54,373 cells) | `make check-slvt-synth`, CI dry run of commit 833b402; `scripts/check_slvt.py` on the final netlists, runs/mvm_top_base_route.rst 6.21 |
 | Top clk_core WNS at placement, SS | within about 5% (-55 ps) | +24.9 ps after repair (clk_fab +153.6 ps), with views of an earlier partition placement | `make top-place`, commit b5b8246 |
 | Top timing after the clock tree | no negative slack | run c3: setup +26.0 ps, hold +5.6 ps after the tree stage's repair (placement parasitics, early views), 6,426 hold cells (previous flow: 8,045); after the second balance on global routes and final views, setup -55.0 ps and hold -64.2 ps before the routing stage (previous flow: -194.2 ps, -113.1 ps); run c5, with the zone trim up to the partitions: -112.8 ps and -97.2 ps there, repaired by the routing stage (row below) | runs c3 and c5, runs/mvm_top_base_clock.rst section 3 |
 | Top clock latency and skew | clk_core latency at most about 600 ps at SS; skew at most about 60 ps at SS and FF across top and partition registers, same for clk_fab | run c5: clk_core registers of both levels within 50.3 ps (SS) and 60.2 ps (FF); mean 664.2 ps (SS), 408.9 ps (FF), against 1,075 ps and 785 ps on the first routed top; partitions 19 ps before (SS) and 25 ps after (FF) the top's mean; clk_fab spread 73.5 ps (SS, misses) and 41.8 ps (FF); the means moved under 2 ps between the tree stage's and the routing stage's routes (run c3) | `scripts/top_clock_report.tcl` on the routing stage databases of runs c3 and c5 (flow of commit 771cfc0; global routes, final views), runs/mvm_top_base_clock.rst section 3; extracted figures not measured yet |
 | Top routing | M2 to M7, no overflow, clean | run c5: global routing without overflow; routing stage setup +17.1 ps, hold -1.25 ps (7 endpoints), 57 pins over the slew limit at global-routing parasitics. Run c3 (before the anchor change): detailed routing with the router's own iterations at eight threads, 40,519 violations after its 0th iteration (about 80 min, as many as the first routed top's), still in its 1st iteration when these records were written. First routed top (flow of commit 063de40): bounded at its 0th iteration, 40,056 violations | runs c3 and c5, runs/mvm_top_base_clock.rst section 3; first routed top, runs/mvm_top_base_route.rst section 6.21 |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +24.9 ps, hold +5.1 ps, routing, drc and lvs clean, no slew over, power 57.2 mW (layout of the flow of commit 233047c, with the ECO after detailed routing) | `signoff run signoff/mvm_partition.toml --record`, clean clone of commit a864e92, runs/mvm_partition_base_route.rst section 14; repeated on a rebuild from an empty build folder, clean clone of commit 386712b (section 15); run again on the same layout with the RTL of commit 443f837 (assertions waiting for the first reset, die-area goal in the limits): SIGNOFF PASS, 28 checks, same figures |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +28.3 ps, hold +7.8 ps, clock slew 40.2 ps, routing, drc and lvs clean, no slew pin over, IR 0.40% (VDD) and 0.35% (VSS), power 57.04 mW, on the layout built from the RTL of commit c563197 (64 min at six threads, 0 router violations) | `signoff run signoff/mvm_partition.toml --record`, commit b67068c, runs/mvm_head_port_relayout.rst section 2 |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass (bench, coverage, mutants, power, sdc, constrained, exceptions, levels and others); 13 fail: routing (36,937 router violations), drc (4,680 markers), lvs (2,064 shorts), slack (setup -209.6 ps at SS, hold -42.5 ps at FF), electrical (697 slew pins at SS), clocks (clock slew 222.9 ps on 4 pins), ir (VSS 2.87%), macros, gatesim, and four that the configuration then fixed (structure, crossings, equiv, rtl); a second whole run with the entries of commits 63f66e7 and 7a30df9: SIGNOFF FAIL, 20 pass, 9 fail, same figures; gatesim then passes (22 of 22) on the same layout with the partition's assertions waiting for the first reset (`--only design,bench,gatesim`, commit 443f837) | `signoff run signoff/mvm_top.toml --record`, clean clones of commits 063de40 and 7a30df9 with the layout of the flow of 063de40, runs/mvm_top_base_route.rst section 6.21; misses in signoff/pending |
 | Top power | measured on the workload (no limit) | 494.9 mW with the eight partitions at 57.22 mW each | same sign-off run |
 | IR drop, both levels added | at most 3% per rail | first routed top: VDD 2.18% (0.40% + 1.78%), VSS 3.22% (0.35% + 2.87%): VSS misses. The grid of commit 71f2e5d (M3 stitches, M5 offset by query) reads VSS 1.12% and VDD 1.20% at the top in an estimate on that layout | `scripts/check_ir_split.py` on the two levels' sign-off reports, runs/mvm_top_base_route.rst 6.21; estimate by analyze_power_grid, runs/mvm_top_base_clock.rst section 5 |
@@ -269,9 +265,10 @@ and rumur (Debian package, for `make model` only).
 | `make partition-gpl`, `partition-place`, `partition-cts`, `partition-route`, `partition-finish` | partition flow stages |
 | `make partition-scan-sim`, `partition-scan-sim-bad` | scan shift through every partition chain, and the same with one chain cut (must fail) |
 | `make top-scan-sim`, `top-scan-sim-bad` | scan shift through all 70 chains of the routed top with its partitions at gate level (about 100 minutes), and the same with top chain 65 cut (must fail) |
-| `make partition-views` | the partition's LEF and Liberty views, one session per corner |
+| `make views`, `partition-views`, `top-views` | hand-off views of both levels or of one (GDS, LEF, Liberty per corner in a session each, netlist, SDC per mode, sign-off's SPEF per corner) in build/views/OUTLINE; the level's sign-off run must be newer than its database |
+| `make partition-check-floorplan` | floorplan targets of the placed partition |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-finish` | top flow stages |
-| `make signoff` | both levels to GDS, then `signoff run` on each and the project's own checks |
+| `make signoff` | for each outline, both levels to GDS, `signoff run` on each, both floorplan checks, both scan shift simulations and the other own checks, then the pin comparison; every step runs and any failure fails the target |
 | `make coverage` | coverage check of the top's testbench |
 | `make check-reset-x`, `check-reset-x-bad` | four-state Icarus reset simulation of mvm_top, and its bad input (must fail) |
 | `make check-slvt-synth`, `check-slvt-final`, `check-slvt-bad` | SLVT share per level |
