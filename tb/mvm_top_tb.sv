@@ -1101,6 +1101,7 @@ module mvm_top_tb;
     wait_clear_of_edges(1'b1, 1'b1);
     core_reset_rise();
     fab_reset_rise();
+    $asserton(0, dut);
     wait_core_recovered();
   endtask
 
@@ -2077,11 +2078,6 @@ module mvm_top_tb;
   task automatic run_reset_min();
     bit need_rows;
     // random start: pins high, inputs random, nothing judged
-    // The design's own assertions are off until each domain has had a
-    // reset from its pin. From a random state the reset tree's unreset
-    // registers can pulse a partition's reset alone, which arms its checks
-    // while the top's side of its credit loop keeps arbitrary contents.
-    $assertoff(0, dut);
     rst_core_n   = 1'b1;
     rst_fab_n    = 1'b1;
     random_drive = 1'b1;
@@ -2147,6 +2143,8 @@ module mvm_top_tb;
         need_rows = 1'b1;
       end
       wait_idle();
+
+      // core reset at i 0, fabric reset at i 1
       if (i == 1)
         $asserton(0, dut);
     end
@@ -2520,6 +2518,8 @@ module mvm_top_tb;
   // ==========================================================================
 
   initial begin
+    // Off until the first reset of both domains, because the state before it is arbitrary and a spurious low at a partition's reset arms its checks.
+    $assertoff(0, dut);
     #0;
     stimulus_source.reseed(64'(seed) * 64'h1000_0000_0001);
     fabric_source.reseed(64'(seed) << 7);
