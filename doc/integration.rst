@@ -210,7 +210,11 @@ period less 200 ps at most and 0 at least, from the mean clock arrival.
 Recovery and removal at the synchronizers' clear pins time the release, and
 the path through the cleared flops into the first resampling register times
 the assertion. In shift mode the reset pins have 4.0 ns, and the clear is
-bounded by one shift period without a removal check.
+bounded by one shift period without a removal check. The current layout
+does not meet the window: its sign-off reads -116.3 ps of setup on
+rst_fab_n's assertion path and -107.1 ps of removal at the core
+synchronizer, so a reset change near either side of the window can take
+effect one edge earlier or later than those sections give.
 
 9 Scan and Test
 ===============
@@ -253,15 +257,14 @@ an output, is covered only by the chip timing with the Liberty views.
 11 State of Sign-Off
 ====================
 
-The top is not signed off. Its first routed layout (flow of commit 063de40)
-failed sign-off on routing, drc, lvs, slack, electrical, clocks, ir and
-macros, and each miss stands in signoff/pending with its figure. The current
-flow has no routed top, GDS or sign-off run yet, and the narrowed top has
-not run past its floorplan. The base partition is signed off. The
-narrowed partition misses hold by 15.5 ps at FF on one scan path, which is
-listed in signoff/pending.
-Not established yet are the extracted insertion of both clocks, the x of
-clk_fab and every north and south pin, the pin comparison on routed
-databases, the top's IR drop on its current grid, and every view of the top.
-Figures on SRAM paths, power and IR drop rest on the kit's typical-only
-memory views and are estimates.
+The top is not signed off. Its layout of the current flow has detailed
+routing bounded at its first pass, and its sign-off run fails routing, drc
+and lvs on that, the reset window of section 8, the slew limit on 936 pins
+and the clock slew limit on one pin. Each miss stands in signoff/pending
+with its figure. The narrowed top has not run past its floorplan. The base
+partition is signed off. The narrowed partition misses hold by 15.5 ps at
+FF on one scan path, which is listed in signoff/pending. Not established
+yet are the extracted insertion of clk_fab, the x of clk_fab and every
+north and south pin, the pin comparison on routed databases, and every
+view of the top. Figures on SRAM paths, power and IR drop rest on the
+kit's typical-only memory views and are estimates.

@@ -23,16 +23,16 @@ Both rules got a test in the project's testbench (the head-write storm at
 the end of the run ordering, and the new run scan_session), and the
 pipeline model got the port rule and a progress check.
 
-==============================  ====================  ====================
-Bench figure                    RTL of commit af758c0 RTL of commit c563197
-==============================  ====================  ====================
-Lane 0 rows, writes at 1.0      0 of 2,000            1,000 of 2,000
-Lane 0 rows, writes at 0.95     47 of 1,000           500 of 1,000
-Lane 0 rows, writes at 0.8      201 of 1,000          500 of 1,000
-scan_session                    done_once fails       passes, 0 errors
-Bench items                     14 of 16              16 of 16
-workload rows per 1,000 cycles  7,983.7               7,983.7
-==============================  ====================  ====================
+==============================  =======================  =======================
+Bench figure                    RTL of commit af758c0    RTL of commit c563197
+==============================  =======================  =======================
+Lane 0 rows, writes at 1.0      0 of 2,000               1,000 of 2,000
+Lane 0 rows, writes at 0.95     47 of 1,000              500 of 1,000
+Lane 0 rows, writes at 0.8      201 of 1,000             500 of 1,000
+scan_session                    done_once fails          passes, 0 errors
+Bench items                     14 of 16                 16 of 16
+workload rows per 1,000 cycles  7,983.7                  7,983.7
+==============================  =======================  =======================
 
 The change adds one flop and one gate between head_write and request_pop,
 so both outlines of the partition were laid out again and the top was
@@ -158,3 +158,99 @@ clk_fab                           393.8 mean,      234.9 mean,
 At FF the partitions' registers are 40 ps after the top's, so the spread
 over both levels (72.8 ps) misses the 60 ps aimed at, where run c5 had
 60.2 ps. At SS the spread and clk_fab's (49.1 ps) are within it.
+
+Detailed routing ran bounded at its 0th iteration (DETAILED_ROUTE_END_ITERATION
+= 0 and twelve threads on the command line; the committed flow runs the
+router's own iterations at six), so that the layout could reach GDS and a
+whole sign-off run in this session. It took 36 min and left 41,680
+violations (the first routed top's: 40,056; run c3's: 40,519).
+
+5 Own Checks
+============
+
+=====================================  ==========================================
+Check                                  Result
+=====================================  ==========================================
+partition floorplan, both outlines     pass (base 49.9% utilization)
+partition scan shift, both outlines    pass, 4 x 983 and 4 x 982 flops, 0 wrong
+SLVT share                             partition 0% (synthesized and routed),
+                                       top 19.0% (synthesized)
+top floorplan                          pass (11,054 scan flops, 2,844 pins)
+=====================================  ==========================================
+
+6 Reset Window
+==============
+
+Interface 9.2 and 9.3 give exact reset latencies for a pin change at least
+200 ps before an edge and at least 100 ps after the edge before it. The
+functional SDC now gives rst_core_n and rst_fab_n a maximum input delay of
+the period less 200 ps and a minimum of 0 (the limits' bar for every
+port), from the registers' mean clock arrival, with recovery and removal
+at the synchronizers' clear pins and the clear-to-output arcs enabled, so
+that the assertion is timed into the first resampling register. On the
+first placement (ideal clocks) the core synchronizer stood 368 um from its
+pin and its assertion path missed by 25.2 ps; it is now anchored beside
+the pin (+7.4 ps at ideal clocks).
+
+After the tree the window does not close. On the tree stage's database
+(placement parasitics) the assertion path misses by 69.7 ps at
+core_resample_1_n and by 130.9 ps at fab_resample_1_n, the fabric
+synchronizer's recovery by 31.1 ps, and the core synchronizer's removal
+by 86.6 ps, which hold repair then pads. In the 200 ps the clear-to-output
+arc takes about 75 ps, the test-mode bypass gates about 30 ps, setup and
+uncertainty about 57 ps, and the removal check at the same pins needs the
+pin's delay to exceed the synchronizer's clock lead plus about 30 ps.
+rst_fab_n enters on the north edge, 120 um from its synchronizer in the
+spine. The window is therefore listed as a miss (signoff/pending, slack),
+with the figures of the sign-off run below.
+
+7 Top Sign-Off
+==============
+
+`signoff run signoff/mvm_top.toml -D outline=base --record -j 14` ran on
+the layout of section 4 with the testbench of commit bfcbf9b (42 min,
+with the continuous-integration run beside it): SIGNOFF FAIL, 20 checks
+pass (lock, design, bench, coverage, mutants, equiv, rtl, crossings,
+structure, size, placement, grid, parasitics, corners, power, sdc,
+constrained, exceptions, levels, goals). Equivalence now compares
+scan_out[63:0], since only the top's own six chains stay listed as
+inserted.
+
+=======================  ==================================  ==================================
+Figure                   First routed top (flow of 063de40)  This layout (flow of 832cb01)
+=======================  ==================================  ==================================
+Setup, worst             -209.6 ps (lane path)               -116.3 ps (reset window only)
+Hold, worst              -42.5 ps at FF (ports)              -107.1 ps removal (reset window
+                                                             only)
+Clock slew, TT           222.9 ps on 4 pins                  60.6 ps on 1 pin
+Clock skew, port skew                                        64.2 ps, 27.3 ps
+clk_core latency, SS     1,075 ps                            651 ps
+Slew pins over, SS       697                                 936
+Router violations        36,937                              29,950
+Shorts (routing check)   8,544                               6,086
+DRC markers              4,680                               5,485
+LVS shorts               2,064                               1,945
+IR drop, VDD / VSS       2.18% / 2.87% (VSS misses)          1.20% / 1.12%
+Power                    494.9 mW                            492.4 mW
+=======================  ==================================  ==================================
+
+The IR row was listed in signoff/pending for the old grid; nothing fails
+under it now, so the check failed on the stale row, which is removed.
+Added to the partition's (0.40% and 0.35%), the drop is 1.60% on VDD and
+1.47% on VSS (scripts/check_ir_split.py, pass).
+
+gatesim failed 11 of its 24 items: every test on the final netlist from
+random start state seed2, at 3 ns, on no_insert_in_clear in
+u_partition_6. The check flags arm at any low reset, and a random power-up
+state showed a low at that partition's reset while the top's insert stage
+held a random insert. The testbench now keeps the design's assertions off
+until the first reset of both domains (commit bfd9a9d), and
+`signoff run signoff/mvm_top.toml --only design,bench,gatesim` on the same
+netlist then passes 24 of 24. The whole run was not repeated with it.
+
+8 Not Run
+=========
+
+The top's scan shift simulation, its hand-off views (`make top-views`),
+the narrowed top, and detailed routing of the top to convergence were not
+run on this layout.

@@ -75,3 +75,10 @@ date,commit,level,outline,stage,sdc,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area
 2026-12-26,e0bc953,mvm_partition,narrow,6_final,func,,,,0,0,,,"narrowed partition rebuilt with the current flow (4 threads, 2 h): global-routing stage 16 min (445 hold buffers), detailed routing to 0 violations in 1 h 20 min; sign-off of clean clone 1332fd7 failed only design (fixed in 443f837) and a stale pending row"
 2026-12-26,771cfc0,mvm_top,base,5_1_grt,func,17.1,0,-1.25,0,,,,"run c5 routing stage (54 min, 4 threads): no violating setup endpoint, hold -1.25 ps (7 endpoints), 57 slew pins, 6,716 hold cells; clk_core spread over all registers of both levels 50.3 ps SS / 60.2 ps FF on global routes, mean 664 ps SS; clk_fab spread 73.5 ps SS"
 2026-12-26,771cfc0,mvm_top,base,5_2_route,func,,,,,40519,,,"run c3 detailed routing with the router's own iterations (8 threads): 0th iteration 40,519 violations after about 80 min; later iterations in runs/mvm_top_base_clock.rst"
+2026-12-26,c563197,mvm_partition,base,6_final,func,28.3,,7.8,0,0,6041,,"rebuilt from the RTL of c563197 (head-table port, checks in shift), six threads, 64 min from synthesis: global-routing stage 17 min 30 s (623 hold buffers), detailed routing 32 min 45 s to 0 violations; sign-off SIGNOFF PASS, 28 checks (figures of the sign-off run)"
+2026-12-26,c563197,mvm_partition,narrow,6_final,func,25.2,,2.2,0,0,6016,,"same RTL, six threads, 58 min, 0 router violations; sign-off FAIL on clocks only: 64.5 ps at TT on 8 flops of write_word_q, whose leaf buffer stood 30 um from them"
+2026-12-26,832cb01,mvm_partition,narrow,6_final,func,25.2,,-15.5,0,0,6016,,"detailed routing again with the clock ECO after it: two leaf buffers moved to their flops, incremental routing 100 -> 0 violations; sign-off FAIL on slack only: hold -15.5 ps at FF on one scan path (write_word_q[14] to [8] SI); clocks pass"
+2026-12-26,b67068c,mvm_top,base,4_cts,func,,,,,,,,"tree stage stopped after 35 min with ODB-0373: the second balance hung the partitions' feeds on dont-touch trunk nets (fixed in 832cb01)"
+2026-12-26,832cb01,mvm_top,base,4_cts,func,-146.5,,-97.4,,,,,"tree stage 41 min, six threads: 5,998 hold buffers, 156 clock delay buffers, partitions 5.4 ps after the top's mean over both corners; figures after the second balance"
+2026-12-26,832cb01,mvm_top,base,5_1_grt,func,-132.2,-552.8,,0,,,,"routing stage 50 min: worst setup on the reset window's paths (fab_resample_1_n); 6 hold pins, 326 slew pins (159 scan enable pins); clk_core 619.6 ps mean at SS, 52.2 / 72.8 ps spread at SS / FF, clk_fab spread 49.1 ps at SS"
+2026-12-26,832cb01,mvm_top,base,5_2_route,func,,,,,41680,,,"detailed routing bounded at its 0th iteration on the command line (twelve threads, 36 min): 41,680 violations; fill, final report and GDS 6 min"

@@ -35,16 +35,16 @@ mvm_top-base,bench_cycles,16550
 mvm_top-base,bench_rows_per_kcycle,7983.7
 mvm_top-base,bench_window_end_ns,18327.1
 mvm_top-base,bench_window_start_ns,7217.1
-mvm_top-base,cell_area_um2,8795.01
+mvm_top-base,cell_area_um2,8452.97
 mvm_top-base,core_area_um2,219425
 mvm_top-base,die_area_um2,221850
-mvm_top-base,excepted_endpoints,88
-mvm_top-base,exceptions,11
-mvm_top-base,hold_slack_ns,-0.042477
-mvm_top-base,max_delays_ns,14.222
+mvm_top-base,excepted_endpoints,76
+mvm_top-base,exceptions,7
+mvm_top-base,hold_slack_ns,-0.107079
+mvm_top-base,max_delays_ns,10
 mvm_top-base,period_ns,1.111
-mvm_top-base,power_mw,494.876
-mvm_top-base,setup_slack_ns,-0.209622
-mvm_top-base,synth_cells,29595
+mvm_top-base,power_mw,492.369
+mvm_top-base,setup_slack_ns,-0.116324
+mvm_top-base,synth_cells,29525
 mvm_top-base,timed_endpoints,51432
-mvm_top-base,wire_length_um,1.59433e+06
+mvm_top-base,wire_length_um,1.61304e+06

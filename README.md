@@ -45,112 +45,61 @@ typical-only memory views and are estimates.
 | Partition SLVT share | at most 25% | 0% of the synthesized netlist; 0% of the routed one (37,473 cells) | `scripts/check_slvt.py` on the base partition's netlists, commit b67068c |
 | Partition scan | 8 chains, shift through every chain | 4 x 983 and 4 x 982 flops, passes on the routed base partition | `scripts/scan_shift_sim.sh` on the base layout of commit b67068c |
 | Top own cells | about 16,000 (limit 32,000 x 1.5) | 29,525 synthesized (19.0% SLVT) | top synthesis, commit b67068c |
-| Top SLVT share | at most 25% | 17.5% of the synthesized netlist (5,169 of 29,595 cells); 8.8% of the routed one (4,758 of 54,373 cells) | `make check-slvt-synth`, CI dry run of commit 833b402; `scripts/check_slvt.py` on the final netlists, runs/mvm_top_base_route.rst 6.21 |
-| Top clk_core WNS at placement, SS | within about 5% (-55 ps) | +24.9 ps after repair (clk_fab +153.6 ps), with views of an earlier partition placement | `make top-place`, commit b5b8246 |
-| Top timing after the clock tree | no negative slack | run c3: setup +26.0 ps, hold +5.6 ps after the tree stage's repair (placement parasitics, early views), 6,426 hold cells (previous flow: 8,045); after the second balance on global routes and final views, setup -55.0 ps and hold -64.2 ps before the routing stage (previous flow: -194.2 ps, -113.1 ps); run c5, with the zone trim up to the partitions: -112.8 ps and -97.2 ps there, repaired by the routing stage (row below) | runs c3 and c5, runs/mvm_top_base_clock.rst section 3 |
-| Top clock latency and skew | clk_core latency at most about 600 ps at SS; skew at most about 60 ps at SS and FF across top and partition registers, same for clk_fab | run c5: clk_core registers of both levels within 50.3 ps (SS) and 60.2 ps (FF); mean 664.2 ps (SS), 408.9 ps (FF), against 1,075 ps and 785 ps on the first routed top; partitions 19 ps before (SS) and 25 ps after (FF) the top's mean; clk_fab spread 73.5 ps (SS, misses) and 41.8 ps (FF); the means moved under 2 ps between the tree stage's and the routing stage's routes (run c3) | `scripts/top_clock_report.tcl` on the routing stage databases of runs c3 and c5 (flow of commit 771cfc0; global routes, final views), runs/mvm_top_base_clock.rst section 3; extracted figures not measured yet |
-| Top routing | M2 to M7, no overflow, clean | run c5: global routing without overflow; routing stage setup +17.1 ps, hold -1.25 ps (7 endpoints), 57 pins over the slew limit at global-routing parasitics. Run c3 (before the anchor change): detailed routing with the router's own iterations at eight threads, 40,519 violations after its 0th iteration (about 80 min, as many as the first routed top's), still in its 1st iteration when these records were written. First routed top (flow of commit 063de40): bounded at its 0th iteration, 40,056 violations | runs c3 and c5, runs/mvm_top_base_clock.rst section 3; first routed top, runs/mvm_top_base_route.rst section 6.21 |
+| Top SLVT share | at most 25% | 19.0% of the synthesized netlist (5,623 of 29,525 cells); 10.3% of the routed one (5,223 of 50,632 cells) | `scripts/check_slvt.py` on the top's netlists of commit 832cb01's flow |
+| Top clk_core WNS at placement, SS | within about 5% (-55 ps) | not read on this run; +24.9 ps after repair on an earlier placement (commit b5b8246) | `make top-place`, commit b5b8246 |
+| Top timing after the clock tree | no negative slack | setup -146.5 ps, hold -97.4 ps after the second balance, before the routing stage; 5,998 hold cells, 156 clock delay buffers | tree stage of commit 832cb01's flow, runs/mvm_head_port_relayout.rst section 4 |
+| Top clock latency and skew | clk_core latency at most about 600 ps at SS; skew at most about 60 ps at SS and FF across top and partition registers, same for clk_fab | clk_core mean 619.6 ps (SS), 382.7 ps (FF); spread over both levels 52.2 ps (SS) and 72.8 ps (FF, misses: the partitions' registers 40 ps after the top's); clk_fab spread 49.1 ps (SS), 21.9 ps (FF); on global routes, extracted figures not measured | `scripts/top_clock_report.tcl` on the routing stage's database of commit 832cb01's flow, runs/mvm_head_port_relayout.rst section 4 |
+| Top routing | M2 to M7, no overflow, clean | global routing without overflow; detailed routing bounded at its 0th iteration: 41,680 router violations (36 min, twelve threads); the router's own iterations have not been run to their end on the top | commit 832cb01's flow, runs/mvm_head_port_relayout.rst section 4 |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +28.3 ps, hold +7.8 ps, clock slew 40.2 ps, routing, drc and lvs clean, no slew pin over, IR 0.40% (VDD) and 0.35% (VSS), power 57.04 mW, on the layout built from the RTL of commit c563197 (64 min at six threads, 0 router violations) | `signoff run signoff/mvm_partition.toml --record`, commit b67068c, runs/mvm_head_port_relayout.rst section 2 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass (bench, coverage, mutants, power, sdc, constrained, exceptions, levels and others); 13 fail: routing (36,937 router violations), drc (4,680 markers), lvs (2,064 shorts), slack (setup -209.6 ps at SS, hold -42.5 ps at FF), electrical (697 slew pins at SS), clocks (clock slew 222.9 ps on 4 pins), ir (VSS 2.87%), macros, gatesim, and four that the configuration then fixed (structure, crossings, equiv, rtl); a second whole run with the entries of commits 63f66e7 and 7a30df9: SIGNOFF FAIL, 20 pass, 9 fail, same figures; gatesim then passes (22 of 22) on the same layout with the partition's assertions waiting for the first reset (`--only design,bench,gatesim`, commit 443f837) | `signoff run signoff/mvm_top.toml --record`, clean clones of commits 063de40 and 7a30df9 with the layout of the flow of 063de40, runs/mvm_top_base_route.rst section 6.21; misses in signoff/pending |
-| Top power | measured on the workload (no limit) | 494.9 mW with the eight partitions at 57.22 mW each | same sign-off run |
-| IR drop, both levels added | at most 3% per rail | first routed top: VDD 2.18% (0.40% + 1.78%), VSS 3.22% (0.35% + 2.87%): VSS misses. The grid of commit 71f2e5d (M3 stitches, M5 offset by query) reads VSS 1.12% and VDD 1.20% at the top in an estimate on that layout | `scripts/check_ir_split.py` on the two levels' sign-off reports, runs/mvm_top_base_route.rst 6.21; estimate by analyze_power_grid, runs/mvm_top_base_clock.rst section 5 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass (among them equiv with scan_out[63:0] compared, crossings, power, levels, goals); open in signoff/pending: routing (29,950 router violations, detailed routing bounded at its 0th iteration), drc (5,485 markers), lvs (1,945 shorts), slack (reset window only: setup -116.3 ps, removal -107.1 ps), electrical (936 slew pins at SS), clocks (60.6 ps on 1 pin), macros; failed: ir (a stale pending row; the drop now passes) and gatesim (a check armed by a power-up reset glitch, 24 of 24 after the testbench change of commit bfd9a9d, `--only design,bench,gatesim`) | `signoff run signoff/mvm_top.toml --record`, layout of commit 832cb01's flow, runs/mvm_head_port_relayout.rst section 7 |
+| Top power | measured on the workload (no limit) | 492.4 mW (estimate, typical-only memory views) | same sign-off run |
+| IR drop, both levels added | at most 3% per rail | top VDD 1.20%, VSS 1.12% (its 2% share met); with the partition's 0.40% and 0.35%, VDD 1.60% and VSS 1.47% | top and partition sign-off runs of commit 832cb01's flow |
 | Flat timing across the levels | no negative slack | func: setup -209.6 ps at SS (a lane path through channel repeaters), hold -15.1 ps at SS and -96.3 ps at FF (total -46.8 ns); shift: setup met, hold as func. The scan_in false path is set at the 64 chain-head SI pins that the partitions' scan_in pins reach (checked back to scan_en at 0), which took the func SS setup from -544.0 ps | `scripts/flat_timing.sh` (commit b60c6e8) on the final netlists and SPEF of the first routed top, runs/mvm_top_base_route.rst 6.21 |
-| Top scan | 70 chains, shift through every chain | all 70 chains pass on the routed top with its eight partitions at gate level (4 x 2,489 and 2 x 549 top flops, 64 partition chains of 982 or 983); with chain 65 cut, chain 65 alone fails | `scripts/top_scan_shift_sim.sh`, section 6.21 |
+| Top scan | 70 chains, shift through every chain | not run on this layout; all 70 chains passed on the first routed top (flow of commit 063de40) | `scripts/top_scan_shift_sim.sh`, runs/mvm_top_base_route.rst 6.21 |
 
 ## State
 
+The figures in the table come from the runs that each row names. The
+layouts of both levels were built from the RTL of commit c563197 and the
+flow of commit 832cb01 (the base partition and the top's stages up to its
+tree were run from the working tree of the commits just before it, whose
+content equals it for those stages).
+
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the
-design-review table (`doc/design_review.rst`), the Murphi protocol models
-(`make model`, `doc/protocol_models.rst`), the full-size RTL of both levels,
-the reference model and the top-level testbench, whose directed phases now
-catch every drawn mutant of both configurations. The partition was taken
-from RTL to GDS and signed off once, on the layout of commit e5c4e29
-(`signoff run signoff/mvm_partition.toml --record`: SIGNOFF PASS, 27
-checks), after a slew margin at global route had cleared 95 scan enable
-pins over the slew limit (runs/mvm_partition_base_route.rst, section 5).
-The layout that `make` builds now is a different one (below). The
-partition's views for the top (LEF and Liberty at three corners, one
-session each) are written by the top's flow, early ones from the
-clock-tree database and final ones from the routed database and its
-SPEF.
+integration notes (`doc/integration.rst`), the design-review table
+(`doc/design_review.rst`), the Murphi protocol models (`make model`,
+`doc/protocol_models.rst`), the full-size RTL of both levels, the reference
+model and the top-level testbench (12 runs), whose directed phases catch
+every drawn mutant of both configurations. The RTL was frozen at commit
+b6085ad and changed once since, at commit c563197, for two defects that
+the testbench shows failing before the change: head-table reads starved by
+back-to-back head writes, and the assertions firing in a shift session
+(runs/mvm_head_port_relayout.rst section 1).
 
-Open: the top's closure. The first routed top (flow of commit 063de40,
-detailed routing bounded at its 0th iteration) failed its sign-off on
-routing, drc, lvs, slack, electrical, clocks, ir and macros
-(runs/mvm_top_base_route.rst 6.21, signoff/pending). Its clock reached the
-registers about 1,075 ps after the pin and moved by 65 to 135 ps whenever
-the design was routed again, which drove the hold cells, the west strip's
-density and the flat hold miss. The top now has a second clock
-distribution (doc/spec.rst 7.5, reviewed as DR-14 to DR-18): the clk_core
-pin on the south edge, a fixed trunk of one buffer type with a double
-rule whose wires cross the north partition row, and a balance at SS and
-FF together. Its first run (c3) reached the registers at 618 ps at SS and
-kept the clock's means within 2 ps through the routing stage's new route.
-The flow of commit 771cfc0 (run c5) adds anchors that keep lane logic in
-the west strip and a trim of the top's zones up to the partitions: at the
-end of its routing stage every clk_core register of both levels lies
-within 50.3 ps (SS) and 60.2 ps (FF), setup is met and hold is -1.25 ps
-on global routes. The runs also carry a new power grid (VSS estimated at
-1.12%), port buffers on scan_out[63:0], free test controls for slew
-repair and the west strip spread. Detailed routing with the router's own
-iterations ran on c3's database (40,519 violations after the 0th
-iteration, as many as the first routed top's) and was started on c5's;
-neither had finished when these records were written, so the new flow has
-no routed top, GDS or sign-off run yet (runs/mvm_top_base_clock.rst).
+Partition: the base outline is signed off (SIGNOFF PASS, 28 checks). The
+narrowed outline passes 27 checks and misses hold by 15.5 ps at FF on one
+scan path, which the clock ECO after detailed routing brought in when it
+mended the first layout's clock slew (64.5 ps against 60 ps at TT); the
+miss is listed in signoff/pending (sections 2 and 3).
 
-Partition: signed off. The layout that `make` builds (flow of commit
-233047c) gives SIGNOFF PASS with 27 checks from a clean clone of commit
-a864e92: setup +24.9 ps, hold +5.1 ps, routing, drc and lvs clean, no
-slew pin over the limit, power 57.2 mW (runs/mvm_partition_base_route.rst
-section 14). The way there: the tree builder had moved all 16 walk
-contexts' start clock gates to one point with the roots of their trees,
-and the insert inputs' hold buffers crowded the pin edge (section 8);
-commit a1e35d2 pads those cells after the tree, builds the tree without a
-non-default rule and repairs slew at global route with a margin of 30,
-and with the flow's own detailed-routing iterations the layout routes
-clean in its 22nd iteration (sections 10 and 12). Its sign-off missed
-setup by 5.2 ps on req_data[9] and req_data[10], which carried six hold
-buffers each while their hold slack at FF was +115 ps (section 13).
-flow/scripts/partition_eco.tcl now runs after detailed routing, in the
-routing session: on the extracted wires it takes hold buffers off paths
-below 20 ps of setup slack where hold keeps 30 ps at both corners (three
-buffers here), routes the merged nets again, and the router ends with no
-violation. Run in a session of its own, detailed routing of the routed
-design routed every net again over its own wires (897,000 violations);
-run before detailed routing, the route kept one violation; both are
-recorded (section 14).
+Top: routed to GDS and through a whole sign-off run, and not signed off.
+Its detailed routing was bounded at the 0th iteration (41,680 router
+violations), so routing, drc and lvs fail. Away from the reset pins, setup
+and hold are met on the extracted wires in both modes. The reset window of
+Interface 9.2 and 9.3 is now constrained as stated and missed (setup
+-116.3 ps, removal -107.1 ps). Clock slew misses on one pin (60.6 ps), 936
+pins miss the slew limit at SS, and static IR drop passes (VDD 1.20%, VSS
+1.12%). Every miss stands in signoff/pending (sections 4 to 7). The top's
+scan shift simulation, flat timing and hand-off views have not been run on
+this layout. The narrowed top has not run past its floorplan.
 
-Narrowed outline: the outline files of both levels, the pin comparison
-(`make compare-pins`, `compare-pins-bad`) and the narrowed partition are
-done (runs/mvm_narrow_outline.rst). The narrowed partition of commit
-4d80bd1 is routed with no violation and its sign-off run passes 26 checks
-and fails one: 23 pins over the slew limit (worst 343.4 ps against 320 ps
-at SS). A repair of slew on the
-routed design (flow/scripts/eco_slew.tcl, not in the flow) was tried once
-and made the router read 843,189 violations. With the flow of commit
-a1e35d2 (slew margin 30) the flow's own final report read no pin over the
-limit, on a trial layout whose detailed routing had been stopped after
-eleven iterations with 79 violations (runs/mvm_partition_base_route.rst
-section 9). Routed again with the flow's iterations, it held 5 to 9
-violations from the 21st to the 52nd iteration and was stopped during the
-53rd, 2 h 10 min in (section 11). With the committed flow and detailed
-routing bounded at 30 iterations, the router ended with 8 violations, all
-within 2 um of the south-west corner of delta bank 2's macro, where three
-of bank 3's write data nets pass (runs/mvm_narrow_outline.rst section 7);
-that layout has no sign-off run. A 4 um keep-out beside the inner banks'
-corners brought the router to one violation (M3 at bank 2's bottom edge);
-that layout's sign-off failed routing, drc and lvs, because the
-partition's ECO had extracted parasitics in the routing session, which
-rewrites the wires, and, changing nothing, did not route again before the
-database was written. Both ECOs now extract a copy in a process of their
-own (eco_extract.tcl, commit 68d51d2). Rebuilt with the current flow, the
-narrowed partition routes with no violation and is signed off (SIGNOFF
-PASS, 28 checks, clean clone of commit e0bc953, section 9). The narrowed
-top has not run past its floorplan.
+![Top, base outline, routed](runs/mvm_top_base_routed.png)
 
-RTL freeze: the RTL is frozen at commit b6085ad (rtl/ and models/ as of
-that commit). From then on an RTL change needs a reason from a report, a
-review or a failing test, written in its commit message.
+*mvm_top, base outline, at GDS with detailed routing bounded at its 0th
+iteration (flow of commit 832cb01; picture by scripts/layout_png.py from
+its 6_final.gds): the eight partitions in two rows of four about the
+spine, the west strip with the lane logic at the left and the east strip
+with the insert stage at the right. Most of the picture is metal fill.*
 
 ## Known weaknesses
 
@@ -158,18 +107,18 @@ review or a failing test, written in its commit message.
   obstruction is a routing obstruction of the top instead. The flow's final
   report deletes the top's routing obstructions before it writes the DEF,
   so the final DEF does not show that M5 is closed over the partitions.
-- After the top's clock tree, hold repair adds 6,426 buffers (run c3),
-  because the port budgets count from the registers' mean clock arrival
-  and input min delays are 0; 4,955 of them stand in the west strip.
+- After the top's clock tree, hold repair adds 5,998 buffers (top of
+  commit 832cb01's flow), because the port budgets count from the
+  registers' mean clock arrival and input min delays are 0.
 - The partitions' own tree scales less from SS to FF than the top's
   levels, so with delay cells alone their registers cannot meet the top's
-  mean at both corners: 24 ps after it at SS and 52 ps at FF in run c3.
-  The committed balance trims every clk_core zone up to the partitions'
-  mean lateness (run c4: -14 ps at SS, +32 ps at FF, latency 654 ps at SS).
-- One clock gate's tree in the west strip spans 210 um, since global
-  placement's anchors put 28 of lane 7's result FIFO skid registers in the
-  channel beside partition 5; the anchor change that keeps them in the
-  strip (commit d0ea48d) has run through placement only in run c5.
+  mean at both corners: 7 ps after it at SS and 40 ps at FF on the routing
+  stage's global routes (runs/mvm_head_port_relayout.rst section 4).
+- The top's reset window (Interface 9.2 and 9.3) is constrained but not
+  met: the synchronizer's clear-to-output arc and the test-mode bypass
+  gates take about 105 ps of the 200 ps, and rst_fab_n enters on the north
+  edge, 120 um from its synchronizer (runs/mvm_head_port_relayout.rst
+  section 6).
 - The spine's zone legs and clk_fab's legs still run along the spine and
   moved by up to 26 ps with the routing stage's route (DR-17).
 - The placement and global-routing estimates take single-width M7 for
@@ -188,10 +137,9 @@ review or a failing test, written in its commit message.
   that round left more violations than the one before. In its one trial
   on the base partition the first round ended with 28 violations,
   against 26 before it, so its rounds are off (DRC_REPAIR_ROUNDS = 0).
-- The partition's worst hold slack is +5.1 ps (on scan paths). Flat timing
-  across the hierarchy may read a block's hold a few ps worse than the
-  block alone; on the final netlists its worst hold lies at the top's
-  ports (runs/mvm_top_base_route.rst 6.21).
+- The base partition's worst hold slack is +7.8 ps (at FF, on req_data).
+  Flat timing across the hierarchy may read a block's hold a few ps worse
+  than the block alone.
 - partition_eco.tcl estimated each removed hold buffer's cost to hold at
   FF at 37 to 44 ps; sign-off read about 57 ps, because the merged net
   keeps the removed buffer's wire. Its 30 ps margin covered that here. Its
@@ -211,15 +159,18 @@ review or a failing test, written in its commit message.
   (doc/protocol_models.rst).
 - The partition's power and IR drop rest on the memories' Liberty and the
   specification's memory power figures.
-- The partition's global-routing stage takes 2 h 13 min, nearly all of it
-  in the resizer's hold repair (604 endpoints at the 15 ps margin, 1,188
-  buffers at 5.75 s each, every one with an incremental global route), and
-  its detailed routing about 1 h 30 min, so that a build from an empty
-  build folder reaches the top's tree stage after about four hours
-  (runs/mvm_partition_base_route.rst section 15). The misses come from
-  the clock wire estimate of the repair after the tree (M5 figures, a
-  median 7.6 ps early); the fix is on trial and not in the flow
-  (runs/mvm_top_base_clock.rst section 6).
+- The partition's global-routing stage took 17 min 30 s in the base
+  build of this RTL (623 hold buffers, six threads); an earlier build had
+  taken 2 h 13 min in the resizer's hold repair (runs/mvm_top_base_clock.rst
+  section 6), which was not seen again and whose cause was not examined
+  further.
+- The partition's clock ECO after detailed routing (partition_clock_eco.tcl)
+  repairs no hold: in the narrowed partition it took the clock slew within
+  the limit and left one scan path 15.5 ps short of hold at FF.
+- The top's detailed routing has never converged. Its recorded layout is
+  bounded at the 0th iteration (41,680 violations), and the committed flow,
+  which runs the router's own iterations, has not been run to its end on
+  the top.
 - The top's west strip is the most crowded part of the core, and
   detailed routing's violations stayed there (x 15 to 25 um) in the first
   routed top. The spread of the strip's cells is on again (run c3), since
@@ -234,12 +185,12 @@ review or a failing test, written in its commit message.
   constant in both modes), one clock branch's tap inputs, and nets of its
   own buffers (section 6.18). It now keeps a site free beside each new
   cell and reroutes its neighbours' nets; that has not run.
-- The clock gates' test enables (scan_en) were the top's worst slew pins
-  at sign-off (1.785 ns at SS), because the repairs skip nets that the
-  modes hold constant; the tree and routing stages now free the test
-  controls for slew repair, and run c3's routing stage still read SE pins
-  at 408 ps among its 148 slew pins. scan_out[63:0] now get port buffers
-  (none missing in run c3).
+- Slew is the top's largest electrical miss: 936 pins over the limit at SS
+  at sign-off (worst 910 ps at a channel repeater's input). The routing
+  stage's report read 326, of them 159 scan enable pins of the result and
+  pass-through registers; repair at global routing uses a 20% margin and
+  the extracted wires come out slower (runs/mvm_head_port_relayout.rst
+  sections 4 and 7).
 - The top's scan stitch leaves a tie cell on a net that keeps a scan_out
   port's name where the port was tied directly; the fill stage takes such
   ties out (top_dangling_ties.tcl). Until then a netlist written from the
