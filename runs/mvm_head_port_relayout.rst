@@ -176,6 +176,13 @@ partition scan shift, both outlines    pass, 4 x 983 and 4 x 982 flops, 0 wrong
 SLVT share                             partition 0% (synthesized and routed),
                                        top 19.0% (synthesized)
 top floorplan                          pass (11,054 scan flops, 2,844 pins)
+IR split of both levels                pass: VDD 1.60%, VSS 1.47% (limit 3%)
+flat timing, both levels               fail: setup -116.3 ps and hold -120.2 ps
+                                       at SS on the reset window, lane 7 path
+                                       -74.8 ps, hold -3.0 ps at FF on
+                                       fab_in_data[128]; crossings between the
+                                       levels +544.1 / +691.7 ps setup, +19.8 /
+                                       +13.5 ps hold at FF
 =====================================  ==========================================
 
 6 Reset Window
@@ -212,16 +219,22 @@ the layout of section 4 with the testbench of commit bfcbf9b (42 min,
 with the continuous-integration run beside it): SIGNOFF FAIL, 20 checks
 pass (lock, design, bench, coverage, mutants, equiv, rtl, crossings,
 structure, size, placement, grid, parasitics, corners, power, sdc,
-constrained, exceptions, levels, goals). Equivalence now compares
+constrained, exceptions, levels, goals). At SS, 11 endpoints miss setup:
+the reset paths of section 6 and four top paths whose routes took long
+detours in the unfinished routing (g_lane[7] main_data[89] to
+g_side[7].req_data[89] at -74.8 ps, through a 334 ps wire segment). At FF,
+22 endpoints miss hold: the reset paths and input ports by up to 3.7 ps
+(req_tdata, fab_in_data). Equivalence now compares
 scan_out[63:0], since only the top's own six chains stay listed as
 inserted.
 
 =======================  ==================================  ==================================
 Figure                   First routed top (flow of 063de40)  This layout (flow of 832cb01)
 =======================  ==================================  ==================================
-Setup, worst             -209.6 ps (lane path)               -116.3 ps (reset window only)
-Hold, worst              -42.5 ps at FF (ports)              -107.1 ps removal (reset window
-                                                             only)
+Setup, worst             -209.6 ps (lane path)               -116.3 ps (reset window), -74.8 ps
+                                                             (lane path)
+Hold, worst              -42.5 ps at FF (ports)              -107.1 ps removal (reset window),
+                                                             -3.7 ps at FF (input ports)
 Clock slew, TT           222.9 ps on 4 pins                  60.6 ps on 1 pin
 Clock skew, port skew                                        64.2 ps, 27.3 ps
 clk_core latency, SS     1,075 ps                            651 ps

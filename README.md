@@ -51,10 +51,10 @@ typical-only memory views and are estimates.
 | Top clock latency and skew | clk_core latency at most about 600 ps at SS; skew at most about 60 ps at SS and FF across top and partition registers, same for clk_fab | clk_core mean 619.6 ps (SS), 382.7 ps (FF); spread over both levels 52.2 ps (SS) and 72.8 ps (FF, misses: the partitions' registers 40 ps after the top's); clk_fab spread 49.1 ps (SS), 21.9 ps (FF); on global routes, extracted figures not measured | `scripts/top_clock_report.tcl` on the routing stage's database of commit 832cb01's flow, runs/mvm_head_port_relayout.rst section 4 |
 | Top routing | M2 to M7, no overflow, clean | global routing without overflow; detailed routing bounded at its 0th iteration: 41,680 router violations (36 min, twelve threads); the router's own iterations have not been run to their end on the top | commit 832cb01's flow, runs/mvm_head_port_relayout.rst section 4 |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +28.3 ps, hold +7.8 ps, clock slew 40.2 ps, routing, drc and lvs clean, no slew pin over, IR 0.40% (VDD) and 0.35% (VSS), power 57.04 mW, on the layout built from the RTL of commit c563197 (64 min at six threads, 0 router violations) | `signoff run signoff/mvm_partition.toml --record`, commit b67068c, runs/mvm_head_port_relayout.rst section 2 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass (among them equiv with scan_out[63:0] compared, crossings, power, levels, goals); open in signoff/pending: routing (29,950 router violations, detailed routing bounded at its 0th iteration), drc (5,485 markers), lvs (1,945 shorts), slack (reset window only: setup -116.3 ps, removal -107.1 ps), electrical (936 slew pins at SS), clocks (60.6 ps on 1 pin), macros; failed: ir (a stale pending row; the drop now passes) and gatesim (a check armed by a power-up reset glitch, 24 of 24 after the testbench change of commit bfd9a9d, `--only design,bench,gatesim`) | `signoff run signoff/mvm_top.toml --record`, layout of commit 832cb01's flow, runs/mvm_head_port_relayout.rst section 7 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass (among them equiv with scan_out[63:0] compared, crossings, power, levels, goals); open in signoff/pending: routing (29,950 router violations, detailed routing bounded at its 0th iteration), drc (5,485 markers), lvs (1,945 shorts), slack (setup -116.3 ps and removal -107.1 ps on the reset window, four top paths to -74.8 ps, input ports to -3.7 ps of hold at FF), electrical (936 slew pins at SS), clocks (60.6 ps on 1 pin), macros; failed: ir (a stale pending row; the drop now passes) and gatesim (a check armed by a power-up reset glitch, 24 of 24 after the testbench change of commit bfd9a9d, `--only design,bench,gatesim`) | `signoff run signoff/mvm_top.toml --record`, layout of commit 832cb01's flow, runs/mvm_head_port_relayout.rst section 7 |
 | Top power | measured on the workload (no limit) | 492.4 mW (estimate, typical-only memory views) | same sign-off run |
 | IR drop, both levels added | at most 3% per rail | top VDD 1.20%, VSS 1.12% (its 2% share met); with the partition's 0.40% and 0.35%, VDD 1.60% and VSS 1.47% | top and partition sign-off runs of commit 832cb01's flow |
-| Flat timing across the levels | no negative slack | func: setup -209.6 ps at SS (a lane path through channel repeaters), hold -15.1 ps at SS and -96.3 ps at FF (total -46.8 ns); shift: setup met, hold as func. The scan_in false path is set at the 64 chain-head SI pins that the partitions' scan_in pins reach (checked back to scan_en at 0), which took the func SS setup from -544.0 ps | `scripts/flat_timing.sh` (commit b60c6e8) on the final netlists and SPEF of the first routed top, runs/mvm_top_base_route.rst 6.21 |
+| Flat timing across the levels | no negative slack | func: setup -116.3 ps at SS (reset window; lane 7 path -74.8 ps as at the top's sign-off), hold -120.2 ps at SS and -78.5 ps at FF (reset window; otherwise -3.0 ps at FF on fab_in_data[128]); the crossings between the levels hold +544.1 ps (into) and +691.7 ps (out) of setup and +19.8 ps and +13.5 ps of hold at FF; shift: setup met, hold -79.8 ps (reset bypass) | `scripts/flat_timing.sh` on the final netlists and SPEF of both levels, layouts of commit 832cb01's flow, runs/mvm_head_port_relayout.rst section 5 |
 | Top scan | 70 chains, shift through every chain | not run on this layout; all 70 chains passed on the first routed top (flow of commit 063de40) | `scripts/top_scan_shift_sim.sh`, runs/mvm_top_base_route.rst 6.21 |
 
 ## State
@@ -84,14 +84,15 @@ miss is listed in signoff/pending (sections 2 and 3).
 
 Top: routed to GDS and through a whole sign-off run, and not signed off.
 Its detailed routing was bounded at the 0th iteration (41,680 router
-violations), so routing, drc and lvs fail. Away from the reset pins, setup
-and hold are met on the extracted wires in both modes. The reset window of
-Interface 9.2 and 9.3 is now constrained as stated and missed (setup
--116.3 ps, removal -107.1 ps). Clock slew misses on one pin (60.6 ps), 936
+violations), so routing, drc and lvs fail. The reset window of Interface
+9.2 and 9.3 is now constrained as stated and missed (setup -116.3 ps,
+removal -107.1 ps); besides it, four top paths miss setup by up to 74.8 ps
+through long wires of the unfinished routing, and input ports miss hold at
+FF by up to 3.7 ps. Clock slew misses on one pin (60.6 ps), 936
 pins miss the slew limit at SS, and static IR drop passes (VDD 1.20%, VSS
 1.12%). Every miss stands in signoff/pending (sections 4 to 7). The top's
-scan shift simulation, flat timing and hand-off views have not been run on
-this layout. The narrowed top has not run past its floorplan.
+scan shift simulation and hand-off views have not been run on this
+layout. The narrowed top has not run past its floorplan.
 
 ![Top, base outline, routed](runs/mvm_top_base_routed.png)
 
