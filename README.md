@@ -169,9 +169,10 @@ with the insert stage at the right. Most of the picture is metal fill.*
   repairs no hold: in the narrowed partition it took the clock slew within
   the limit and left one scan path 15.5 ps short of hold at FF.
 - The top's detailed routing has never converged. Its recorded layout is
-  bounded at the 0th iteration (41,680 violations), and the committed flow,
-  which runs the router's own iterations, has not been run to its end on
-  the top.
+  bounded at the 0th iteration (41,680 violations) and ran at twelve
+  threads, both set on the command line. The committed flow runs the
+  router's own iterations at six threads, so `make` builds a different
+  routed top, and it has not been run to its end on the top.
 - The top's west strip is the most crowded part of the core, and
   detailed routing's violations stayed there (x 15 to 25 um) in the first
   routed top. The spread of the strip's cells is on again (run c3), since
