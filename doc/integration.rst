@@ -27,9 +27,9 @@ written in an OpenROAD session of its own, because with several corners
 loaded every view takes the slow clock-to-output. The SPEF files come from
 the sign-off run of the level, whose extraction adds the via resistance that
 the kit rules lack. The target stops unless that run is newer than the
-database. ``make views`` has not been run, and the top has no routed
-database from the current flow yet (section 11). The files of the top are
-given in the following table.
+database. ``make partition-views`` and ``make top-views`` have been run on
+the base outline's layouts of section 11, whose top is not signed off. The
+files of the top are given in the following table.
 
 ===================  =================================================  ==================================
 File                 Content                                            Use
@@ -265,6 +265,5 @@ with its figure. The narrowed top has not run past its floorplan. The base
 partition is signed off. The narrowed partition misses hold by 15.5 ps at
 FF on one scan path, which is listed in signoff/pending. Not established
 yet are the extracted insertion of clk_fab, the x of clk_fab and every
-north and south pin, the pin comparison on routed databases, and every
-view of the top. Figures on SRAM paths, power and IR drop rest on the
+north and south pin, and the pin comparison on routed databases. Figures on SRAM paths, power and IR drop rest on the
 kit's typical-only memory views and are estimates.

@@ -261,9 +261,12 @@ until the first reset of both domains (commit bfd9a9d), and
 `signoff run signoff/mvm_top.toml --only design,bench,gatesim` on the same
 netlist then passes 24 of 24. The whole run was not repeated with it.
 
-8 Not Run
-=========
+8 Views, and What Was Not Run
+=============================
 
-The top's scan shift simulation, its hand-off views (`make top-views`),
-the narrowed top, and detailed routing of the top to convergence were not
-run on this layout.
+The top's scan shift simulation, the narrowed top, and detailed routing
+of the top to convergence were not run. `make top-views OUTLINE=base` ran
+on this layout after its sign-off (about 5 min) and wrote the top's 12
+hand-off files (GDS, LEF, Liberty of three corners, netlist, SDC of both
+modes, sign-off's SPEF of three corners, database) into build/views/base,
+beside the partition's.

@@ -91,8 +91,8 @@ through long wires of the unfinished routing, and input ports miss hold at
 FF by up to 3.7 ps. Clock slew misses on one pin (60.6 ps), 936
 pins miss the slew limit at SS, and static IR drop passes (VDD 1.20%, VSS
 1.12%). Every miss stands in signoff/pending (sections 4 to 7). The top's
-scan shift simulation and hand-off views have not been run on this
-layout. The narrowed top has not run past its floorplan.
+scan shift simulation has not been run on this layout; its hand-off
+views have (`make top-views`, 12 files in build/views/base). The narrowed top has not run past its floorplan.
 
 ![Top, base outline, routed](runs/mvm_top_base_routed.png)
 
