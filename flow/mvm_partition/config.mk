@@ -106,12 +106,15 @@ export ECO_ROUTE_PRE_TCL     = $(PRE_GLOBAL_ROUTE_TCL)
 export ECO_SETUP_MARGIN      = 20
 export ECO_HOLD_MARGIN       = 30
 # Then a clock leaf buffer whose registers read more than 50 ps of clock
-# slew at SS on the extracted wires moves to the middle of them, and its
-# nets are routed again (partition_clock_eco.tcl). The limit is 60 ps at
-# TT; wire-bound slews read within 3 ps of it at SS. Neither outline's
-# other trees come near: the base partition's worst is 42 ps at SS.
+# slew at SS on the extracted wires moves to the middle of them, its nets
+# are routed again, and hold is repaired again to 10 ps at both corners
+# (partition_clock_eco.tcl). The limit is 60 ps at TT; wire-bound slews
+# read within 3 ps of it at SS. Neither outline's other trees come near:
+# the base partition's worst is 42 ps at SS. The hold margin is below the
+# routing stage's 15 ps, so that few cells join the routed design.
 export CLOCK_ECO_AFTER_ROUTE = 1
 export CLOCK_ECO_SLEW_LIMIT  = 50
+export CLOCK_ECO_HOLD_MARGIN = 10
 # post_detail_route.tcl counts the router's violations and can rip them
 # up and route them again (drc_repair.tcl). In its first trial
 # (runs/mvm_partition_base_route.rst, section 6) the router read 2,183

@@ -3,22 +3,57 @@
 # ==========================================================================
 # Sourced by post_detail_route.tcl after partition_eco.tcl, in the routing
 # session. The tree builder can leave a leaf buffer tens of microns from
-# the registers that it drives: in the narrowed partition of commit
-# c563197, clkbuf_4_10__f_u_walk_engine.u_write_gate.gated_clk stood 30 um
-# west of its 14 registers, and sign-off read 64.5 ps of clock slew at TT
-# against 60 ps. The routed wire, not the driver, sets that slew, so SS
-# reads nearly the same figure.
+# the registers that it drives, and the routed wire then sets a clock slew
+# above the 60 ps limit at every corner.
 #
-# On the extracted wires, every flop clock pin above CLOCK_ECO_SLEW_LIMIT
-# ps at the slow corner names its net (the memories' clock pins are judged
-# apart from the registers' and are left out). The buffer
-# that drives such a net goes to the middle of its registers, the detailed
-# placer legalizes it with every other cell locked, its two nets lose their
-# wires, and detailed routing runs again in this session. Nothing changes
+# On the extracted wires, every register clock pin above
+# CLOCK_ECO_SLEW_LIMIT ps at the slow corner names its net (the memories'
+# clock pins are judged apart from the registers' and are left out). The
+# buffer that drives such a net goes to the middle of its registers, and
+# its two nets are routed again. The move changes the clock arrival at
+# those registers after the routing stage's hold repair, so hold is then
+# repaired again on the extracted wires of the new routes, to
+# CLOCK_ECO_HOLD_MARGIN ps at both corners, and the new cells are routed
+# in turn. Each legalization moves only the changed cells. Nothing changes
 # when no pin is above the limit.
 
 set clock_eco_block [ord::get_db_block]
 set clock_eco_limit [expr {[info exists ::env(CLOCK_ECO_SLEW_LIMIT)] ? $::env(CLOCK_ECO_SLEW_LIMIT) : 50.0}]
+set clock_eco_hold_margin [expr {[info exists ::env(CLOCK_ECO_HOLD_MARGIN)] ? $::env(CLOCK_ECO_HOLD_MARGIN) : 10.0}]
+
+# Detailed placement with every other placed cell locked
+proc clock_eco_legalize {block movable} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $movable $inst] >= 0} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Wires of the signal and clock nets on the given cells taken off
+proc clock_eco_unroute {block insts} {
+  set names {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  foreach name [lsort -unique $names] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  return [llength [lsort -unique $names]]
+}
 
 # --------------------------------------------------------------- slew on the extracted wires
 set_propagated_clock [all_clocks]
@@ -51,7 +86,6 @@ if {![llength $clock_eco_nets]} {
 source $::env(ECO_ROUTE_PRE_TCL)
 global_route -start_incremental
 set clock_eco_moved {}
-set clock_eco_touched {}
 foreach name $clock_eco_nets {
   set net [$clock_eco_block findNet $name]
   set driver ""
@@ -79,11 +113,6 @@ foreach name $clock_eco_nets {
   lassign [$driver getLocation] old_x old_y
   $driver setLocation $x $y
   lappend clock_eco_moved $driver
-  foreach iterm [$driver getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "POWER" && [[$iterm getNet] getSigType] ne "GROUND"} {
-      lappend clock_eco_touched [[$iterm getNet] getName]
-    }
-  }
   utl::info FLW 972 [format "partition_clock_eco: %s from (%.2f, %.2f) towards (%.2f, %.2f) um, %d registers" \
                        [$driver getName] [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}] \
                        [expr {$x / 1000.0}] [expr {$y / 1000.0}] $count]
@@ -95,20 +124,7 @@ if {![llength $clock_eco_moved]} {
   return
 }
 
-# Only the moved buffers may move while the placer legalizes them
-set clock_eco_status [dict create]
-foreach inst [$clock_eco_block getInsts] {
-  if {[lsearch -exact $clock_eco_moved $inst] >= 0} continue
-  set status [$inst getPlacementStatus]
-  if {$status eq "PLACED"} {
-    dict set clock_eco_status [$inst getName] $status
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-dict for {name status} $clock_eco_status {
-  [$clock_eco_block findInst $name] setPlacementStatus $status
-}
+clock_eco_legalize $clock_eco_block $clock_eco_moved
 foreach inst $clock_eco_moved {
   lassign [$inst getLocation] x y
   utl::info FLW 973 [format "partition_clock_eco: %s legalized at (%.2f, %.2f) um" \
@@ -117,9 +133,39 @@ foreach inst $clock_eco_moved {
 
 # --------------------------------------------------------------- route the two nets of each buffer again
 global_route -end_incremental -allow_congestion
-foreach name [lsort -unique $clock_eco_touched] {
-  set wire [[$clock_eco_block findNet $name] getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
+clock_eco_unroute $clock_eco_block $clock_eco_moved
 detailed_route {*}$::all_args
 utl::metric_int "partition_clock_eco__moved" [llength $clock_eco_moved]
+
+# --------------------------------------------------------------- hold again on the new routes
+global_route -start_incremental
+eco_extract $clock_eco_spef
+file delete $clock_eco_spef
+set clock_eco_masters [dict create]
+foreach inst [$clock_eco_block getInsts] {
+  dict set clock_eco_masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -hold -hold_margin $clock_eco_hold_margin
+
+set clock_eco_changed {}
+foreach inst [$clock_eco_block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $clock_eco_masters $name] || [dict get $clock_eco_masters $name] ne [[$inst getMaster] getName]} {
+    lappend clock_eco_changed $inst
+  }
+}
+utl::metric_int "partition_clock_eco__hold_cells" [llength $clock_eco_changed]
+if {![llength $clock_eco_changed]} {
+  global_route -end_incremental -allow_congestion
+  utl::info FLW 974 "partition_clock_eco: hold met by $clock_eco_hold_margin ps after the move, nothing added"
+  return
+}
+
+# A new cell beside a routed one can take its pins' access points, so the
+# new cells keep a site free on each side.
+set_placement_padding -instances [lmap inst $clock_eco_changed { $inst getName }] -left 1 -right 1
+clock_eco_legalize $clock_eco_block $clock_eco_changed
+global_route -end_incremental -allow_congestion
+set clock_eco_nets [clock_eco_unroute $clock_eco_block $clock_eco_changed]
+utl::info FLW 974 "partition_clock_eco: [llength $clock_eco_changed] hold cells added or resized, $clock_eco_nets nets routed again"
+detailed_route {*}$::all_args
