@@ -261,9 +261,8 @@ The top is not signed off. Its layout of the current flow has detailed
 routing bounded at its first pass, and its sign-off run fails routing, drc
 and lvs on that, the reset window of section 8, the slew limit on 936 pins
 and the clock slew limit on one pin. Each miss stands in signoff/pending
-with its figure. The narrowed top has not run past its floorplan. The base
-partition is signed off. The narrowed partition misses hold by 15.5 ps at
-FF on one scan path, which is listed in signoff/pending. Not established
+with its figure. The narrowed top has not run past its floorplan. Both
+outlines of the partition are signed off. Not established
 yet are the extracted insertion of clk_fab, the x of clk_fab and every
 north and south pin, and the pin comparison on routed databases. Figures on SRAM paths, power and IR drop rest on the
 kit's typical-only memory views and are estimates.

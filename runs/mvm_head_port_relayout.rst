@@ -105,8 +105,9 @@ Checks passed           27                          27
 ======================  ==========================  ==========================
 
 The hold miss lies on one scan path, write_word_q[14] to the SI pin of
-write_word_q[8], whose capture clock the move made later. The ECO repairs
-no hold, and the miss is listed in signoff/pending. The picture
+write_word_q[8], whose capture clock the move made later. The ECO
+repaired no hold then, and the miss was listed in signoff/pending until
+the ECO's hold repair of runs/mvm_narrow_clock_eco_hold.rst. The picture
 runs/mvm_partition_narrow_routed.png is this layout (scripts/layout_png.py
 on its 6_final.gds). The narrowed partition's scan shift simulation was
 run after its sign-off (section 5).
@@ -264,8 +265,9 @@ netlist then passes 24 of 24. The whole run was not repeated with it.
 8 Views, and What Was Not Run
 =============================
 
-The top's scan shift simulation, the narrowed top, and detailed routing
-of the top to convergence were not run. `make top-views OUTLINE=base` ran
+The narrowed top and detailed routing of the top to convergence were not
+run. The top's scan shift simulation was not run here; it ran later on
+this layout and passes (runs/mvm_narrow_clock_eco_hold.rst section 4). `make top-views OUTLINE=base` ran
 on this layout after its sign-off (about 5 min) and wrote the top's 12
 hand-off files (GDS, LEF, Liberty of three corners, netlist, SDC of both
 modes, sign-off's SPEF of three corners, database) into build/views/base,

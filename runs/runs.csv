@@ -82,3 +82,6 @@ date,commit,level,outline,stage,sdc,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area
 2026-12-26,832cb01,mvm_top,base,4_cts,func,-146.5,,-97.4,,,,,"tree stage 41 min, six threads: 5,998 hold buffers, 156 clock delay buffers, partitions 5.4 ps after the top's mean over both corners; figures after the second balance"
 2026-12-26,832cb01,mvm_top,base,5_1_grt,func,-132.2,-552.8,,0,,,,"routing stage 50 min: worst setup on the reset window's paths (fab_resample_1_n); 6 hold pins, 326 slew pins (159 scan enable pins); clk_core 619.6 ps mean at SS, 52.2 / 72.8 ps spread at SS / FF, clk_fab spread 49.1 ps at SS"
 2026-12-26,832cb01,mvm_top,base,5_2_route,func,,,,,41680,,,"detailed routing bounded at its 0th iteration on the command line (twelve threads, 36 min): 41,680 violations; fill, final report and GDS 6 min"
+2026-12-26,a87805a,mvm_partition,base,5_2_route,func,,,,,0,,,"committed flow with the hold repair after the clock ECO, routing stage again from 5_1_grt in a scratch folder (six threads, 37 min): clock ECO worst 42.8 ps at SS, nothing moved; 5_2_route.odb checksum d7c12fed as the recorded layout's"
+2026-12-26,a87805a,mvm_partition,narrow,6_final,func,25.2,,3.9,0,0,6018,,"routing stage again from 5_1_grt (six threads, 71 min): same first routing and clock ECO moves, then hold repaired again on the extracted wires (20 endpoints below 10 ps, worst -14.5 ps at FF; 13 cells), incremental routing 123 -> 0; SIGNOFF PASS, 28 checks (figures of the sign-off run, hold at FF)"
+2026-12-26,832cb01,mvm_top,base,6_final,func,,,,,,,,"top scan shift simulation on the recorded layout with the base partition's: all 70 chains pass, 118,216 bits, 0 wrong (76 min)"

@@ -19,18 +19,18 @@ mvm_partition-narrow,bench_cycles,16550
 mvm_partition-narrow,bench_rows_per_kcycle,7983.7
 mvm_partition-narrow,bench_window_end_ns,18327.1
 mvm_partition-narrow,bench_window_start_ns,7217.1
-mvm_partition-narrow,cell_area_um2,6016.36
+mvm_partition-narrow,cell_area_um2,6017.69
 mvm_partition-narrow,core_area_um2,22422.9
 mvm_partition-narrow,die_area_um2,23094.7
 mvm_partition-narrow,excepted_endpoints,0
 mvm_partition-narrow,exceptions,1
-mvm_partition-narrow,hold_slack_ns,-0.015515
+mvm_partition-narrow,hold_slack_ns,0.003908
 mvm_partition-narrow,period_ns,1.111
-mvm_partition-narrow,power_mw,57.0564
-mvm_partition-narrow,setup_slack_ns,0.025174
+mvm_partition-narrow,power_mw,57.0574
+mvm_partition-narrow,setup_slack_ns,0.025183
 mvm_partition-narrow,synth_cells,29766
 mvm_partition-narrow,timed_endpoints,33226
-mvm_partition-narrow,wire_length_um,397136
+mvm_partition-narrow,wire_length_um,397147
 mvm_top-base,bench_cycles,16550
 mvm_top-base,bench_rows_per_kcycle,7983.7
 mvm_top-base,bench_window_end_ns,18327.1

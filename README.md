@@ -34,7 +34,7 @@ typical-only memory views and are estimates.
 | Partition cells | about 23,000 (limit 46,000 x 1.5) | 29,766 synthesized, 37,473 routed (base) | partition build and sign-off run, commit b67068c |
 | Partition utilization | 51% at the floorplan | 50.0% after detailed placement, 55% routed | `make partition-place` and the flow's final report |
 | Narrowed partition utilization | near 54% at the floorplan | 53% (core 192.240 x 116.640 um) | `make partition-finish OUTLINE=narrow`, commit 96304f9, runs/mvm_narrow_outline.rst |
-| Sign-off, narrowed partition | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass, slack fails: hold -15.5 ps at FF on one scan path (write_word_q[14] to write_word_q[8] SI) after the clock ECO that took the clock slew from 64.5 ps (8 pins at TT, the first layout's only miss) to within 60 ps; setup +25.2 ps, routing, drc and lvs clean, power 57.06 mW, die 23,095 um2; listed in signoff/pending | `signoff run signoff/mvm_partition.toml -D outline=narrow --record`, layout of the flow of commit 832cb01, runs/mvm_head_port_relayout.rst section 3 |
+| Sign-off, narrowed partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +25.2 ps, hold +3.9 ps (FF), +22.0 ps (TT), +35.4 ps (SS), clock slew 50.1 ps, routing, drc and lvs clean, no slew pin over, IR 0.42% (VDD) and 0.44% (VSS), power 57.06 mW, die 23,095 um2 | `signoff run signoff/mvm_partition.toml -D outline=narrow --record`, layout of the flow of commit a87805a, runs/mvm_narrow_clock_eco_hold.rst section 3 |
 | Pin comparison of the outlines | north, south and west pins kept, east pins in order | pass on trial floorplans of both tops; the broken cases fail | `scripts/compare_pins.py`, runs/mvm_narrow_outline.rst section 3 |
 | Partition setup, func | no negative slack at SS | +28.3 ps (SS), +198.1 ps (TT), +241.2 ps (FF) | base partition sign-off, commit b67068c, runs/mvm_head_port_relayout.rst section 2 |
 | Partition hold | no negative slack at SS and FF | +28.5 ps (SS), +18.8 ps (TT), +7.8 ps (FF) | same run |
@@ -42,8 +42,8 @@ typical-only memory views and are estimates.
 | Partition IR drop | 1% (the partition's share of 3%) | 0.40% (VDD), 0.35% (VSS) | same run |
 | Partition slew limit | Liberty's 320 ps | no pin over | same run |
 | Partition DRC, LVS | clean | clean | same run |
-| Partition SLVT share | at most 25% | 0% of the synthesized netlist; 0% of the routed one (37,473 cells) | `scripts/check_slvt.py` on the base partition's netlists, commit b67068c |
-| Partition scan | 8 chains, shift through every chain | 4 x 983 and 4 x 982 flops, passes on the routed base partition | `scripts/scan_shift_sim.sh` on the base layout of commit b67068c |
+| Partition SLVT share | at most 25% | 0% of the synthesized netlist; 0% of the routed one (37,473 cells base, 37,219 narrowed) | `scripts/check_slvt.py` on the partition's netlists, base of commit b67068c, narrowed of commit a87805a's flow |
+| Partition scan | 8 chains, shift through every chain | 4 x 983 and 4 x 982 flops, passes on the routed partition of both outlines | `scripts/scan_shift_sim.sh` on the base layout of commit b67068c and the narrowed layout of commit a87805a's flow |
 | Top own cells | about 16,000 (limit 32,000 x 1.5) | 29,525 synthesized (19.0% SLVT) | top synthesis, commit b67068c |
 | Top SLVT share | at most 25% | 19.0% of the synthesized netlist (5,623 of 29,525 cells); 10.3% of the routed one (5,223 of 50,632 cells) | `scripts/check_slvt.py` on the top's netlists of commit 832cb01's flow |
 | Top clk_core WNS at placement, SS | within about 5% (-55 ps) | not read on this run; +24.9 ps after repair on an earlier placement (commit b5b8246) | `make top-place`, commit b5b8246 |
@@ -55,15 +55,18 @@ typical-only memory views and are estimates.
 | Top power | measured on the workload (no limit) | 492.4 mW (estimate, typical-only memory views) | same sign-off run |
 | IR drop, both levels added | at most 3% per rail | top VDD 1.20%, VSS 1.12% (its 2% share met); with the partition's 0.40% and 0.35%, VDD 1.60% and VSS 1.47% | top and partition sign-off runs of commit 832cb01's flow |
 | Flat timing across the levels | no negative slack | func: setup -116.3 ps at SS (reset window; lane 7 path -74.8 ps as at the top's sign-off), hold -120.2 ps at SS and -78.5 ps at FF (reset window; otherwise -3.0 ps at FF on fab_in_data[128]); the crossings between the levels hold +544.1 ps (into) and +691.7 ps (out) of setup and +19.8 ps and +13.5 ps of hold at FF; shift: setup met, hold -79.8 ps (reset bypass) | `scripts/flat_timing.sh` on the final netlists and SPEF of both levels, layouts of commit 832cb01's flow, runs/mvm_head_port_relayout.rst section 5 |
-| Top scan | 70 chains, shift through every chain | not run on this layout; all 70 chains passed on the first routed top (flow of commit 063de40) | `scripts/top_scan_shift_sim.sh`, runs/mvm_top_base_route.rst 6.21 |
+| Top scan | 70 chains, shift through every chain | pass: all 70 chains (the top's 4 x 2,489 and 2 x 549 flops, the partitions' 32 x 983 and 32 x 982) with the eight partitions at gate level, 118,216 bits checked, 0 wrong (76 min) | `scripts/top_scan_shift_sim.sh` on the top's layout of commit 832cb01's flow and the base partition's, runs/mvm_narrow_clock_eco_hold.rst section 4 |
 
 ## State
 
 The figures in the table come from the runs that each row names. The
-layouts of both levels were built from the RTL of commit c563197 and the
-flow of commit 832cb01 (the base partition and the top's stages up to its
-tree were run from the working tree of the commits just before it, whose
-content equals it for those stages).
+layouts of both levels were built from the RTL of commit c563197. The top
+was built with the flow of commit 832cb01, and the base partition and the
+top's stages up to its tree from the working tree of the commits just
+before it, whose content equals it for those stages. The narrowed
+partition's routing stage ran with the flow of commit a87805a, which
+repairs hold after the clock ECO; on the base partition that flow writes
+the same routed database (runs/mvm_narrow_clock_eco_hold.rst section 5).
 
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the
 integration notes (`doc/integration.rst`), the design-review table
@@ -76,11 +79,10 @@ the testbench shows failing before the change: head-table reads starved by
 back-to-back head writes, and the assertions firing in a shift session
 (runs/mvm_head_port_relayout.rst section 1).
 
-Partition: the base outline is signed off (SIGNOFF PASS, 28 checks). The
-narrowed outline passes 27 checks and misses hold by 15.5 ps at FF on one
-scan path, which the clock ECO after detailed routing brought in when it
-mended the first layout's clock slew (64.5 ps against 60 ps at TT); the
-miss is listed in signoff/pending (sections 2 and 3).
+Partition: both outlines are signed off (SIGNOFF PASS, 28 checks each).
+In the narrowed outline the clock ECO after detailed routing moves two
+leaf buffers for clock slew and then repairs hold again
+(runs/mvm_narrow_clock_eco_hold.rst).
 
 Top: routed to GDS and through a whole sign-off run, and not signed off.
 Its detailed routing was bounded at the 0th iteration (41,680 router
@@ -91,8 +93,10 @@ through long wires of the unfinished routing, and input ports miss hold at
 FF by up to 3.7 ps. Clock slew misses on one pin (60.6 ps), 936
 pins miss the slew limit at SS, and static IR drop passes (VDD 1.20%, VSS
 1.12%). Every miss stands in signoff/pending (sections 4 to 7). The top's
-scan shift simulation has not been run on this layout; its hand-off
-views have (`make top-views`, 12 files in build/views/base). The narrowed top has not run past its floorplan.
+scan shift simulation passes on this layout (all 70 chains,
+runs/mvm_narrow_clock_eco_hold.rst section 4), and its hand-off views
+were written from it (`make top-views`, 12 files in build/views/base).
+The narrowed top has not run past its floorplan.
 
 ![Top, base outline, routed](runs/mvm_top_base_routed.png)
 
@@ -138,7 +142,9 @@ with the insert stage at the right. Most of the picture is metal fill.*
   that round left more violations than the one before. In its one trial
   on the base partition the first round ended with 28 violations,
   against 26 before it, so its rounds are off (DRC_REPAIR_ROUNDS = 0).
-- The base partition's worst hold slack is +7.8 ps (at FF, on req_data).
+- The base partition's worst hold slack is +7.8 ps (at FF, on req_data),
+  the narrowed partition's +3.9 ps (at FF, on a memory address pin, which
+  the clock ECO's own extraction read at 10 ps or more after its repair).
   Flat timing across the hierarchy may read a block's hold a few ps worse
   than the block alone.
 - partition_eco.tcl estimated each removed hold buffer's cost to hold at
@@ -165,9 +171,6 @@ with the insert stage at the right. Most of the picture is metal fill.*
   taken 2 h 13 min in the resizer's hold repair (runs/mvm_top_base_clock.rst
   section 6), which was not seen again and whose cause was not examined
   further.
-- The partition's clock ECO after detailed routing (partition_clock_eco.tcl)
-  repairs no hold: in the narrowed partition it took the clock slew within
-  the limit and left one scan path 15.5 ps short of hold at FF.
 - The top's detailed routing has never converged. Its recorded layout is
   bounded at the 0th iteration (41,680 violations) and ran at twelve
   threads, both set on the command line. The committed flow runs the
