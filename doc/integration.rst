@@ -26,10 +26,13 @@ the views of both levels into build/views/OUTLINE. Each Liberty view is
 written in an OpenROAD session of its own, because with several corners
 loaded every view takes the slow clock-to-output. The SPEF files come from
 the sign-off run of the level, whose extraction adds the via resistance that
-the kit rules lack. The target stops unless that run is newer than the
-database. ``make partition-views`` and ``make top-views`` have been run on
-the base outline's layouts of section 11, whose top is not signed off. The
-files of the top are given in the following table.
+the kit rules lack. The three corners' SPEF files that it writes are
+identical byte for byte. The target stops unless that run is
+newer than the database. ``make partition-views`` and ``make top-views``
+have been run on the base outline's layouts of section 11, whose top is
+not signed off, and ``make partition-views OUTLINE=narrow`` on the signed-off
+narrowed partition. The files of the top are given in the following
+table.
 
 ===================  =================================================  ==================================
 File                 Content                                            Use

@@ -133,7 +133,10 @@ The top's scan shift simulation read the top's 6_final.odb of commit
 832cb01's flow and the base partition's 6_final.odb, the layouts that the
 top's sign-off of runs/mvm_head_port_relayout.rst section 7 judged. Flat
 timing and the IR split need a top, and the narrowed top has no layout,
-so neither ran for the narrowed outline.
+so neither ran for the narrowed outline. After the sign-off run,
+`make partition-views OUTLINE=narrow` wrote the narrowed partition's 11
+hand-off files (GDS, LEF, Liberty of three corners, netlist, SDC of both
+modes, sign-off's SPEF of three corners) into build/views/narrow (3 min).
 
 5 Base Outline
 ==============

@@ -82,7 +82,9 @@ back-to-back head writes, and the assertions firing in a shift session
 Partition: both outlines are signed off (SIGNOFF PASS, 28 checks each).
 In the narrowed outline the clock ECO after detailed routing moves two
 leaf buffers for clock slew and then repairs hold again
-(runs/mvm_narrow_clock_eco_hold.rst).
+(runs/mvm_narrow_clock_eco_hold.rst). The hand-off views of both
+outlines' partitions were written from their signed-off layouts
+(`make partition-views`, 11 files each in build/views/OUTLINE).
 
 Top: routed to GDS and through a whole sign-off run, and not signed off.
 Its detailed routing was bounded at the 0th iteration (41,680 router
