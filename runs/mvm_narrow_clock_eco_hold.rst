@@ -54,7 +54,7 @@ ECO moved the same two leaf buffers, whose incremental routing went from
 
 The hold step's detailed routing began at 123 violations and ended at 0.
 Both ECOs together took 22 min of the stage. Fill, the final report and
-the GDS followed (`make do-finish do-gds`).
+the GDS followed (ORFS's targets do-finish and do-gds).
 
 In this new checkout, ORFS's own `finish` target first rebuilt the
 outline's placement and tree stages, since their results were older than
@@ -102,8 +102,9 @@ Wire length             397,136 um                      397,147 um
 Routing, drc and lvs are clean, as before. The worst hold slack at FF
 is now on a memory address pin, which the flow's extraction read at
 +3.6 ps before its repair and at 10 ps or more after it, while sign-off
-reads +3.9 ps. On that pin sign-off reads hold about 6 ps lower than the
-ECO's own extraction, so the 10 ps margin is what kept it above zero. The
+reads +3.9 ps. Sign-off reads about 6 ps less than the ECO's own
+extraction on that pin, which suggests that a margin below about 6 ps
+would not have kept it above zero. The
 picture runs/mvm_partition_narrow_routed.png is this layout
 (scripts/layout_png.py on its 6_final.gds).
 
